@@ -1,0 +1,281 @@
+Falun-QTX interface
+===================
+
+Falun-QTX is one port's QUIC transmit scheduler and packetizer. The host queue
+manager sends it descriptors and configuration on the descriptor channel and
+writes payload into the staging buffer by DMA. The block picks a connection,
+fills a packet with frames and sends it to the AEAD engine as 256-bit
+AXI4-Stream beats. Every frame sent is reported to the loss-recovery block on
+the sent-record channel, and every staging slot that the block is done with is
+handed back on the slot-free port.
+
+All ports are synchronous to ``clk`` (1.25 ns). Bit 0 is the least significant
+bit of every field, and byte 0 of a beat is ``tdata[7:0]``. All counts are in
+bytes unless a unit is given. The sizing parameter ``N_CONN`` is 1,024, so a
+connection index, a stream index and a retransmission entry are 10 bits and a
+control entry is 9 bits.
+
+Ports
+-----
+
+=================== ===== ======= ==================================================
+Port                Dir   Width   Meaning
+=================== ===== ======= ==================================================
+``clk``             in    1       Clock, rising edge
+``rst_n``           in    1       Synchronous reset, active low
+``desc_valid``      in    1       Descriptor word valid
+``desc_ready``      out   1       Block takes the word at this edge
+``desc_data``       in    128     Descriptor word
+``desc_last``       in    1       Last word of a message
+``slot_free_valid`` out   1       A staging slot is returned (no ready)
+``slot_free_id``    out   4       Slot number
+``slot_free_used``  out   12      Bytes of the slot that were sent, 0 to 2,048
+``dma_valid``       in    1       DMA beat valid (no ready, taken every cycle)
+``dma_addr``        in    10      Beat address: slot x 64 + beat within slot
+``dma_data``        in    256     32 payload bytes, byte 0 in bits 7:0
+``pkt_tvalid``      out   1       AXI4-Stream valid
+``pkt_tready``      in    1       AXI4-Stream ready
+``pkt_tdata``       out   256     Packet bytes, byte 0 in bits 7:0
+``pkt_tkeep``       out   32      Byte enables, contiguous from bit 0
+``pkt_tlast``       out   1       Last beat of a packet
+``pkt_tuser``       out   64      Packet header fields, on the first beat
+``sent_valid``      out   1       Sent record valid
+``sent_ready``      in    1       Loss recovery takes the record
+``sent_data``       out   128     Sent record
+``scan_en``         in    1       Scan shift enable, 0 in functional mode
+``scan_in``         in    8       Scan chain inputs
+``scan_out``        out   8       Scan chain outputs
+=================== ===== ======= ==================================================
+
+A transfer on ``desc_``, ``pkt_`` and ``sent_`` happens at a rising edge where
+valid and ready are both 1. Valid, once raised, stays up with its data stable
+until the transfer. The block never waits for ``pkt_tready`` or ``sent_ready``
+before raising valid.
+
+Descriptor channel
+------------------
+
+A message is one or two 128-bit words. The opcode is in bits 127:124 of the
+first word, and ``desc_last`` is 1 on the last word of the message. A message
+with an unknown opcode, or whose ``desc_last`` falls on the wrong word, is
+dropped whole, up to and including the next word with ``desc_last`` set.
+
+====== ============== ===== =====================================================
+Opcode Message        Words Purpose
+====== ============== ===== =====================================================
+1      NEW_DATA       2     New stream data staged in a slot
+2      RETX_RANGE     2     A lost range to send again, staged in a slot
+3      CTRL_FRAME     2     A pre-encoded ACK or control frame
+4      STREAM_CREDIT  1     Raise a stream's credit
+5      CONN_CREDIT    1     Raise a connection's credit
+6      CONN_INIT      1     Open a connection
+7      STREAM_INIT    1     Open a stream
+8      GLOBAL_WRITE   1     Write a global register
+====== ============== ===== =====================================================
+
+NEW_DATA and RETX_RANGE
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+============= ======= ================================================================
+Word and bits Field   Meaning
+============= ======= ================================================================
+w0[9:0]       conn    Connection
+w0[19:10]     index   NEW_DATA: stream index. RETX_RANGE: retransmission entry
+w0[23:20]     slot    Staging slot that holds the payload from byte 0 of the slot
+w0[35:24]     length  Payload bytes, 1 to 2,048
+w0[36]        fin     The range ends the stream
+w0[84:37]     offset  Stream offset of the slot's byte 0
+w0[94:85]     stream  RETX_RANGE only: stream index, for the sent record
+w1[61:0]      id      QUIC stream ID
+============= ======= ================================================================
+
+A NEW_DATA slot is appended to the stream's chain of slots, and the stream is
+linked into its connection's list for its priority if it was not already
+there. A RETX_RANGE entry is appended to the connection's retransmission list.
+The queue manager must stage a stream's slots in offset order. A NEW_DATA slot
+whose offset is not the stream's send offset when it reaches the head of the
+chain is returned unsent (``slot_free_used`` = 0), so the queue manager can
+stage it again in order.
+
+CTRL_FRAME
+~~~~~~~~~~
+
+============= ======= ======================================================
+Word and bits Field   Meaning
+============= ======= ======================================================
+w0[9:0]       conn    Connection
+w0[18:10]     entry   Control entry, 0 to 511
+w0[19]        kind    0 for an ACK frame, 1 for any other control frame
+w0[23:20]     length  Frame bytes, 1 to 12
+w1[95:0]      bytes   The encoded frame, its first byte in bits 7:0
+============= ======= ======================================================
+
+The frame is sent as given, unchanged. ACK entries are sent before control
+entries of the same connection, and entries of one kind leave in the order
+they arrived.
+
+Credit and configuration messages
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============== ============= ========== ===========================================
+Message        Bits          Field      Meaning
+============== ============= ========== ===========================================
+STREAM_CREDIT  w0[9:0]       stream     Stream index
+               w0[19:10]     conn       Its connection
+               w0[67:20]     increment  Added to the stream's remaining credit
+CONN_CREDIT    w0[9:0]       conn       Connection
+               w0[57:10]     increment  Added to the connection's remaining credit
+CONN_INIT      w0[9:0]       conn       Connection
+               w0[20:10]     max_size   Maximum packet bytes (frames only), 64 to 2,047
+               w0[60:21]     pn         First packet number
+               w0[108:61]    credit     Connection credit
+STREAM_INIT    w0[9:0]       stream     Stream index
+               w0[19:10]     conn       Its connection
+               w0[22:20]     priority   0 (first) to 7
+               w0[70:23]     credit     Stream credit
+               w0[118:71]    offset     Send offset
+GLOBAL_WRITE   w0[7:0]       address    Register
+               w0[71:8]      value      Register value
+============== ============= ========== ===========================================
+
+A credit that would pass 2^48 - 1 saturates there. CONN_INIT clears bytes
+sent and every list of the connection. STREAM_INIT on a stream that still has
+slots leaves the chain as it is.
+
+Global registers
+~~~~~~~~~~~~~~~~
+
+======= ================= ======= ==========================================================
+Address Name              Reset   Meaning
+======= ================= ======= ==========================================================
+0       packet_overhead   0       Bytes added to bytes sent at each packet close (short header and tag), 0 to 255
+1       enable            1       Bit 0 enables packet building; 0 holds the scheduler idle
+======= ================= ======= ==========================================================
+
+Staging and DMA
+---------------
+
+Staging holds 16 slots of 64 beats (2,048 bytes). Slot ``s`` is beats
+``s x 64`` to ``s x 64 + 63``. The queue manager owns every slot until it names
+the slot in a NEW_DATA or RETX_RANGE message, and the block owns it from then
+until it returns it on the slot-free port. The queue manager writes a slot by
+DMA only while it owns it, and must finish the DMA before it sends the
+descriptor. A DMA beat whose ``dma_valid`` is 1 at a rising edge is written,
+and a read of that beat that starts at a later edge returns the new data.
+
+A new-data slot is returned when a frame takes its last byte, or when a frame
+stops short of it. ``slot_free_used`` then gives the bytes of the slot that
+have been sent in all, and the queue manager stages the rest again with a new
+descriptor. A new-data slot is also returned, with its bytes used so far, when
+stream credit or connection credit blocks its next frame. A retransmission slot
+is returned when its range has been sent whole. Every return of a slot happens
+after the packer has read the slot's last beat that it needs.
+
+Packet output
+-------------
+
+A packet is a run of beats ending with ``pkt_tlast``. Every beat but the last
+has ``pkt_tkeep`` all ones. The packet holds its frames back to back, in the
+order the selector made them, and nothing else. The AEAD engine adds the
+short header and the tag. ``pkt_tuser`` on the first beat is as follows, and
+zero on every other beat.
+
+=========== =========== ================================
+Bits        Field       Meaning
+=========== =========== ================================
+[9:0]       conn        Connection
+[49:10]     pn          Packet number
+[60:50]     length      Packet bytes
+[63:61]     zero
+=========== =========== ================================
+
+Frames
+~~~~~~
+
+A STREAM frame (new data or retransmission) always carries the offset and
+length fields, so its type byte is 0x0e, or 0x0f when the frame carries the
+stream's last byte and fin is set. The stream ID, offset and length follow as
+QUIC variable-length integers of the shortest encoding. An ACK or control frame
+is copied from its entry.
+
+Packet building
+~~~~~~~~~~~~~~~
+
+The scheduler grants ready connections in round-robin order of connection
+index. For the granted connection the selector adds frames to one packet in
+this order: every ACK entry, then every control entry, then retransmission
+ranges in arrival order, then new data by priority (0 first), streams of one
+priority in the order they were linked. The packet is closed, and the
+connection stays ready for its next grant, when the next frame does not fit.
+
+- An ACK or control frame goes whole or not at all.
+- A STREAM frame needs room for its header and at least one payload byte.
+- New data is clamped to the stream credit, the connection credit, the room
+  left after the header and the bytes left in the slot, and charges both
+  credits and advances the stream offset.
+- A retransmission is clamped to the room left after the header and the bytes
+  left in its range. It charges no credit and leaves the stream offset alone.
+  What does not fit stays at the head of the retransmission list.
+- A stream with zero stream credit is unlinked from its priority list, so the
+  streams behind it are served. STREAM_CREDIT links it again.
+- With zero connection credit, no new data is sent, but ACK, control and
+  retransmission frames still are.
+
+A packet is never empty. At packet close, bytes sent grows by the packet's
+bytes plus ``packet_overhead``, and the packet number by one. A connection
+whose packet number has reached 2^40 - 1 sends nothing more, and a record of
+kind PN_EXHAUSTED is sent once.
+
+Sent records
+~~~~~~~~~~~~
+
+One record for every frame, then one for the packet close.
+
+=========== ========= ===================================================================
+Bits        Field     Meaning
+=========== ========= ===================================================================
+[3:0]       kind      1 STREAM, 2 retransmitted STREAM, 3 ACK, 4 control, 5 packet close, 6 PN_EXHAUSTED
+[13:4]      conn      Connection
+[53:14]     pn        Packet number
+[63:54]     index     Stream index (1, 2), control or ACK entry (3, 4), retransmission entry (2)
+[111:64]    offset    Stream offset (1, 2); bytes sent after the close (5)
+[122:112]   length    Frame payload bytes (1, 2), frame bytes (3, 4), packet bytes (5)
+[123]       fin       The frame carries fin
+[124]       released  The entry is free again (2 when the range is sent whole, 3, 4)
+[127:125]   zero
+=========== ========= ===================================================================
+
+Records leave in the order of the frames in the packets. With ``sent_ready``
+held low, the record queue fills and the selector stops adding frames.
+
+Where requests meet
+-------------------
+
+=============================================== =================================================================
+Case                                            Outcome
+=============================================== =================================================================
+Ingest update and a decision on one connection  Both pass through the selector pipeline in the order they start. A decision that started first sees the old credit
+Two updates for one stream                      Applied in descriptor order, none lost
+DMA write and packer read on one bank           The write waits in the write buffer. With the buffer full, the oldest write goes first and the read waits
+DMA write and packer read of one beat           The read returns the written data if the write was taken at an earlier edge
+Ready-map set and clear for one connection      Ordered by the selector pipeline. The later operation's result stands
+A slot returned while a descriptor names it     The queue manager must not name a slot it does not own. Such a descriptor is taken and its effect is undefined
+=============================================== =================================================================
+
+Reset
+-----
+
+``rst_n`` is sampled at the rising edge. Call E0 the first edge at which it is
+sampled low and E1 the first edge at which it is sampled high again.
+
+- A transfer on any port at E0 is discarded, with its effect.
+- From E0 to E1, ``desc_ready``, ``pkt_tvalid``, ``sent_valid`` and
+  ``slot_free_valid`` are 0, and DMA beats are dropped.
+- DMA beats are written again from E1 on. Staging contents survive the reset.
+- After E1 the block clears the context, stream, retransmission and control
+  memories, one word of each bank a cycle, for 256 cycles. It then returns all
+  16 slots, slot 0 first, one a cycle, with ``slot_free_used`` = 0.
+- ``desc_ready`` rises in the cycle after the last slot return.
+
+A reset therefore hands every slot and entry back to the host, and the queue
+manager must repeat any DMA that overlapped it.
