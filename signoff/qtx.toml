@@ -1,0 +1,31 @@
+include = "signoff/qtx.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/qtx/synth.v"
+odb = "build/qtx/final.odb"
+gds = "build/qtx/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/qtx.sdc"]
+vars = { QTX_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/qtx.sdc"]
+vars = { QTX_MODE = "shift" }
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["sim/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by placement after synthesis"

@@ -1,0 +1,424 @@
+// Test sequences of the top-level testbench, included inside qtx_tb
+
+  int seed = 1;
+  int entry_next[1024];
+  int retx_next = 0;
+
+  task automatic ack(int conn, int length);
+    control(conn, entry_next[conn] % 512, 0, length);
+    entry_next[conn]++;
+  endtask
+
+  task automatic ctl(int conn, int length);
+    control(conn, entry_next[conn] % 512, 1, length);
+    entry_next[conn]++;
+  endtask
+
+  // Sustained traffic on 64 connections, one 1,200-byte frame per packet
+  task automatic test_workload();
+    int next = 0;
+    int staged = 0;
+    int first = 60;
+    int count = 160;
+    real figure;
+
+    global_write(1, 0);
+    for (int c = 0; c < 64; c++) begin
+      conn_init(c, 1200, longint'(c) * 1000, CREDIT_MAX);
+      stream_init(c, c, 0, CREDIT_MAX, 0, 4 * c);
+    end
+    wait_quiet();
+
+    // Each slot holds exactly the payload that fills a packet after its header
+    for (int i = 0; i < 16; i++) begin
+      stage(next, 1200 - 3 - vlen(stream_id[next]) - vlen(stream_end[next]));
+      next = (next + 1) % 64;
+      staged++;
+    end
+    wait_quiet();
+    global_write(1, 1);
+
+    while (staged < first + count + 40) begin
+      stage(next, 1200 - 3 - vlen(stream_id[next]) - vlen(stream_end[next]));
+      next = (next + 1) % 64;
+      staged++;
+    end
+    wait_drained(20000);
+    if (packet_start.size() < first + count + 1) begin
+      error($sformatf("only %0d packets seen", packet_start.size()));
+    end else begin
+      figure = real'(packet_start[first + count] - packet_start[first]) / real'(count);
+      $display("FIGURE cycles_per_packet %0.2f", figure);
+    end
+  endtask
+
+  // Background traffic for the reset run
+  bit traffic_on = 0;
+
+  task automatic traffic(int conns);
+    while (traffic_on) begin
+      int s = $urandom_range(0, conns - 1);
+      if ($urandom_range(0, 3) == 0) ack(s, $urandom_range(1, 12));
+      stage(s, $urandom_range(200, 2048));
+      while (desc_q.size() > 4) @(negedge clk);
+    end
+  endtask
+
+  // Reset in mid-traffic with transfers at the edges around it
+  task automatic test_reset();
+    beat_t beat;
+    logic [127:0] w0;
+    logic [127:0] w1;
+
+    for (int c = 0; c < 8; c++) begin
+      conn_init(c, 600 + 100 * c, 0, CREDIT_MAX);
+      stream_init(c, c, c % 3, CREDIT_MAX, 0, 4 * c + 1);
+    end
+    stream_init(21, 9, 0, CREDIT_MAX, 0, 901);
+    stream_init(22, 9, 0, CREDIT_MAX, 0, 902);
+
+    // Slot 14 keeps its payload across the reset
+    pool.delete(pool.size() - 1);
+    pool.delete(pool.size() - 1);
+    for (int b = 0; b < 2; b++) begin
+      beat = '{default: 0};
+      beat.addr = 10'(14 * 64 + b);
+      for (int k = 0; k < 32; k++) beat.data[8*k +: 8] = pay(21, b * 32 + k);
+      dma_q.push_back(beat);
+    end
+
+    traffic_on = 1;
+    fork
+      traffic(8);
+    join_none
+    while (packets < 12) @(negedge clk);
+    traffic_on = 0;
+    wait_quiet();
+    while (!(pkt_tvalid && sent_valid)) @(negedge clk);
+
+    // Transfers at E0-1 and E0
+    manual_dma = 1;
+    reserved[14] = 1;
+    reserved[15] = 1;
+    global_write(0, 11);
+    global_write(0, 22);
+    global_write(0, 33);
+    global_write(0, 44);
+    dma_valid = 1;
+    dma_addr = 10'(14 * 64 + 2);
+    for (int k = 0; k < 32; k++) dma_data[8*k +: 8] = pay(21, 64 + k);
+    @(negedge clk);
+    rst_n = 0;
+    dma_addr = 10'(14 * 64 + 1);
+    dma_data = {8{32'hdeadbeef}};
+    @(negedge clk);
+    dma_addr = 10'(14 * 64);
+    wait_cycles(3);
+
+    // DMA from E1 on into slot 15
+    rst_n = 1;
+    for (int b = 0; b < 3; b++) begin
+      dma_addr = 10'(15 * 64 + b);
+      for (int k = 0; k < 32; k++) dma_data[8*k +: 8] = pay(22, b * 32 + k);
+      @(negedge clk);
+    end
+    dma_valid = 0;
+    manual_dma = 0;
+
+    if (desc_at_e0 == 0 || desc_before_e0 == 0)
+      error($sformatf("descriptor transfers at E0-1 %0d and E0 %0d, both needed", desc_before_e0, desc_at_e0));
+    if (pkt_near_e0 == 0 || sent_near_e0 == 0) error("no packet or record transfer pending at E0");
+
+    // Queued during the sweep, so the first word goes at the first ready edge
+    for (int c = 0; c < 4; c++) begin
+      conn_init(c, 700, 100, CREDIT_MAX);
+      stream_init(c, c, 0, CREDIT_MAX, 0, 4 * c + 1);
+    end
+    conn_init(9, 1000, 0, CREDIT_MAX);
+    stream_init(21, 9, 0, CREDIT_MAX, 0, 901);
+    stream_init(22, 9, 1, CREDIT_MAX, 0, 902);
+    for (int i = 0; i < 2; i++) begin
+      w0 = '0;
+      w0[127:124] = 1;
+      w0[9:0] = 9;
+      w0[19:10] = 10'(21 + i);
+      w0[23:20] = 4'(14 + i);
+      w0[35:24] = 96;
+      w0[36] = 1;
+      w1 = '0;
+      w1[61:0] = 62'(901 + i);
+      desc_q.push_back({1'b0, w0});
+      desc_q.push_back({1'b1, w1});
+      stream_end[21 + i] = 96;
+    end
+    while (sweep_next != -1) @(negedge clk);
+    reserved[14] = 0;
+    reserved[15] = 0;
+    if (pool.size() != 14) error($sformatf("%0d slots free after the reset sweep, 14 expected", pool.size()));
+
+    for (int i = 0; i < 12; i++) begin
+      stage(i % 4, $urandom_range(100, 1500));
+      if (i % 3 == 0) ack(i % 4, 6);
+    end
+    wait_drained(20000);
+  endtask
+
+  // Random traffic against long ready stalls
+  task automatic test_backpressure();
+    int conns = 8;
+    global_write(0, 28);
+    for (int c = 0; c < conns; c++) begin
+      conn_init(c, $urandom_range(64, 2047), $urandom_range(0, 1000), CREDIT_MAX);
+      stream_init(2 * c, c, $urandom_range(0, 7), CREDIT_MAX, 0, 8 * c);
+      stream_init(2 * c + 1, c, $urandom_range(0, 7), CREDIT_MAX, $urandom_range(0, 5000), 8 * c + 4);
+    end
+    tready_pct = 80;
+    sent_pct = 80;
+    stall_len = 300;
+    stall_gap = 300;
+    for (int i = 0; i < 36; i++) begin
+      int s = $urandom_range(0, 2 * conns - 1);
+      case ($urandom_range(0, 5))
+        0: ack(stream_conn[s], $urandom_range(1, 12));
+        1: ctl(stream_conn[s], $urandom_range(1, 12));
+        2: begin
+          stage_retx(s, retx_next, $urandom_range(0, 100000), $urandom_range(1, 2048), $urandom_range(0, 1));
+          retx_next = (retx_next + 1) % 1024;
+        end
+        default: stage(s, $urandom_range(1, 2048));
+      endcase
+    end
+    wait_drained(30000);
+  endtask
+
+  // Credit exhaustion, refill races, retransmission without credit
+  task automatic test_credit();
+    for (int d = 0; d < 6; d++) begin
+      conn_init(10 + d, 500, 0, 300);
+      stream_init(10 + d, 10 + d, 0, CREDIT_MAX, 0, 40 + 4 * d);
+      conn_init(20 + d, 500, 0, CREDIT_MAX);
+      stream_init(20 + d, 20 + d, 0, 300, 0, 80 + 4 * d);
+    end
+
+    // Refill close to the last decision, at several phases
+    for (int d = 0; d < 6; d++) begin
+      stage(10 + d, 1000);
+      stage(20 + d, 1000);
+      wait_quiet();
+      wait_cycles(2 * d);
+      conn_credit(10 + d, 700);
+      stream_credit(20 + d, 20 + d, 700);
+    end
+    wait_drained(20000);
+
+    // Retransmission with no connection credit
+    conn_init(30, 1200, 0, 0);
+    stream_init(30, 30, 0, CREDIT_MAX, 0, 120);
+    stream_hold[30] = 1;
+    stage_retx(30, 5, 0, 500, 0);
+    stage(30, 800);
+    wait_quiet();
+    wait_cycles(400);
+    if (stream_next[30] != 0) error("new data sent with zero connection credit");
+    if (t_consumed[retx_open[retx_open.size() - 1]] != 500) error("retransmission not sent with zero connection credit");
+    conn_credit(30, 300);
+    wait_quiet();
+    release_stream(30);
+    stream_hold[30] = 1;
+    wait_cycles(600);
+    if (stream_next[30] != 300)
+      error($sformatf("%0d bytes sent on 300 bytes of credit after a retransmission", stream_next[30]));
+    conn_credit(30, 500);
+    wait_quiet();
+    release_stream(30);
+
+    // A stream without credit must not hold up the next one
+    conn_init(40, 800, 0, CREDIT_MAX);
+    stream_init(40, 40, 0, 0, 0, 160);
+    stream_init(41, 40, 0, CREDIT_MAX, 0, 164);
+    stream_hold[40] = 1;
+    stage(40, 600);
+    stage(41, 600);
+    wait_quiet();
+    wait_cycles(500);
+    if (stream_next[41] != 600) error("stream blocked behind a stream without credit");
+    if (stream_next[40] != 0) error("stream without credit sent data");
+    stream_credit(40, 40, 600);
+    wait_quiet();
+    release_stream(40);
+    wait_drained(20000);
+  endtask
+
+  // Packet space below the next frame, all loaded before the scheduler runs
+  task automatic test_space();
+    strict = 1;
+    global_write(1, 0);
+
+    // ACK or control frame that misses by its size, 0, 1 or size-1 bytes left
+    for (int k = 0; k < 2; k++) begin
+      int c = 100 + 3 * k;
+      conn_init(c, 64, 0, CREDIT_MAX);
+      conn_init(c + 1, 64, 0, CREDIT_MAX);
+      conn_init(c + 2, 64, 0, CREDIT_MAX);
+      repeat (5) ack(c, 12);
+      ack(c, 4);
+      repeat (5) ack(c + 1, 12);
+      ack(c + 1, 3);
+      repeat (4) ack(c + 2, 12);
+      ack(c + 2, 9);
+      if (k == 0) begin
+        ack(c, 8);
+        ack(c + 1, 2);
+        ack(c + 2, 8);
+      end else begin
+        ctl(c, 8);
+        ctl(c + 1, 2);
+        ctl(c + 2, 8);
+      end
+      exp_len[c] = '{64, 8};
+      exp_len[c + 1] = '{63, 2};
+      exp_len[c + 2] = '{57, 8};
+    end
+
+    // STREAM frame with 0, 1, 3 and 4 bytes left
+    for (int k = 0; k < 4; k++) begin
+      int c = 106 + k;
+      int left = (k == 0) ? 0 : (k == 1) ? 1 : k + 1;
+      conn_init(c, 64, 0, CREDIT_MAX);
+      stream_init(c, c, 0, CREDIT_MAX, 0, 4 * k + 2);
+      repeat (5) ack(c, 12);
+      if (4 - left > 0) ack(c, 4 - left);
+      stage(c, 100, 1);
+      exp_len[c] = '{64 - left};
+    end
+
+    // Second STREAM frame with a long header and one byte short of it
+    conn_init(110, 64, 0, CREDIT_MAX);
+    stream_init(110, 110, 0, CREDIT_MAX, 0, 30);
+    stream_init(111, 110, 0, CREDIT_MAX, 20000, 300);
+    stage(110, 52);
+    stage(111, 40);
+    exp_len[110] = '{56};
+
+    wait_quiet();
+    global_write(1, 1);
+    wait_drained(20000);
+  endtask
+
+  // Tails, restaging and chained slots
+  task automatic test_slots();
+    global_write(0, 40);
+    conn_init(60, 1200, 0, CREDIT_MAX);
+    conn_init(61, 500, 0, CREDIT_MAX);
+    conn_init(62, 300, 0, CREDIT_MAX);
+    stream_init(60, 60, 0, CREDIT_MAX, 0, 0);
+    stream_init(61, 60, 1, CREDIT_MAX, 0, 4);
+    stream_init(62, 61, 0, CREDIT_MAX, 0, 8);
+    stream_init(63, 62, 0, CREDIT_MAX, 0, 12);
+    stage(60, 2000);
+    stage(60, 2048);
+    stage(61, 1);
+    ack(60, 10);
+    stage(62, 1500);
+    stage(62, 1500);
+    ack(61, 7);
+    ctl(61, 3);
+    stage(63, 700, 1);
+    for (int i = 0; i < 10; i++) begin
+      ack(60 + i % 3, $urandom_range(1, 12));
+      stage(60 + i % 4, $urandom_range(1, 2048));
+    end
+    stage_retx(60, 9, 0, 1300);
+    wait_drained(30000);
+  endtask
+
+  // Varint sizes, both control banks and the last packet number
+  task automatic test_ids();
+    longint unsigned ids[6] = '{5, 300, 1204, 20000, 64'h8000_0007, 64'h3FFF_FFFF_FFFF_FFFF};
+    longint unsigned offsets[6] = '{0, 100, 70000, 64'h2_0000_0000, 16383, 64'h3FFF_FFFF};
+    logic [127:0] w;
+
+    strict = 1;
+    global_write(1, 0);
+    conn_init(200, 1500, 0, CREDIT_MAX);
+    for (int i = 0; i < 6; i++) begin
+      stream_init(200 + i, 200, i % 2, CREDIT_MAX, offsets[i], ids[i]);
+      stage(200 + i, 100 + 37 * i, i % 2);
+    end
+    control(200, 5, 1, 6);
+    control(200, 300, 1, 11);
+    control(200, 7, 0, 9);
+    control(200, 400, 0, 12);
+    control(200, 511, 1, 1);
+
+    // Packet numbers run out after three packets
+    conn_init(201, 200, PN_LAST - 3, CREDIT_MAX);
+    stream_init(210, 201, 0, CREDIT_MAX, 0, 9);
+    stream_hold[210] = 1;
+    exempt[201] = 1;
+    stage(210, 1000);
+
+    // Malformed messages are dropped whole
+    conn_init(202, 300, 0, 0);
+    stream_init(220, 202, 0, CREDIT_MAX, 0, 13);
+    stream_hold[220] = 1;
+    exempt[202] = 1;
+    stage(220, 200);
+    w = '0;
+    w[127:124] = 5;
+    w[9:0] = 202;
+    w[57:10] = 1000;
+    desc_q.push_back({1'b0, w});
+    desc_q.push_back({1'b1, 128'h0});
+    w[127:124] = 4'hf;
+    desc_q.push_back({1'b0, w});
+    desc_q.push_back({1'b0, w});
+    desc_q.push_back({1'b1, w});
+    ack(202, 5);
+
+    wait_quiet();
+    global_write(1, 1);
+    wait_drained(20000);
+    if (conn_exhausted[201] != 1 || conn_pn[201] != PN_LAST)
+      error($sformatf("PN_EXHAUSTED records %0d, next packet number %0h", conn_exhausted[201], conn_pn[201]));
+    if (stream_next[220] != 0) error("malformed credit message took effect");
+  endtask
+
+  // DMA on every cycle with short payloads, all from bank 0
+  task automatic test_staging();
+    filler_dma = 1;
+    for (int c = 0; c < 16; c++) begin
+      conn_init(c, $urandom_range(64, 400), 0, CREDIT_MAX);
+      stream_init(c, c, 0, CREDIT_MAX, $urandom_range(0, 200), 4 * c + 3);
+    end
+    for (int i = 0; i < 120; i++) stage(i % 16, $urandom_range(1, 40));
+    wait_drained(20000);
+    filler_dma = 0;
+  endtask
+
+  // Run selection
+  initial begin
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    model_clear();
+    for (int i = 0; i < 1024; i++) begin
+      entry_next[i] = 0;
+      exempt[i] = 0;
+    end
+    void'($value$plusargs("test=%s", test_name));
+    reset_block(4);
+
+    case (test_name)
+      "workload": test_workload();
+      "reset": test_reset();
+      "backpressure": test_backpressure();
+      "credit": test_credit();
+      "space": test_space();
+      "slots": test_slots();
+      "ids": test_ids();
+      "staging": test_staging();
+      default: error($sformatf("unknown test %s", test_name));
+    endcase
+    check_tickets();
+    finish_run();
+  end

@@ -1,0 +1,26 @@
+# Falun-QTX
+
+Falun-QTX is the QUIC transmit frame scheduler and packetizer of one port of a 2x200G NIC. It takes descriptors and configuration from the host queue manager, schedules connections round robin, fills packets with ACK, control, retransmitted and new STREAM frames within the flow-control credits, and sends them as 256-bit AXI4-Stream beats to the AEAD engine. It is one flat ASAP7 block at 800 MHz with 18 single-port SRAM macros.
+
+No layout picture yet: the design has not been placed.
+
+## Targets and results
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Clock, SS 0.63 V 100 C | 1.25 ns | not measured yet | none |
+| Cells | at most 96,000 (plan 48,000) | not measured yet | none |
+| Throughput (`bench_cycles_per_packet`) | at most 38 | not measured yet | none |
+| SLVT share | at most 28% | not measured yet | none |
+| Static IR drop per rail | at most 3% | not measured yet | none |
+| Credit loop | at most 5 cycles | assertion in the selector, not run yet | none |
+
+## Status
+
+Nothing is signed off. This tree holds the port contract (doc/interface.rst), the first RTL of the units, the testbench in progress, the constraints and the sign-off configuration. Open: the RTL is incomplete and has not passed the testbench, the flow through placement, the specification (doc/plan.rst), the review table, the protocol models, scan, clock tree, routing and every layout check. The misses that sign-off reports stand in signoff/pending.
+
+## Use
+
+Required tools, as installed on the build machine: `signoff` (the project's sign-off command), Yosys with read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
+
+The test command is `make ci`, which runs the reference model's tests and `signoff run signoff/qtx.toml --only lock,design,bench`. `.ci/run` installs pytest and calls it.
