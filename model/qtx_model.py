@@ -556,7 +556,7 @@ class TraceChecker:
             start = values["slot"] * SLOT_BYTES
             entry = Staged(data=bytes(self.staging[start:start + values["length"]]), **values)
             entry.used = 0
-            entry.whole = False
+            entry.retransmit = opcode == RETX_RANGE
             self.slot_users.setdefault(entry.slot, []).append(entry)
             if opcode == NEW_DATA:
                 self.staged.setdefault(entry.index, []).append(entry)
@@ -603,7 +603,6 @@ class TraceChecker:
         bytes_sent = dict.fromkeys(self.inits, 0)
         offsets = {index: init["offset"] for index, init in self.stream_inits.items()}
         new_bytes = {}
-        stream_bytes = {}
         for number, packet in enumerate(packets):
             conn, pn, data = packet.conn, packet.pn, packet.data
             where = f"packet {number} (conn {conn}, pn {pn})"
@@ -633,7 +632,7 @@ class TraceChecker:
                     position = self.check_control(where, record, data, position)
                 else:
                     position = self.check_stream(where, record, data, position, offsets,
-                                                 new_bytes, stream_bytes)
+                                                 new_bytes)
             if position != len(data) or record.length != len(data):
                 self.fail(f"{where}: frames cover {position} bytes, close record says "
                           f"{record.length}")
@@ -668,7 +667,7 @@ class TraceChecker:
             self.fail(f"{where}: bytes of entry {entry} differ")
         return position + len(frame)
 
-    def check_stream(self, where, record, data, position, offsets, new_bytes, stream_bytes):
+    def check_stream(self, where, record, data, position, offsets, new_bytes):
         if position >= len(data) or data[position] not in (0x0E, 0x0F):
             raise TraceError(f"{where}: byte {position} is not a STREAM type 0x0e or 0x0f")
         fin = data[position] & 1
@@ -714,11 +713,9 @@ class TraceChecker:
             if record.released != int(ends):
                 self.fail(f"{where}: released {record.released} wrong")
             if ends:
-                entry.whole = True
                 self.retx[record.conn].popleft()
         elif record.released:
             self.fail(f"{where}: new data marked released")
-        stream_bytes[record.index] = offset + length
         return position + length
 
     def check_slots(self, slot_returns):
@@ -733,7 +730,7 @@ class TraceChecker:
             returned[slot] = count + 1
             if entry.used != used:
                 self.fail(f"slot {slot} returned with {used} used, frames took {entry.used}")
-            if isinstance(entry.stream, int) and entry in self.retx.get(entry.conn, ()):
+            if entry.retransmit and entry in self.retx.get(entry.conn, ()):
                 self.fail(f"slot {slot} returned before its range was sent whole")
 
     def compare(self, packets, records, slot_returns):

@@ -25,7 +25,6 @@ module qtx_ingest (
 );
 
   localparam logic [3:0] OP_NEW_DATA = 4'd1;
-  localparam logic [3:0] OP_RETX_RANGE = 4'd2;
   localparam logic [3:0] OP_CTRL_FRAME = 4'd3;
   localparam logic [3:0] OP_STREAM_CREDIT = 4'd4;
   localparam logic [3:0] OP_GLOBAL_WRITE = 4'd8;

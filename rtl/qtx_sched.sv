@@ -60,13 +60,17 @@ module qtx_sched (
       .gated_clk(group_clock[group])
     );
 
+    logic [GROUP_BITS-1:0] bits;
+
     always_ff @(posedge group_clock[group]) begin
       if (!reset_n) begin
-        ready_map[group] <= '0;
+        bits <= '0;
       end else begin
-        ready_map[group][ready_write_conn[4:0]] <= ready_write_value;
+        bits[ready_write_conn[4:0]] <= ready_write_value;
       end
     end
+
+    assign ready_map[group] = bits;
 
     assign group_any[group] = |ready_map[group];
   end

@@ -299,16 +299,18 @@ module qtx_select (
   logic any_stream;
   logic [10:0] room;
   logic [47:0] credit_now;
+  logic [79:0] heads_now;
 
   assign context_now = c1_forward ? context_hold : context_t'(context_read[c1_conn[9:8]]);
   assign room = context_now.max_size - packet_used;
   assign credit_now = context_now.credit;
+  assign heads_now = context_now.stream_head;
 
   always_comb begin
     any_stream = 1'b0;
     stream_priority = '0;
     for (int level = 7; level >= 0; level--) begin
-      if (context_now.stream_head[level] != '0) begin
+      if (heads_now[level * 10 +: 10] != '0) begin
         any_stream = 1'b1;
         stream_priority = 3'(level);
       end
@@ -327,7 +329,7 @@ module qtx_select (
         entry_index = context_now.retx_head;
       end else if (any_stream) begin
         entry_kind = ENTRY_STREAM;
-        entry_index = context_now.stream_head[stream_priority];
+        entry_index = heads_now[stream_priority * 10 +: 10];
       end
     end else if (c1_opcode == OP_NEW_DATA || c1_opcode == OP_STREAM_CREDIT || c1_opcode == OP_STREAM_INIT) begin
       entry_kind = ENTRY_STREAM;
@@ -337,9 +339,9 @@ module qtx_select (
 
   // Payload room for each pair of stream ID and offset sizes, so C2 only selects.
   // A length of 64 or more takes a two-byte length field, hence the step at 64.
-  logic [10:0] room_table [16];
+  logic [175:0] room_table;
   logic [15:0] room_table_fits;
-  logic [10:0] room_c2 [16];
+  logic [175:0] room_c2;
   logic [15:0] room_fits_c2;
 
   always_comb begin
@@ -347,7 +349,7 @@ module qtx_select (
       logic [11:0] payload;
       payload = {1'b0, room} - 12'(2 + (1 << code[3:2]) + (1 << code[1:0]));
       room_table_fits[code] = !payload[11] && payload != '0;
-      room_table[code] = payload[10:0] >= 11'd64 ? payload[10:0] - 11'd1 : payload[10:0];
+      room_table[code * 11 +: 11] = payload[10:0] >= 11'd64 ? payload[10:0] - 11'd1 : payload[10:0];
     end
   end
 
@@ -433,15 +435,27 @@ module qtx_select (
       .gated_clk(slot_clock[slot])
     );
 
+    logic [61:0] stored_id;
+    logic [1:0] stored_id_size;
+    logic [47:0] stored_offset;
+    logic [11:0] stored_length;
+    logic stored_fin;
+
     always_ff @(posedge slot_clock[slot]) begin
-      slot_stream_id[slot] <= update_stream_id;
-      slot_id_size[slot] <= update_id_size;
+      stored_id <= update_stream_id;
+      stored_id_size <= update_id_size;
       if (slot_fill[slot]) begin
-        slot_offset[slot] <= update_offset;
-        slot_length[slot] <= update_length;
-        slot_fin[slot] <= update_fin;
+        stored_offset <= update_offset;
+        stored_length <= update_length;
+        stored_fin <= update_fin;
       end
     end
+
+    assign slot_stream_id[slot] = stored_id;
+    assign slot_id_size[slot] = stored_id_size;
+    assign slot_offset[slot] = stored_offset;
+    assign slot_length[slot] = stored_length;
+    assign slot_fin[slot] = stored_fin;
 
     always_ff @(posedge clk) begin
       if (slot_link && slot_link_from == 4'(slot)) begin
@@ -486,9 +500,9 @@ module qtx_select (
   assign stream_entry = stream_t'(entry_word);
 
   assign frame_slot = c2_entry_kind == ENTRY_RETX ? retx_entry.slot : stream_entry.chain_head;
-  assign offset_size = varint_size(c2_entry_kind == ENTRY_RETX ? retx_entry.offset[47:0] : stream_entry.offset[47:0]);
+  assign offset_size = varint_size({14'd0, c2_entry_kind == ENTRY_RETX ? retx_entry.offset : stream_entry.offset});
   assign room_code = {slot_id_size[frame_slot], offset_size};
-  assign room_payload = room_c2[room_code];
+  assign room_payload = room_c2[room_code * 11 +: 11];
   assign room_fits = room_fits_c2[room_code];
 
   assign stream_credit = |stream_entry.credit[47:11] ? 11'h7ff : stream_entry.credit[10:0];
@@ -544,7 +558,6 @@ module qtx_select (
   logic [3:0] c3_slot;
   logic c3_fin;
   logic [9:0] c3_entry_index;
-  logic [1:0] c3_bank;
   logic [2:0] c3_priority;
   logic [127:0] entry_hold;
   logic entry_hold_clock;
@@ -557,7 +570,6 @@ module qtx_select (
     c3_slot <= frame_slot;
     c3_fin <= slot_fin[frame_slot] && {1'b0, stream_length} == slot_length[frame_slot];
     c3_entry_index <= c2_entry_index;
-    c3_bank <= c2_bank;
     c3_priority <= c2_priority;
   end
 
@@ -594,6 +606,10 @@ module qtx_select (
   logic advance_chain;
   logic sendable;
   logic [9:0] update_index;
+  logic [79:0] heads_hold;
+  logic [79:0] heads_next;
+
+  assign heads_hold = context_hold.stream_head;
 
   assign held_control = control_t'(entry_hold);
   assign held_retx = retx_t'(entry_hold);
@@ -621,6 +637,7 @@ module qtx_select (
     slot_link = 1'b0;
     slot_link_from = held_stream.chain_tail;
     c3_ends_packet = 1'b0;
+    heads_next = context_hold.stream_head;
 
     if (c3_decision) begin
       case (c3_outcome)
@@ -673,7 +690,7 @@ module qtx_select (
       end
       if (unlink_stream) begin
         stream_next.linked = 1'b0;
-        context_next.stream_head[c3_priority] = held_stream.next;
+        heads_next[c3_priority * 10 +: 10] = held_stream.next;
       end
     end else begin
       case (c3_opcode)
@@ -720,7 +737,7 @@ module qtx_select (
           context_next.bytes_sent = '0;
           context_next.pn = update_word0[60:21];
           context_next.max_size = update_word0[20:10];
-          context_next.stream_head = '0;
+          heads_next = '0;
           context_next.retx_head = '0;
           context_next.control_head = '0;
         end
@@ -741,10 +758,11 @@ module qtx_select (
       // Link at the head of its priority list
       if (link_stream && update_index != '0) begin
         stream_next.linked = 1'b1;
-        stream_next.next = context_hold.stream_head[link_priority];
-        context_next.stream_head[link_priority] = update_index;
+        stream_next.next = heads_hold[link_priority * 10 +: 10];
+        heads_next[link_priority * 10 +: 10] = update_index;
       end
     end
+    context_next.stream_head = heads_next;
   end
 
   assign slot_fill = c3_valid && !c3_decision && c3_opcode == OP_NEW_DATA ? SLOTS'(1) << update_slot : '0;

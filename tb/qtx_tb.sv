@@ -159,6 +159,7 @@ module qtx_tb;
   int stall_len = 0;
   int stall_gap = 0;
   bit filler_now = 0;
+  bit manual_ready = 0;
   int stall_count = 0;
   int stall_kind = 0;
   bit reserved[16];
@@ -735,8 +736,10 @@ module qtx_tb;
       stall_count = $urandom_range(stall_len / 2, stall_len);
       stall_kind = $urandom_range(0, 2);
     end
-    pkt_tready <= ($urandom_range(0, 99) < tready_pct) && !(stall_count > 0 && stall_kind != 1);
-    sent_ready <= ($urandom_range(0, 99) < sent_pct) && !(stall_count > 0 && stall_kind != 0);
+    if (!manual_ready) begin
+      pkt_tready <= ($urandom_range(0, 99) < tready_pct) && !(stall_count > 0 && stall_kind != 1);
+      sent_ready <= ($urandom_range(0, 99) < sent_pct) && !(stall_count > 0 && stall_kind != 0);
+    end
   end
 
   // Queue manager background, restages tails

@@ -58,9 +58,12 @@
   task automatic traffic(int conns);
     while (traffic_on) begin
       int s = $urandom_range(0, conns - 1);
+      if (pool.size() == 0 || desc_q.size() > 4) begin
+        @(negedge clk);
+        continue;
+      end
       if ($urandom_range(0, 3) == 0) ack(s, $urandom_range(1, 12));
       stage(s, $urandom_range(200, 2048));
-      while (desc_q.size() > 4) @(negedge clk);
     end
   endtask
 
@@ -94,19 +97,28 @@
     while (packets < 12) @(negedge clk);
     traffic_on = 0;
     wait_quiet();
-    while (!(pkt_tvalid && sent_valid)) @(negedge clk);
+    while (!pkt_tvalid) @(negedge clk);
 
-    // Transfers at E0-1 and E0
-    manual_dma = 1;
-    reserved[14] = 1;
-    reserved[15] = 1;
+    // Hold records back so that some are taken at E0-1 and at E0
+    manual_ready = 1;
+    pkt_tready = 1;
+    sent_ready = 0;
+    while (!sent_valid) @(negedge clk);
+    wait_cycles(8);
     global_write(0, 11);
     global_write(0, 22);
     global_write(0, 33);
     global_write(0, 44);
+    @(negedge clk);
+
+    // Edge E0-1 keeps its DMA beat, E0 and later drop theirs
+    manual_dma = 1;
+    sent_ready = 1;
     dma_valid = 1;
     dma_addr = 10'(14 * 64 + 2);
     for (int k = 0; k < 32; k++) dma_data[8*k +: 8] = pay(21, 64 + k);
+    reserved[14] = 1;
+    reserved[15] = 1;
     @(negedge clk);
     rst_n = 0;
     dma_addr = 10'(14 * 64 + 1);
@@ -124,6 +136,7 @@
     end
     dma_valid = 0;
     manual_dma = 0;
+    manual_ready = 0;
 
     if (desc_at_e0 == 0 || desc_before_e0 == 0)
       error($sformatf("descriptor transfers at E0-1 %0d and E0 %0d, both needed", desc_before_e0, desc_at_e0));

@@ -105,7 +105,11 @@ end;
 procedure PopDescriptor();
 begin
   for i := 0 to DESC_DEPTH - 2 do
-    desc_queue[i] := desc_queue[i + 1];
+    if i + 1 < desc_count then
+      desc_queue[i] := desc_queue[i + 1];
+    else
+      undefine desc_queue[i];
+    end;
   end;
   undefine desc_queue[DESC_DEPTH - 1];
   desc_count := desc_count - 1;
@@ -133,7 +137,11 @@ end;
 procedure ChainPop(c: conn_t);
 begin
   for i := 0 to SLOTS - 2 do
-    chain[c][i] := chain[c][i + 1];
+    if i + 1 < chain_count[c] then
+      chain[c][i] := chain[c][i + 1];
+    else
+      undefine chain[c][i];
+    end;
   end;
   undefine chain[c][SLOTS - 1];
   chain_count[c] := chain_count[c] - 1;
@@ -408,7 +416,11 @@ var c: conn_t;
 begin
   r := free_queue[0];
   for i := 0 to SLOTS - 2 do
-    free_queue[i] := free_queue[i + 1];
+    if i + 1 < free_count then
+      free_queue[i] := free_queue[i + 1];
+    else
+      undefine free_queue[i];
+    end;
   end;
   undefine free_queue[SLOTS - 1];
   free_count := free_count - 1;
@@ -450,7 +462,11 @@ var k: record_kind_t;
 begin
   k := sent_queue[0];
   for i := 0 to SENT_DEPTH - 2 do
-    sent_queue[i] := sent_queue[i + 1];
+    if i + 1 < sent_count then
+      sent_queue[i] := sent_queue[i + 1];
+    else
+      undefine sent_queue[i];
+    end;
   end;
   undefine sent_queue[SENT_DEPTH - 1];
   sent_count := sent_count - 1;
