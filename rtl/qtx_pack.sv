@@ -6,7 +6,7 @@
 // because its length goes out on the first beat.
 module qtx_pack #(
   parameter int COMMAND_DEPTH = 8,
-  parameter int QUEUE_DEPTH = 6
+  parameter int QUEUE_DEPTH = 8
 ) (
   input logic clk,
   input logic rst_n,

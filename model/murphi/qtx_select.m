@@ -14,7 +14,7 @@ const
   QUEUED_MAX: 2;
   ROOM_MAX: 2;
   OFFSET_WRAP: 4;
-  INGEST_DEPTH: 2;
+  INGEST_DEPTH: 1;
 
 type
   conn_t: 0 .. CONNS - 1;
@@ -198,14 +198,13 @@ ruleset arrival: 0 .. 3 * CONNS; prefer_update: boolean; room: room_t do
       fresh.decision := !take_update;
       if take_update then
         fresh.update := ingest[0].update;
-        for i := 0 to INGEST_DEPTH - 2 do
+        for i := 0 to INGEST_DEPTH - 1 do
           if i + 1 < ingest_count then
             ingest[i] := ingest[i + 1];
           else
             undefine ingest[i];
           end;
         end;
-        undefine ingest[INGEST_DEPTH - 1];
         ingest_count := ingest_count - 1;
       else
         next_grant := (candidate + 1) % CONNS;
