@@ -13,7 +13,7 @@
   "model": "model/qtx_model.py",
   "macros": ["fakeram7_256x256", "fakeram_256x128"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/qtx.sdc"]},
+  "flow": {"config": "Makefile", "sdc": ["flow/qtx.sdc"]},
   "goal": {"figure": "bench_cycles_per_packet", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
