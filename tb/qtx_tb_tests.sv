@@ -101,6 +101,8 @@
 
     // Hold records back so that some are taken at E0-1 and at E0
     manual_ready = 1;
+    manual_dma = 1;
+    @(negedge clk);
     pkt_tready = 1;
     sent_ready = 0;
     while (!sent_valid) @(negedge clk);
@@ -112,7 +114,6 @@
     @(negedge clk);
 
     // Edge E0-1 keeps its DMA beat, E0 and later drop theirs
-    manual_dma = 1;
     sent_ready = 1;
     dma_valid = 1;
     dma_addr = 10'(14 * 64 + 2);

@@ -78,6 +78,8 @@ var
   chain_count: array [conn_t] of 0 .. SLOTS;
   send_offset: array [conn_t] of offset_t;
   stream_credit: array [conn_t] of credit_t;
+  packer_queue: array [0 .. SLOTS - 1] of slot_t;
+  packer_count: 0 .. SLOTS;
   retx_held: boolean;
   retx_conn: conn_t;
   retx_slot: slot_t;
@@ -132,7 +134,16 @@ begin
   sent_count := sent_count + 1;
 end;
 
--- Hand the head slot of a chain to the packer
+-- Queue a slot behind the packer's reads
+
+procedure PackerPush(s: slot_t);
+begin
+  block_slot[s].pending := true;
+  packer_queue[packer_count] := s;
+  packer_count := packer_count + 1;
+end;
+
+-- Take the head slot off a chain
 
 procedure ChainPop(c: conn_t);
 begin
@@ -229,7 +240,7 @@ end;
 -- The peer raises credit only once the sender has used what it had and no
 -- slot of the stream is out, so every credit block is seen by the block.
 
-ruleset c: conn_t do
+ruleset c: conn_t; n: length_t do
   rule "grant stream credit"
     host_credit[c] = 0 & host_sent[c] < STREAM_BYTES
     & HostSlotsOut(c) = 0 & desc_count < DESC_DEPTH
@@ -239,8 +250,9 @@ ruleset c: conn_t do
     undefine d;
     d.opcode := STREAM_CREDIT;
     d.conn := c;
+    d.length := n;
     SendDescriptor(d);
-    host_credit[c] := 1;
+    host_credit[c] := n;
   end;
 end;
 
@@ -315,8 +327,10 @@ begin
     ctrl_conn := d.conn;
 
   case STREAM_CREDIT:
-    if stream_credit[d.conn] < CREDIT_MAX then
-      stream_credit[d.conn] := stream_credit[d.conn] + 1;
+    if stream_credit[d.conn] + d.length > CREDIT_MAX then
+      stream_credit[d.conn] := CREDIT_MAX;
+    else
+      stream_credit[d.conn] := stream_credit[d.conn] + d.length;
     end;
 
   case STREAM_INIT:
@@ -355,7 +369,7 @@ ruleset room: length_t do
     block_slot[retx_slot].used := block_slot[retx_slot].used + n;
 
     if retx_left = 0 then
-      block_slot[retx_slot].pending := true;
+      PackerPush(retx_slot);
       retx_held := false;
       undefine retx_conn;
       undefine retx_slot;
@@ -378,7 +392,6 @@ ruleset c: conn_t; room: length_t do
   begin
     s := chain[c][0];
     ChainPop(c);
-    block_slot[s].pending := true;
 
     if block_slot[s].offset = send_offset[c] & stream_credit[c] > 0 then
       n := block_slot[s].length;
@@ -392,18 +405,28 @@ ruleset c: conn_t; room: length_t do
       send_offset[c] := send_offset[c] + n;
       block_slot[s].used := n;
     end;
+    PackerPush(s);
   end;
 end;
 
 -- Packer: last beat read, slot goes back
+-- The packer reads frames in the order they were made, so returns leave in
+-- that order too. The queue manager relies on this to count sent bytes.
 
-ruleset s: slot_t do
-  rule "packer releases slot"
-    block_slot[s].held & block_slot[s].pending
-  ==>
-  begin
-    ReturnSlot(s);
+rule "packer releases slot"
+  packer_count > 0
+==>
+begin
+  ReturnSlot(packer_queue[0]);
+  for i := 0 to SLOTS - 2 do
+    if i + 1 < packer_count then
+      packer_queue[i] := packer_queue[i + 1];
+    else
+      undefine packer_queue[i];
+    end;
   end;
+  undefine packer_queue[SLOTS - 1];
+  packer_count := packer_count - 1;
 end;
 
 -- Queue manager: slot comes back
@@ -510,6 +533,8 @@ begin
     host_credit[c] := 0;
   end;
 
+  undefine packer_queue;
+  packer_count := 0;
   retx_held := false;
   undefine retx_conn;
   undefine retx_slot;

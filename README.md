@@ -17,7 +17,7 @@ No layout picture yet: the design has not been placed.
 
 ## Status
 
-Nothing is signed off. This tree holds the port contract (doc/interface.rst), the first RTL of the units, the testbench in progress, the constraints and the sign-off configuration. Open: the RTL is incomplete and has not passed the testbench, the flow through placement, the specification (doc/plan.rst), the review table, the protocol models, scan, clock tree, routing and every layout check. The misses that sign-off reports stand in signoff/pending.
+Nothing is signed off. This tree holds the port contract (doc/interface.rst), the whole first RTL, the testbench, the constraints and the sign-off configuration. At commit 17df63f, `signoff run signoff/qtx.toml --only lock,design,bench` passes lock and design. Every bench run fails at the slot returns after reset, which is listed open. Also open are the flow through placement, the specification (doc/plan.rst), the review table, the protocol models, scan, clock tree, routing and every layout check. The misses that sign-off reports stand in signoff/pending.
 
 ## Use
 
