@@ -557,6 +557,7 @@ class TraceChecker:
             entry = Staged(data=bytes(self.staging[start:start + values["length"]]), **values)
             entry.used = 0
             entry.retransmit = opcode == RETX_RANGE
+            entry.returned = None
             self.slot_users.setdefault(entry.slot, []).append(entry)
             if opcode == NEW_DATA:
                 self.staged.setdefault(entry.index, []).append(entry)
@@ -589,8 +590,9 @@ class TraceChecker:
         try:
             records = [record if isinstance(record, Record) else Record.unpack(record)
                        for record in records]
+            self.pair_slots(slot_returns)
             self.check_packets(packets, records)
-            self.check_slots(slot_returns)
+            self.check_slots()
             if strict:
                 self.compare(packets, records, slot_returns)
         except (TraceError, ValueError) as error:
@@ -701,7 +703,7 @@ class TraceChecker:
         start = offset - entry.offset
         if stream_id != entry.stream_id:
             self.fail(f"{where}: stream ID {stream_id}, descriptor gave {entry.stream_id}")
-        if start < entry.used or start + length > entry.length:
+        if start != entry.used or start + length > entry.length:
             raise TraceError(f"{where}: frame {offset}+{length} outside its staged range")
         if payload != entry.data[start:start + length]:
             self.fail(f"{where}: payload at offset {offset} differs from staging")
@@ -718,20 +720,27 @@ class TraceChecker:
             self.fail(f"{where}: new data marked released")
         return position + length
 
-    def check_slots(self, slot_returns):
+    def pair_slots(self, slot_returns):
         returned = {}
         for slot, used in slot_returns:
             count = returned.get(slot, 0)
             users = self.slot_users.get(slot, [])
+            returned[slot] = count + 1
             if count >= len(users):
                 self.fail(f"slot {slot} returned more often than it was named")
-                continue
-            entry = users[count]
-            returned[slot] = count + 1
-            if entry.used != used:
-                self.fail(f"slot {slot} returned with {used} used, frames took {entry.used}")
-            if entry.retransmit and entry in self.retx.get(entry.conn, ()):
-                self.fail(f"slot {slot} returned before its range was sent whole")
+            else:
+                users[count].returned = used
+
+    def check_slots(self):
+        for slot, users in sorted(self.slot_users.items()):
+            for entry in users:
+                if entry.returned is None:
+                    continue
+                if entry.used != entry.returned:
+                    self.fail(f"slot {slot} returned with {entry.returned} used, frames took "
+                              f"{entry.used}")
+                if entry.retransmit and entry.used != entry.length:
+                    self.fail(f"slot {slot} returned before its range was sent whole")
 
     def compare(self, packets, records, slot_returns):
         model = Model()
@@ -764,3 +773,128 @@ class TraceChecker:
 
 def check_trace(events, packets, records, slot_returns, strict=False):
     return TraceChecker(events).check(packets, records, slot_returns, strict)
+
+
+# Built-in scenarios
+
+def payload(seed, length):
+    return bytes((seed * 31 + number * 7) & 0xFF for number in range(length))
+
+
+def scenario_basic():
+    data = payload(1, 1900)
+    events = descriptor_events(global_write(0, 28))
+    events += descriptor_events(conn_init(3, 1200, 100, 1 << 20))
+    events += descriptor_events(stream_init(40, 3, 0, 1 << 20, 0))
+    events += dma_events(0, data[:1000]) + dma_events(1, data[1000:])
+    events += descriptor_events(new_data(3, 40, 0, 1000, 0, 1204))
+    events += descriptor_events(new_data(3, 40, 1, 900, 1000, 1204, fin=1))
+    events += descriptor_events(ctrl_frame(3, 5, b"\x1e", ack=False))
+    events += descriptor_events(ctrl_frame(3, 9, bytes([2, 7, 1, 0, 3]), ack=True))
+    events += [("run",)]
+
+    # The second slot went back with 181 bytes used, so the tail is staged again
+    events += dma_events(1, data[1181:])
+    events += descriptor_events(new_data(3, 40, 1, 719, 1181, 1204, fin=1))
+    return events
+
+
+def scenario_credit():
+    events = descriptor_events(conn_init(1, 300, 0, 0))
+    events += descriptor_events(stream_init(8, 1, 2, 100, 5000))
+    events += dma_events(2, payload(3, 700)) + dma_events(3, payload(4, 500))
+    events += descriptor_events(retx_range(1, 17, 2, 700, 64, 8, 70))
+    events += descriptor_events(new_data(1, 8, 3, 500, 5000, 70))
+    events += [("run",)]
+    events += descriptor_events(conn_credit(1, 1000))
+    events += dma_events(4, payload(5, 500))
+    events += descriptor_events(new_data(1, 8, 4, 500, 5000, 70))
+    return events
+
+
+def scenario_priority():
+    events = descriptor_events(global_write(0, 20))
+    for conn in (2, 6):
+        events += descriptor_events(conn_init(conn, 400, 7, 5000))
+    events += descriptor_events(stream_init(10, 2, 5, 50, 0))
+    events += descriptor_events(stream_init(11, 2, 1, 5000, 100))
+    events += descriptor_events(stream_init(12, 6, 0, 5000, 0))
+    stages = [(10, 0, 5, 120, 0), (11, 1, 6, 300, 200), (11, 1, 7, 300, 100),
+              (12, 2, 8, 900, 0), (10, 0, 9, 120, 120)]
+    for stream, seed, slot, length, offset in stages:
+        conn = 6 if stream == 12 else 2
+        events += dma_events(slot, payload(seed, length))
+        events += descriptor_events(new_data(conn, stream, slot, length, offset, 4 * stream))
+    return events
+
+
+def scenario_exhausted():
+    events = descriptor_events(conn_init(9, 64, PN_LIMIT - 2, 10000))
+    events += descriptor_events(stream_init(0, 9, 0, 10000, 1 << 40))
+    events += dma_events(10, payload(6, 200))
+    events += descriptor_events(new_data(9, 0, 10, 200, 1 << 40, 1 << 61))
+    return events
+
+
+SCENARIOS = {"basic": scenario_basic, "credit": scenario_credit,
+             "priority": scenario_priority, "exhausted": scenario_exhausted}
+
+
+def simulate(events):
+    model = Model()
+    model.apply(events)
+    model.run()
+    return model
+
+
+def selftest():
+    failures = 0
+    for name, make in SCENARIOS.items():
+        events = make()
+        model = simulate(events)
+        errors = check_trace(events, model.packets, [record.pack() for record in model.records],
+                             model.slot_returns, strict=True)
+        print(f"{name:10s} packets {len(model.packets):3d} records {len(model.records):3d} "
+              f"slot returns {len(model.slot_returns):3d} {'PASS' if not errors else 'FAIL'}")
+        for error in errors:
+            print(f"  {error}")
+        failures += bool(errors)
+
+    # The checker must reject a packet whose STREAM offset overlaps the previous frame.
+    events = scenario_basic()
+    model = simulate(events)
+    bad = model.packets[1]
+    broken = bytearray(bad.data)
+    broken[broken.index(0x0E) + 3] -= 1
+    packets = list(model.packets)
+    packets[1] = Packet(bad.conn, bad.pn, bytes(broken))
+    rejected = bool(check_trace(events, packets, model.records, model.slot_returns))
+    print(f"{'negative':10s} overlapping offset {'rejected' if rejected else 'ACCEPTED'}")
+    failures += not rejected
+    print(f"selftest {'PASS' if not failures else 'FAIL'}")
+    return failures
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--selftest", action="store_true", help="run the built-in scenarios")
+    parser.add_argument("--scenario", choices=sorted(SCENARIOS), help="print a scenario's output")
+    arguments = parser.parse_args()
+    if arguments.scenario:
+        model = simulate(SCENARIOS[arguments.scenario]())
+        for packet in model.packets:
+            print(f"packet conn {packet.conn} pn {packet.pn} length {len(packet.data)} "
+                  f"{packet.data[:24].hex()}")
+        for record in model.records:
+            print(f"record {record.pack():032x} {record}")
+        for slot, used in model.slot_returns:
+            print(f"slot {slot} used {used}")
+        return 0
+    if arguments.selftest:
+        return 1 if selftest() else 0
+    parser.print_help()
+    return 2
+
+
+if __name__ == "__main__":
+    sys.exit(main())

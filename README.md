@@ -24,3 +24,13 @@ Nothing is signed off. This tree holds the port contract (doc/interface.rst), th
 Required tools, as installed on the build machine: `signoff` (the project's sign-off command), Yosys with read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
 
 The test command is `make ci`, which runs the reference model's tests and `signoff run signoff/qtx.toml --only lock,design,bench`. `.ci/run` installs pytest and calls it.
+
+## Known weaknesses
+
+| Weakness | Effect |
+|---|---|
+| Lists are pushed at their head | Retransmission ranges, ACK before control, and streams of one priority are not served in arrival order |
+| Index 0 marks an empty list | Stream 0, retransmission entry 0 and control entry 0 cannot be used |
+| The packer starts a packet only once its close is queued, with an eight-command queue | A packet of more than seven frames before its close deadlocks the packer unless the selector limits it |
+| Each extra frame in a packet costs the packer one cycle | A two-frame packet takes 39 cycles, over the 38-cycle goal |
+| qtx_pack synthesizes to about 28,800 generic cells | Well over its 12,000-cell estimate |
