@@ -5,10 +5,10 @@ export TMPDIR := /tmp
 .PHONY: ci model-test bench-signoff
 
 # Continuous integration
-ci: bench-signoff
+ci: model-test bench-signoff
 
 model-test:
-	python3 -m pytest -q tests
+	python3 -m pytest -q -p no:cacheprovider tests
 
 bench-signoff:
 	signoff run signoff/qtx.toml --only lock,design,bench --out build/signoff/ci

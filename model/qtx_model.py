@@ -693,7 +693,8 @@ class TraceChecker:
                 raise TraceError(f"{where}: stream {record.index} offset {offset}, expected "
                                  f"{expected} (gap or overlap)")
             chain = [entry for entry in self.staged.get(record.index, [])
-                     if entry.offset == offset and not entry.used]
+                     if entry.offset == offset and not entry.used
+                     and entry.returned != 0]
             if not chain:
                 raise TraceError(f"{where}: stream {record.index} has no staged slot at {offset}")
             entry = chain[0]
@@ -833,6 +834,8 @@ def scenario_exhausted():
     events += descriptor_events(stream_init(0, 9, 0, 10000, 1 << 40))
     events += dma_events(10, payload(6, 200))
     events += descriptor_events(new_data(9, 0, 10, 200, 1 << 40, 1 << 61))
+    for entry in range(12):
+        events += descriptor_events(ctrl_frame(9, entry, bytes(range(entry, entry + 12)), True))
     return events
 
 
