@@ -48,6 +48,10 @@ module qtx (
   logic [2:0] desc_queue_count;
   logic [3:0] desc_pending;
 
+
+  // Ready follows the last slot return by one cycle
+  logic desc_open_q;
+  always_ff @(posedge clk) desc_open_q <= rst_n && desc_open;
   always_ff @(posedge clk) begin
     desc_taken <= rst_n && desc_valid && desc_ready;
     desc_data_q <= desc_data;
@@ -62,7 +66,7 @@ module qtx (
     if (!rst_n || !reset_n_q) begin
       desc_ready <= 1'b0;
     end else begin
-      desc_ready <= desc_open && desc_pending <= 4'd3;
+      desc_ready <= desc_open_q && desc_pending <= 4'd3;
     end
   end
 

@@ -125,6 +125,8 @@ module qtx_select (
       sweep_address <= sweep_address + 8'd1;
       sweeping <= sweep_address != 8'hff;
       sweep_done <= sweep_address == 8'hff;
+    end else begin
+      sweep_done <= 1'b0;
     end
   end
 

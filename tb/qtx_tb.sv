@@ -160,6 +160,7 @@ module qtx_tb;
   int stall_gap = 0;
   bit filler_now = 0;
   bit manual_ready = 0;
+  bit verbose = 0;
   int stall_count = 0;
   int stall_kind = 0;
   bit reserved[16];
@@ -592,6 +593,7 @@ module qtx_tb;
         if (!desc_ready) error("desc_ready not raised in the cycle after the last slot return");
         sweep_next = -1;
       end else if (slot_free_valid) begin
+        if (verbose) $display("%0d slot %0d returned, %0d used", cycle, slot_free_id, slot_free_used);
         slot_return(int'(slot_free_id), int'(slot_free_used));
       end
 
@@ -600,6 +602,7 @@ module qtx_tb;
         if (desc_q.size() == 0) error("bench: descriptor taken with an empty queue");
         else void'(desc_q.pop_front());
         last_desc_cycle = cycle;
+        if (verbose) $display("%0d desc %032x last %0d", cycle, desc_data, desc_last);
         take_word(desc_data, desc_last);
       end
 
@@ -614,6 +617,7 @@ module qtx_tb;
       if (sent_wait && (!sent_valid || sent_data != sent_hold))
         error("sent_ valid dropped or data changed before the transfer");
       if (sent_valid && sent_ready) begin
+        if (verbose) $display("%0d record %032x", cycle, sent_data);
         if (sent_data[3:0] == 6) begin
           if (conn_exhausted[sent_data[13:4]] != 0) error("second PN_EXHAUSTED record");
           conn_exhausted[sent_data[13:4]]++;
@@ -626,11 +630,11 @@ module qtx_tb;
 
       // DMA accounting
       if (dma_valid && !manual_dma && dma_q.size() > 0 && !filler_now) begin
-        beat_t beat = dma_q.pop_front();
-        if (beat.has_desc) begin
-          desc_q.push_back({1'b0, beat.word0});
-          desc_q.push_back({1'b1, beat.word1});
+        if (dma_q[0].has_desc) begin
+          desc_q.push_back({1'b0, dma_q[0].word0});
+          desc_q.push_back({1'b1, dma_q[0].word1});
         end
+        void'(dma_q.pop_front());
       end
 
       match();
@@ -657,6 +661,7 @@ module qtx_tb;
       if (pkt_tkeep[i]) pkt_bytes.push_back(pkt_tdata[8*i +: 8]);
     end
     if (pkt_tlast) begin
+      if (verbose) $display("%0d packet conn %0d pn %0d length %0d", cycle, pkt_conn, pkt_pn, pkt_length);
       pkt_open = 0;
       packets++;
       if (pkt_bytes.size() != pkt_length)
@@ -745,8 +750,9 @@ module qtx_tb;
   // Queue manager background, restages tails
   always @(negedge clk) begin
     if (restage_q.size() > 0 && pool.size() > 0) begin
-      restage_t tail = restage_q.pop_front();
-      stage_now(stream_conn[tail.stream], tail.stream, tail.offset, tail.length, tail.fin, 0, 0);
+      stage_now(stream_conn[restage_q[0].stream], restage_q[0].stream, restage_q[0].offset,
+                restage_q[0].length, restage_q[0].fin, 0, 0);
+      void'(restage_q.pop_front());
     end
   end
 
@@ -931,6 +937,7 @@ module qtx_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    verbose = $test$plusargs("verbose");
     wait (cycle > 0);
     while (cycle < watchdog_cycles) @(posedge clk);
     $display("BENCH FAIL: watchdog after %0d cycles in %s", cycle, test_name);

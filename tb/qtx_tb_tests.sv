@@ -1,17 +1,18 @@
 // Test sequences of the top-level testbench, included inside qtx_tb
 
   int seed = 1;
-  int entry_next[1024];
+  // Control entries are one pool for all connections
+  int entry_next = 0;
   int retx_next = 0;
 
   task automatic ack(int conn, int length);
-    control(conn, entry_next[conn] % 512, 0, length);
-    entry_next[conn]++;
+    control(conn, entry_next, 0, length);
+    entry_next = (entry_next + 1) % 512;
   endtask
 
   task automatic ctl(int conn, int length);
-    control(conn, entry_next[conn] % 512, 1, length);
-    entry_next[conn]++;
+    control(conn, entry_next, 1, length);
+    entry_next = (entry_next + 1) % 512;
   endtask
 
   // Sustained traffic on 64 connections, one 1,200-byte frame per packet
@@ -416,7 +417,6 @@
     void'($urandom(seed));
     model_clear();
     for (int i = 0; i < 1024; i++) begin
-      entry_next[i] = 0;
       exempt[i] = 0;
     end
     void'($value$plusargs("test=%s", test_name));

@@ -1,0 +1,118 @@
+Falun-QTX design review
+=======================
+
+The plan was reviewed against the requirements before design work, and the
+selector and staging cases were reviewed again after the plan was fixed. Each
+row gives a failing case, its severity, the fix now in the plan, and the test
+or run that covers it. Bench runs are selected with ``+test=NAME``. Entries
+marked planned do not exist in the repository yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 30
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A decision reads zero credit, ingest sets the ready bit for a credit increase, the decision's C3 clears it, and the connection is never granted again.
+     - serious
+     - The ready map is written only in C3 by the selector pipeline. Ingest never writes it.
+     - ``qtx_select.m`` (no lost wake-up, and the seeded fault fails). Bench ``+test=credit`` with an increase during the last decision (planned).
+   * - 2
+     - DMA and packer reads collide on a bank in step, and a late-starting payload needs 39 reads, giving 38.01 cycles per packet.
+     - serious
+     - Two reads a cycle into a prefetch queue of at least four beats, and a DMA write buffer of two to four beats.
+     - Bench ``+test=workload`` with phase-aligned DMA and every byte offset, and ``+test=staging`` (planned).
+   * - 3
+     - With 7 bytes left and a 9-byte header, the 11-bit space less header wraps and a 2 KB frame is picked.
+     - serious
+     - The borrow is kept, and the packet is closed with the connection left ready.
+     - Bench ``+test=space`` with 0, 1 and header less one bytes left (planned).
+   * - 4
+     - A retransmission clamped by exhausted flow control never goes out, or is charged twice.
+     - serious
+     - A retransmission takes only space and range bytes and charges no credit.
+     - Bench ``+test=credit`` with zero connection credit and a pending range (planned).
+   * - 5
+     - A short ACK leaves a tail in a slot for a whole round of connections, and DMA runs out of slots.
+     - serious
+     - A new-data slot is returned after its frame, with the bytes used.
+     - ``qtx_queue.m`` (ownership, no lost slot). Bench ``+test=slots`` and ``+test=workload`` with ACK frames mixed in (planned).
+   * - 6
+     - Ten narrow banks do not fit the leg's width, and the two lower rows use 398 of 414 um.
+     - serious
+     - Box about 460 x 233 um with one macro row per leg.
+     - Trial floorplan and global placement run (planned).
+   * - 7
+     - C2 misses by up to 55 ps once space less header, slot-table wire and scan flops are counted.
+     - serious
+     - C1 forms space less header for each offset size and reads the slot table, so C2 only compares.
+     - Placed timing at SS with scan, clock gates and OCV (planned).
+   * - 8
+     - The late change's received count saturates below an Initial packet, bytes sent misses the overhead, and ACK or control frames bypass the clamp.
+     - serious
+     - Received count in 64-byte units, per-packet overhead added at close, every frame kind clamped.
+     - Bench check of bytes sent in ``+test=workload`` (planned). ECO bench cases (planned).
+   * - 9
+     - In a reset in mid-traffic, ``desc_ready`` drops a cycle late, the slot table is wiped with slots still held, and DMA beats are dropped silently.
+     - serious
+     - Port behaviour at both reset edges is specified, every slot is returned after the sweep, and DMA is taken from the first cycle after reset.
+     - Bench ``+test=reset`` (planned).
+   * - 10
+     - One operation at a time makes the same-connection loop six cycles.
+     - minor
+     - The same-connection operation starts in C3 with forwarding, and an assertion checks five.
+     - ``qtx_select.m`` (forwarding). Selector assertion in every bench run (planned).
+   * - 11
+     - With ``scan_en`` held at 1 in the flow, ICGs pass no clock, so shift paths get no hold repair.
+     - minor
+     - The flow leaves ``scan_en`` free, and only sign-off sets it.
+     - Flow scripts and ``signoff`` timing in mode ``shift`` at the fast corner (planned).
+   * - 12
+     - The top bits of a 9-bit control index select a bank that does not exist.
+     - minor
+     - P = ceil(log2(N_CONN)), and bank select is the index above bit 7.
+     - Bench access to both control banks (planned). Synthesis at N_CONN = 1,024.
+   * - 13
+     - A packet number wraps after about 14.5 hours and reuses an AEAD nonce.
+     - minor
+     - The connection stops at 2^40 - 1 and a PN_EXHAUSTED record is sent.
+     - Bench ``+test=ids`` with a packet number near the limit (planned).
+   * - 14
+     - The kit SRAM models leave X after the sweep and on idle cycles.
+     - minor
+     - Own simulation models write plainly, and read data is used only behind a registered valid.
+     - Icarus four-state reset run (planned).
+   * - 15
+     - The stream word has no room for a stream ID such as 1,204.
+     - minor
+     - The ID comes with every descriptor and is kept in the slot table and the retransmission entry.
+     - Bench ``+test=ids`` with IDs above 1,023 and at each varint length (planned).
+   * - 16
+     - A slot is sent short while another slot of the stream is chained behind it, so the second slot starts at the wrong offset.
+     - serious
+     - Descriptors carry the offset of the slot's byte 0, and a head slot whose offset differs from the send offset is returned unsent.
+     - ``qtx_queue.m`` (the seeded fault without the check fails). Bench ``+test=slots`` (planned).
+   * - 17
+     - Connections blocked by credit hold every slot, and no other connection can be staged.
+     - serious
+     - A slot whose frame is blocked by credit is returned with its used bytes.
+     - ``qtx_queue.m`` (no deadlock, every slot comes home). Bench ``+test=slots`` (planned).
+   * - 18
+     - Short payloads all land in staging bank 0, and the write buffer overflows.
+     - minor
+     - With the buffer full, its oldest write takes the bank and the packer's read waits, covered by the prefetch queue.
+     - Bench ``+test=staging`` (planned).
+   * - 19
+     - A stream without credit at the head of its priority list blocks the streams behind it.
+     - minor
+     - The stream is unlinked, and STREAM_CREDIT links it again.
+     - Bench ``+test=credit`` (planned). Not in the models, which have one stream per connection.
+   * - 20
+     - The anti-amplification allowance ignores the open packet's bytes and the STREAM header, so a packet can pass the limit.
+     - serious
+     - The C1 allowance subtracts both. Late change, not built yet.
+     - ECO bench cases (planned).

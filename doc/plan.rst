@@ -1,0 +1,373 @@
+Falun-QTX plan
+==============
+
+Falun-QTX is the QUIC transmit frame scheduler and packetizer for one port of
+a 2x200G NIC. The host queue manager sends it descriptors and configuration,
+and DMA writes payload into its staging buffer. The block picks a connection,
+fills a packet with ACK, control, retransmitted and new STREAM frames within
+the flow-control credits, and sends the packet to the AEAD engine as 256-bit
+AXI4-Stream beats. Every frame is reported to the loss-recovery block in the
+notch. The block is one flat level (``qtx``) in ASAP7 at 800 MHz with about
+48,000 cells and 18 single-port SRAM macros, and the chip carries two copies.
+The ports and messages are specified in the interface document, and this plan
+does not repeat them.
+
+Units and data flow
+-------------------
+
+Descriptors enter on the west edge, payload on the south edge, packets leave
+on the east edge of the lower leg, and frame records leave through the notch.
+
+=========== ============== ==================================================== ===========
+Unit        Module         Work                                                 Cells (est.)
+=========== ============== ==================================================== ===========
+Ingest      ``qtx_ingest`` Decodes messages, queues updates for the selector,   4,000
+                           writes retransmission and control entries
+Scheduler   ``qtx_sched``  Holds the 1,024-bit ready map, grants round robin    7,000
+Selector    ``qtx_select`` Reads context and stream words, picks the frame,     9,000
+                           clamps its length, writes credit and offset back,
+                           owns the ready-map writes and the slot table
+Splitter    ``qtx_split``  Sends what fits of a range, writes the rest back      3,000
+Builder     ``qtx_build``  Encodes STREAM headers as variable-length integers,  7,000
+                           passes ACK and control bytes through
+Packer      ``qtx_pack``   Reads two staging beats a cycle into a prefetch      12,000
+                           queue, merges headers and payload into beats
+Staging     ``qtx_stage``  Write buffer for DMA beats, bank arbitration,        4,000
+                           slot returns
+Top         ``qtx``        Instances, sent-record queue, reset sequencing       2,000
+=========== ============== ==================================================== ===========
+
+The selector and builder run at least one packet ahead of the packer, through
+FIFOs, so the packer can start the next packet in the cycle after ``tlast``.
+
+Memories
+--------
+
+``N_CONN`` is 1,024, so a connection, stream or retransmission index is
+P = 10 bits and a control index 9 bits. Index 0 means an empty list. Bank
+select is the index above bit 7. Staging banks are interleaved on the two low
+beat-address bits, so consecutive beats always sit in different banks.
+
+============== ==================== ===== ==============================
+Memory         Wrapper              Banks Word
+============== ==================== ===== ==============================
+Context        ``qtx_sram_256x256`` 4     One connection
+Stream         ``qtx_sram_256x128`` 4     One stream of a pool of 1,024
+Retransmission ``qtx_sram_256x128`` 4     One range
+Control/ACK    ``qtx_sram_256x128`` 2     One frame of up to 12 bytes
+Staging        ``qtx_sram_256x256`` 4     One 32-byte beat
+============== ==================== ===== ==============================
+
+Context word (256 bits, all used):
+
+========== ====================================== =====
+Bits       Field                                  Width
+========== ====================================== =====
+47:0       Connection credit remaining            48
+95:48      Bytes sent, wire bytes                 48
+135:96     Next packet number                     40
+146:136    Maximum packet size                    11
+226:147    Stream list heads, priority 0 to 7     80
+236:227    Retransmission list head               10
+245:237    Control/ACK list head                  9
+255:246    Spare, for the anti-amplification ECO  10
+========== ====================================== =====
+
+Stream word (128 bits, 119 used):
+
+========== ====================================== =====
+Bits       Field                                  Width
+========== ====================================== =====
+47:0       Stream credit remaining                48
+95:48      Send offset                            48
+105:96     Next stream in the priority list       10
+108:106    Priority                               3
+109        FIN staged                             1
+113:110    Slot chain head                        4
+117:114    Slot chain tail                        4
+118        Chain valid                            1
+127:119    Spare                                  9
+========== ====================================== =====
+
+Retransmission entry (128 bits). The range length needs 12 bits because a
+range can fill a whole 2,048-byte slot. That leaves 43 bits for the stream
+ID, enough for IDs below 2^43. The full 62-bit ID is held in the slot table
+for as long as the range holds its slot, and the builder takes it from there,
+so the entry's copy only serves the sent record and debug.
+
+========== ====================================== =====
+Bits       Field                                  Width
+========== ====================================== =====
+9:0        Stream index                           10
+13:10      Slot                                   4
+25:14      Length left                            12
+73:26      Stream offset of the next byte         48
+74         FIN                                    1
+84:75      Next entry                             10
+127:85     Stream ID, low 43 bits                 43
+========== ====================================== =====
+
+Control entry (128 bits, 110 used):
+
+========== ====================================== =====
+Bits       Field                                  Width
+========== ====================================== =====
+95:0       Frame bytes, first byte in 7:0         96
+99:96      Length, 1 to 12                        4
+100        Kind, 0 for ACK                        1
+109:101    Next entry                             9
+127:110    Spare                                  18
+========== ====================================== =====
+
+The slot table is in flops inside the selector, one row per slot: the 62-bit
+stream ID, the stream offset of the slot's byte 0 (48 bits), the read
+position (11 bits) and the bytes left (12 bits). At 16 slots that is about
+2,100 flops.
+
+The credit loop
+---------------
+
+The selector runs one operation at a time. An operation is a frame decision
+for the granted connection or an update queued by ingest (new data, new
+range, credit increase, field write). Both use the same read-modify-write
+pipeline, so the context and stream words have a single writer.
+
+===== =================================================================
+Cycle Work
+===== =================================================================
+C0    Connection index presented to its context bank
+C1    Context word registered. Frame kind picked (ACK, control,
+      retransmission, new data by priority 0 first). Entry index
+      presented to the stream, retransmission or control bank. Packet
+      space less header formed for each of the four offset sizes, and
+      the slot table read
+C2    Entry word registered. Length = minimum of the terms for the kind,
+      compare and select only
+C3    Subtract and add, list heads and ready bit updated, both
+      write-backs presented, frame command sent to the builder
+===== =================================================================
+
+An operation for another connection starts in the cycle after C3. A second
+operation for the same connection starts in C3 of the first and takes the
+context word from the C3 write-back instead of the bank, because the
+single-port bank is busy with that write. For example, a decision reads
+connection 7's context in cycle 0 (C0), writes it back in cycle 3 (C3), and
+the next decision for connection 7 starts in cycle 3, gets the forwarded word
+in cycle 4 and picks its length in cycle 5. That is the 5-cycle bound, and an
+assertion in the selector checks it.
+
+The ready map is written only in C3: a decision clears the bit when nothing is
+sendable and an update sets it when something is. Ingest never writes it.
+This orders every set and clear for a connection and is what keeps a wake-up
+from being lost (see the model findings below).
+
+The terms of the minimum depend on the frame kind. New data takes stream
+credit, connection credit, packet space less header and the slot's bytes
+left, and charges both credits. A retransmission takes only packet space less
+header and the range's bytes left, and charges nothing. An ACK or control
+frame goes whole or not at all. When the space is below the header, the
+borrow of the 11-bit subtract is kept, and the packet is closed with the
+connection left ready.
+
+Throughput
+----------
+
+A 1,200-byte packet is 37.5 beats. Every packet starts on a new beat, so it
+takes 38 beats, and one packet per 38 cycles leaves no idle beat between
+packets. The goal is ``bench_cycles_per_packet`` at most 38, measured by the
+workload run over a steady window of at least 100 packets.
+
+A packet whose payload starts late in a beat, or comes from two slots, needs
+39 staging reads in 38 cycles. The packer therefore reads two consecutive
+beats a cycle into a prefetch queue of at least four beats. DMA adds one
+write a cycle at most, so the peak demand is three bank accesses a cycle
+against four banks. The average is about two (39/38 reads and about one
+write), which leaves room for the write buffer to drain after a collision.
+
+One selector operation takes four cycles, so nine fit in 38 cycles. A
+1,200-byte packet from one slot needs about four (one decision, one
+new-data update, an occasional credit update and the close).
+
+Clocking, reset and modes
+-------------------------
+
+There is one clock, ``clk``, at 1.25 ns. Mode ``func`` runs at 1.25 ns and
+mode ``shift`` runs the same port at 10 ns with ``scan_en`` set to 1 by case
+analysis. Setup is timed at SS (0.63 V, 100 C), hold at every corner, with
+35 ps setup and 8 ps hold uncertainty and 5% derates, and the typical-only
+SRAM views get 10%.
+
+``rst_n`` is synchronous and active low, registered again in every unit, and
+no flop has an asynchronous reset. The port behaviour around both reset edges
+and the 256-cycle memory sweep followed by the 16 slot returns are specified
+in the reset section of the interface document.
+
+Scan uses eight chains, stitched by placement. The flops are SDFH cells,
+whose QN output inverts the chain data at every stage, so the shift test
+compares against the expected parity. Clock gates are ICG cells behind
+``qtx_clock_gate`` with ``scan_en`` on the test enable. The implementation
+flow leaves ``scan_en`` unconstrained, so gated registers keep a clock in the
+timer and shift paths get hold repair. Only the sign-off modes set it by case
+analysis.
+
+Floorplan
+---------
+
+The outline is an L, since the loss-recovery block sits in the northeast
+quarter of the bounding box. We size it at 54% utilization over the L:
+
+- Macros: 36,389 um2. Cells before scan: about 7,000 um2.
+- L area = (36,389 + 7,000) / 0.54, about 80,400 um2.
+- The L is three quarters of the box, so the box is about 107,200 um2,
+  which we take as 460 x 233 um. The notch is 230 x 116.5 um.
+
+A macro is 84 um tall with its pins on one vertical edge on M4, so each leg
+holds one macro row.
+
+===================================== ========================================= ==========
+Region                                Contents                                  Width used
+===================================== ========================================= ==========
+Arm, north edge                       Four context banks and the control pair,  208 of 230
+                                      mirrored pairs with pins facing a channel
+Lower leg, south edge, west part      Stream and retransmission banks           190 of 230
+Band between the rows, 65 um          Ingest, scheduler, selector, splitter
+Lower leg, east part, against notch   Four staging banks                        161 of 230
+Band below staging, 32 um             Write buffer, builder, packer, output
+                                      registers
+===================================== ========================================= ==========
+
+======= ================================================= ===========
+Edge    Ports                                             Budget (ps)
+======= ================================================= ===========
+West    ``desc_``, ``slot_``                              625
+South   ``dma_``                                          500
+East    ``pkt_`` (lower leg)                              560
+Notch   ``sent_`` (inner edges, near the inner corner)    450
+North   ``clk``, ``rst_n``, ``scan_``                     625
+======= ================================================= ===========
+
+The selector sits between the context and stream pins, about 100 um apart.
+The slot-free return crosses from the packer to the west edge and is
+pipelined. Channels start at 14 um. The notch has no rows and a blockage on
+every layer. The first synthesis sets the box again from its measured area,
+and the outline is fixed at RTL freeze.
+
+Power grid
+----------
+
+Signals use M1 to M7, and the grid uses M8 and M9, with via stacks down to
+the M1 and M2 rails and a macro grid to the SRAM M4 pins. Each rail is fed at
+bump sites on M9 on a 50 um grid, with VSS offset from VDD by 25 um in both
+directions. Over the L this gives 33 VDD and 26 VSS sites. Static drop must
+stay within 3% per rail (21 mV at 0.7 V) with 3.0 mW for each 256x256 and
+1.8 mW for each 256x128 macro, 42 mW for the macros in all. The cell power
+comes from the workload run's activity.
+
+Timing budget
+-------------
+
+At SS a scan flop costs about 120 ps clock-to-output and up to 45 ps setup.
+From 1,250 ps we take 35 ps of uncertainty and those 165 ps, and the 5%
+derate on the rest leaves about 1,000 ps of logic and wire per stage.
+
+C2 is the tightest stage: a 240 ps SRAM read, about 80 ps of wire from the
+stream row, a 48-bit compare (about 180 ps in LVT, 280 ps in RVT) and the
+select. It fits only because C1 has already formed packet space less header
+and read the slot table. The late change adds a fifth term here. The
+ready-map search is split into two stages over 32 groups of 32 bits, and the
+byte rotator of the packer is split across two stages. SRAM inputs need about
+50 ps of hold, so many hold buffers are expected. These SRAM figures rest on
+abstract models and are estimates.
+
+Cases settled after the second review
+-------------------------------------
+
+1. A slot is partly sent and another slot is chained behind it. Every
+   descriptor carries the stream offset of its slot's byte 0, and the slot
+   table keeps it. The short slot is returned with its used bytes. When the
+   next slot reaches the chain head, its offset differs from the stream's send
+   offset, so it is returned unsent and the queue manager stages both
+   remainders again in order.
+2. Blocked connections would otherwise hold every slot. When stream or
+   connection credit blocks a frame, its slot is returned with the bytes used
+   so far.
+3. Short payloads can all land in staging bank 0. When the write buffer is
+   full, its oldest write takes the bank and the packer's read waits one
+   cycle. The prefetch queue covers that cycle.
+4. A stream without credit is unlinked from its priority list, so the next
+   stream of that priority is served. STREAM_CREDIT links it again.
+5. Anti-amplification clamp, for the late change and not built yet. The
+   allowance formed in C1 subtracts the frame bytes already in the open
+   packet and, for a data frame, the STREAM header, so the clamp covers the
+   packet being built and not only closed ones.
+
+Protocol models
+---------------
+
+Two Murphi models check the protocol before the selector RTL is written.
+Both run at two connections, each with one stream, and two slots, the
+smallest size at which requests collide. ``make model`` runs them with rumur
+(outside CI) and also runs one seeded-fault copy of each, which must fail.
+
+``model/murphi/qtx_queue.m`` is the message exchange with the queue manager
+and loss recovery: descriptors, slot returns and sent records over bounded
+channels, with one retransmission and one control entry shared by both
+connections. A message that the receiving side does not expect (a slot
+named while the block holds it, a slot returned that the queue manager
+holds, an entry released twice) is an error. It checks that every slot and
+entry has exactly one owner, that stream bytes are confirmed with no gap or
+overlap, that both sides agree on the send offset when nothing is out, and
+that every slot can come home (liveness). Deadlock is checked in rumur's
+default stuttering mode.
+
+``model/murphi/qtx_select.m`` is the selector pipeline, one rule per cycle,
+with the context and stream words, the ready map, the round-robin grant and
+the ingest queue. It checks that credits never go below zero, that stream
+bytes leave in order with no gap or overlap, that a connection with sendable
+work is always ready, in the pipeline or queued (no lost wake-up), one
+operation per connection apart from the C3 start, and that the pipeline can
+always drain (liveness). Deadlock is checked in stuck mode, since an idle
+cycle is a normal self-loop.
+
+What the models leave out:
+
+- Both: packet close, packet numbers, frame headers, priorities beyond one
+  stream per connection, byte values and reset.
+- Queue model: connection credit (only stream credit), the splitter's
+  requeue order across several ranges, and channel back-pressure beyond the
+  depths of two.
+- Selector model: retransmission and control frames, slots (a stream's
+  staged bytes stand for its chain), credits above 2, offsets modulo 4, and
+  an ingest queue of one entry. With two entries the model reached
+  24.7 million states and its liveness check ran past five minutes.
+
+Findings and decisions:
+
+- Slot returns must leave in the order of the frames. A first version let
+  the packer return slots in any order, and the queue model found a trace
+  where the second slot of a stream came back before the first and the
+  queue manager saw a gap. The packer's return queue is therefore FIFO.
+- The queue manager stages the rest of a stream only after every slot of
+  that stream has come back, because a slot still out behind a short one
+  will return unsent (case 1).
+- With ingest writing the ready map directly and C3 writing it only for
+  decisions (``select_ingest_ready.m``), the selector model fails "no lost
+  wake-up" within about 20,000 states: a decision reads zero credit, a credit
+  update arrives and sets the bit, the decision's C3 clears it, and the
+  update lands with nobody to set it again.
+- Without the offset check at the chain head (``queue_no_offset_check.m``),
+  the queue model fails "gap or overlap in stream bytes" within about 260,000
+  states.
+
+Each counterexample is planned as a bench case.
+
+============================ ============ ============ ======
+Model run                    States       Time (s)     Result
+============================ ============ ============ ======
+qtx_queue.m                  3,284,059    44           pass
+qtx_select.m                 3,914,816    82           pass
+queue_no_offset_check.m      262,274      1            fails
+select_ingest_ready.m        19,176       1            fails
+============================ ============ ============ ======
+
+The figures are from one ``make model`` run with four threads (2 min 17 s in all). The state count of a failing run varies with thread timing.

@@ -17,7 +17,7 @@ No layout picture yet: the design has not been placed.
 
 ## Status
 
-Nothing is signed off. This tree holds the port contract (doc/interface.rst), the whole first RTL, the testbench, the constraints and the sign-off configuration. At commit 17df63f, `signoff run signoff/qtx.toml --only lock,design,bench` passes lock and design. Every bench run fails at the slot returns after reset, which is listed open. Also open are the flow through placement, the specification (doc/plan.rst), the review table, the protocol models, scan, clock tree, routing and every layout check. The misses that sign-off reports stand in signoff/pending.
+Nothing is signed off. This tree holds the port contract (doc/interface.rst), the whole first RTL, the testbench, the constraints and the sign-off configuration. At the commit that added this sentence, `signoff run signoff/qtx.toml --only lock,design,bench` passes lock and design. Of the nine bench runs only credit passes, and the others are listed open with their causes. The reference model's 33 tests pass, and both Murphi models run clean in `make model` (outside CI), where a seeded fault copy of each fails as it should. Also open are the flow through placement, the covering bench tests for the review table, scan, clock tree, routing and every layout check. The misses that sign-off reports stand in signoff/pending.
 
 ## Use
 
