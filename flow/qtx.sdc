@@ -44,8 +44,8 @@ set_load 10 [all_outputs]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 # The SRAM views are typical only, so they carry twice the cell derate.
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_256x256 */fakeram_256x128]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_256x256 */fakeram_256x128]
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram7_256x256 */fakeram_256x128}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram7_256x256 */fakeram_256x128}]
 
 # Port budgets from the mean register clock arrival
 source /opt/signoff/sdc.tcl

@@ -1,0 +1,184 @@
+# Falun-QTX floorplan: L outline, macro rows, notch keep-out, pins, taps
+source flow/setup.tcl
+
+read_verilog $build/synth.v
+link_design qtx
+design_settings
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Outline from the measured area
+# The L holds cells, taps and macros at 54% and is three quarters of its
+# bounding box. The box keeps the plan's 460 by 233 shape, because each leg must
+# hold one 84 um macro row plus a band for the logic.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+if {[info exists ::env(QTX_PLAN_CELL_AREA)]} {
+  set cell_area $::env(QTX_PLAN_CELL_AREA)
+}
+# Taps add about 1.5% of the cell area at a 25 um pitch.
+set tap_area [expr {0.015 * $cell_area}]
+set l_area [expr {($cell_area + $macro_area + $tap_area) / 0.54}]
+set aspect [expr {460.0 / 233.0}]
+set site_width 0.054
+set row_height 0.270
+set leg_height [expr {$row_height * round(sqrt($l_area / 3.0 / $aspect) / $row_height)}]
+set leg_width [expr {$site_width * 2 * round(sqrt($l_area / 3.0 * $aspect) / $site_width / 2)}]
+set die_width [expr {2 * $leg_width}]
+set die_height [expr {2 * $leg_height}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, L %.0f um2, box %.3f x %.3f um" \
+  $cell_area $macro_area $l_area $die_width $die_height]
+
+# Core a few rows inside the die, so rails and pins keep apart
+set margin 1.08
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]] \
+  -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+
+# Notch geometry
+set notch_x $leg_width
+set notch_y $leg_height
+set notch_box [list [expr {round($notch_x * $dbu)}] [expr {round($notch_y * $dbu)}] \
+  [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]]
+
+# Rows in the notch
+# Rows that reach into the notch are cut back to its west edge, so no cell,
+# tap or filler can land there.
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= [lindex $notch_box 1]} continue
+  set name [$row getName]
+  set site [$row getSite]
+  set orient [$row getOrient]
+  set origin [$row getOrigin]
+  set keep [expr {([lindex $notch_box 0] - [lindex $origin 0]) / [$site getWidth]}]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $keep [$site getWidth]
+}
+
+# Notch blockages on every layer
+odb::dbBlockage_create $block {*}$notch_box
+foreach layer [[$block getTech] getLayers] {
+  if {[$layer getType] ne "ROUTING" && [$layer getType] ne "CUT"} continue
+  odb::dbObstruction_create $block $layer {*}$notch_box
+}
+
+# Macro groups by master and owning memory
+proc macros_of {master pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master} continue
+    if {![string match -nocase $pattern [$inst getName]]} continue
+    lappend found [$inst getName]
+  }
+  return [lsort -dictionary $found]
+}
+
+proc expect_count {group names count} {
+  if {[llength $names] != $count} {
+    error "floorplan: found [llength $names] $group banks, expected $count: $names"
+  }
+}
+
+set context [macros_of fakeram7_256x256 {*context*}]
+set staging [macros_of fakeram7_256x256 {stage*}]
+set control [macros_of fakeram_256x128 {*control*}]
+set stream [macros_of fakeram_256x128 {*stream*}]
+set retransmit [macros_of fakeram_256x128 {*retx*}]
+expect_count context $context 4
+expect_count staging $staging 4
+expect_count control $control 2
+expect_count stream $stream 4
+expect_count retransmission $retransmit 4
+
+# Mirrored pairs
+# Each pair puts its left macro in MY and its right one in R0, so the M4 pins
+# of both face the channel between them. Pairs stand back to back with no gap,
+# because a row stub narrower than 14 um between two macros gets no tap.
+set channel 14.0
+proc place_pairs {names x y} {
+  global channel
+  foreach {left right} $names {
+    set width [expr {[[[[ord::get_db_block] findInst $left] getMaster] getWidth] / 1000.0}]
+    place_macro -macro_name $left -location [list $x $y] -orientation MY
+    set x [expr {$x + $width + $channel}]
+    place_macro -macro_name $right -location [list $x $y] -orientation R0
+    set x [expr {$x + $width}]
+  }
+  return $x
+}
+
+# Arm row along the north edge: context, then control and ACK
+set macro_height 84.0
+set arm_y [expr {$die_height - $margin - $macro_height}]
+set arm_end [place_pairs [concat $context $control] $margin $arm_y]
+
+# South row of the west part: stream and retransmission
+set south_end [place_pairs [concat $stream $retransmit] $margin $margin]
+
+# Staging under the notch, clear of the east edge by the output band
+set staging_x [expr {$notch_x + 40.0}]
+set staging_y [expr {$notch_y - $macro_height}]
+set staging_end [place_pairs $staging $staging_x $staging_y]
+puts [format "floorplan: arm row ends at %.2f, south row at %.2f, staging at %.2f of %.2f um" \
+  $arm_end $south_end $staging_end $die_width]
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# Pins by edge
+set half_width [format %.3f $leg_width]
+set half_height [format %.3f $leg_height]
+set_io_pin_constraint -pin_names [concat [get_ports desc_*] [get_ports slot_*]] -region left:*
+set_io_pin_constraint -pin_names [get_ports dma_*] -region bottom:$half_width-*
+set_io_pin_constraint -pin_names [get_ports pkt_*] -region right:0-$half_height
+set_io_pin_constraint -pin_names [concat [get_ports clk] [get_ports rst_n] [get_ports scan_*]] \
+  -region top:[format %.3f $arm_end]-$half_width
+
+# Sent records on the notch's inner edges
+# The placer only uses the die boundary, so these go by hand. The data is split
+# between the two inner edges, starting at the inner corner and two tracks apart.
+set sent_pins {}
+foreach port [get_ports sent_*] {
+  lappend sent_pins [get_name $port]
+}
+set sent_pins [lsort -dictionary $sent_pins]
+set pitch [expr {4 * 0.048}]
+set offset 1.0
+set index 0
+foreach name $sent_pins {
+  set step [expr {$offset + ($index / 2) * $pitch}]
+  if {$index % 2 == 0} {
+    place_pin -pin_name $name -layer M5 -location [list [expr {$notch_x + $step}] [expr {$notch_y - 0.2}]] -pin_size {0.024 0.4}
+  } else {
+    place_pin -pin_name $name -layer M4 -location [list [expr {$notch_x - 0.2}] [expr {$notch_y + $step}]] -pin_size {0.4 0.024}
+  }
+  incr index
+}
+
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks \
+  -exclude top:$half_width-* -exclude right:$half_height-*
+
+# Taps, with rows cut around the macros
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_R \
+  -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x 2 -halo_width_y 2
+
+source flow/pdn.tcl
+
+report_design_area
+write_db $build/floorplan.odb

@@ -1,0 +1,47 @@
+# Views and settings shared by the OpenROAD stages
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build $::env(BUILD)
+set reports $build/reports
+file mkdir $reports
+
+# Physical views
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $platform/lef/fakeram7_256x256.lef
+read_lef $platform/lef/fakeram_256x128.lef
+
+# Timing views at the slow corner
+# The kit's Liberty has output-port timing groups that OpenSTA reports and skips.
+suppress_message STA 1212
+foreach lib [glob $build/lib/*.lib] {
+  read_liberty $lib
+}
+
+set_thread_count 4
+
+# Settings that need a linked design
+proc design_settings {} {
+  global platform
+  read_sdc flow/qtx.sdc
+
+  # DFFHQx4 has no scan twin, and the fractional sizes are weak.
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+  # Wire parasitics for estimates
+  source $platform/setRC.tcl
+  # The kit leaves M8 and M9 without resistance, which stops the grid analysis.
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+  set_wire_rc -clock -layer M5
+}
+
+proc load_stage {name} {
+  global build
+  read_db $build/$name.odb
+  design_settings
+
+  # Signals stay at or below M7, since M8 and M9 carry the grid.
+  set_routing_layers -signal M2-M7 -clock M2-M7
+}
