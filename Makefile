@@ -1,8 +1,63 @@
-# Falun-QTX build
-SHELL := /bin/bash
-export TMPDIR := /tmp
+# Falun-QTX flow through placement
 
-.PHONY: ci model-test bench-signoff model
+export FLOW_HOME ?= /opt/orfs/flow
+export BUILD ?= build/qtx
+export TMPDIR := /tmp
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+NLDM := $(PLATFORM)/lib/NLDM
+OPENROAD := openroad -exit -no_init -threads 4
+TIMED = /usr/bin/time -f "$@ %e s" -a -o $(BUILD)/reports/stage_times.txt
+
+export RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SETUP := flow/setup.tcl flow/qtx.sdc
+
+.PHONY: ci model-test bench-signoff model synth floorplan place early check_floorplan check_floorplan_bad clean
+
+synth: $(BUILD)/synth.v $(BUILD)/cells_by_unit.txt
+floorplan: $(BUILD)/floorplan.odb
+place: $(BUILD)/place.odb
+
+# Slow-corner Liberty, unpacked
+$(BUILD)/lib/.unpacked:
+	mkdir -p $(BUILD)/lib $(BUILD)/reports
+	for vt in L R SL; do \
+	  for group in AO INVBUF OA SIMPLE; do \
+	    for file in $(NLDM)/asap7sc7p5t_$${group}_$${vt}VT_SS_nldm_2*.lib.gz; do \
+	      zcat $$file > $(BUILD)/lib/$$(basename $$file .gz); \
+	    done; \
+	  done; \
+	  cp $(NLDM)/asap7sc7p5t_SEQ_$${vt}VT_SS_nldm_220123.lib $(BUILD)/lib/; \
+	done
+	cp $(NLDM)/fakeram7_256x256.lib $(NLDM)/fakeram_256x128.lib $(BUILD)/lib/
+	touch $@
+
+$(BUILD)/synth.v: design.json $(RTL_FILES) flow/synth.tcl $(BUILD)/lib/.unpacked
+	$(TIMED) yosys -q -c flow/synth.tcl -l $(BUILD)/synth.log > /dev/null
+
+$(BUILD)/cells_by_unit.txt: $(BUILD)/synth.v scripts/cells_by_unit.py
+	python3 scripts/cells_by_unit.py $(BUILD)/reports/synth_hier_stat.json > $@
+
+$(BUILD)/floorplan.odb: $(BUILD)/synth.v flow/floorplan.tcl flow/pdn.tcl $(SETUP)
+	$(TIMED) $(OPENROAD) flow/floorplan.tcl > $(BUILD)/floorplan.log 2>&1 || (tail -20 $(BUILD)/floorplan.log; false)
+
+$(BUILD)/place.odb: $(BUILD)/floorplan.odb flow/place.tcl $(SETUP)
+	$(TIMED) $(OPENROAD) flow/place.tcl > $(BUILD)/place.log 2>&1 || (tail -20 $(BUILD)/place.log; false)
+
+# Checks on the placed design
+check_floorplan: $(BUILD)/place.odb
+	$(OPENROAD) -python scripts/check_floorplan.py $(BUILD)/place.odb
+
+# Shows the check failing on a copy of the placed database with one macro
+# turned and moved into the notch
+check_floorplan_bad: $(BUILD)/place.odb
+	$(OPENROAD) -python scripts/check_floorplan.py --spoil $(BUILD)/spoiled.odb $(BUILD)/place.odb
+	! $(OPENROAD) -python scripts/check_floorplan.py $(BUILD)/spoiled.odb
+
+early: $(BUILD)/place.odb
+	signoff run signoff/qtx.toml --early $(BUILD)/place.odb --out $(BUILD)/early
+
+clean:
+	rm -rf $(BUILD)
 
 # Continuous integration
 ci: model-test bench-signoff

@@ -19,7 +19,7 @@ foreach lib [concat $cell_libs $macro_libs] {
 }
 
 # Sources from design.json, or a trial top
-read_slang --top qtx {*}$::env(RTL_FILES)
+read_slang --top qtx --keep-hierarchy {*}$::env(RTL_FILES)
 hierarchy -check -top qtx
 
 # Generic synthesis, hierarchy kept

@@ -6,15 +6,14 @@ synth = "build/qtx/synth.v"
 odb = "build/qtx/final.odb"
 gds = "build/qtx/final.gds"
 
+# One SDC for both modes: it reads SIGNOFF_MODE and holds scan_en by case analysis
 [[mode]]
 name = "func"
 sdc = ["flow/qtx.sdc"]
-vars = { QTX_MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc = ["flow/qtx.sdc"]
-vars = { QTX_MODE = "shift" }
 
 [[macro]]
 name = "fakeram7_256x256"
@@ -28,4 +27,4 @@ model = ["sim/fakeram_256x128.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched by placement after synthesis"
+reason = "scan flops and chains are stitched by placement after synthesis"

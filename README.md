@@ -9,7 +9,7 @@ No layout picture yet: the design has not been placed.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Clock, SS 0.63 V 100 C | 1.25 ns | not measured yet | none |
-| Cells | at most 96,000 (plan 48,000) | not measured yet | none |
+| Cells | at most 96,000 (plan 48,000) | 101,108 after the first ASAP7 synthesis, over the ceiling | `make synth`, this commit |
 | Throughput (`bench_cycles_per_packet`) | at most 38 | not measured yet | none |
 | SLVT share | at most 28% | not measured yet | none |
 | Static IR drop per rail | at most 3% | not measured yet | none |
@@ -17,7 +17,7 @@ No layout picture yet: the design has not been placed.
 
 ## Status
 
-Nothing is signed off. This tree holds the port contract (doc/interface.rst), the whole first RTL, the testbench, the constraints and the sign-off configuration. At the commit that added this sentence, `signoff run signoff/qtx.toml --only lock,design,bench` passes lock and design. Of the nine bench runs only credit passes, and the others are listed open with their causes. The reference model's 33 tests pass, and both Murphi models run clean in `make model` (outside CI), where a seeded fault copy of each fails as it should. Also open are the flow through placement, the covering bench tests for the review table, scan, clock tree, routing and every layout check. The misses that sign-off reports stand in signoff/pending.
+Nothing is signed off. This tree holds the port contract (doc/interface.rst), the whole first RTL, the testbench, the constraints and the sign-off configuration. At the commit that added this sentence, `signoff run signoff/qtx.toml --only lock,design,bench` passes lock and design. Of the nine bench runs only credit passes, and the others are listed open with their causes. The reference model's 33 tests pass, and both Murphi models run clean in `make model` (outside CI), where a seeded fault copy of each fails as it should. `make synth` and `make floorplan` run, and the synthesized design has 101,108 cells (11,809 um2 of cells, 16,562 flops), over the 96,000 ceiling, so the RTL must shrink. The placement stage and the floorplan check are written but have not finished a run. Also open are the covering bench tests for the review table, scan, clock tree, routing and every layout check. The misses that sign-off reports stand in signoff/pending.
 
 ## Use
 
