@@ -96,3 +96,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_cycles_per_packet"
 max = 38
+
+# Outline frozen with the RTL: the L's bounding box, 488.376 x 247.320 um
+[[goal]]
+figure = "die_area_um2"
+max = 120785.2
