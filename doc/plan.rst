@@ -792,7 +792,7 @@ In the release run r08 the stage's own estimate after repair read +0.46 ps
 of setup and +10.0 ps of hold, and after the reroute the extracted layout
 read -7.1 ps of setup at SS and -0.3 ps of hold at SS. The slew misses of
 that run's sign-off were already in the route stage's extraction: 380 pins
-over the 320 ps limit at SS there, 359 after the ECO stage, 303 of them the
+over the 320 ps limit at SS there, 359 after the post-route repair stage, 303 of them the
 same pins. Global routing's estimate had left 23. On the worst nets the
 extracted wire capacitance is about 35% above the estimate (25.3 against
 18.5 fF on a 95 um net, 25.1 against 18.9 fF on another), and the drivers
@@ -824,8 +824,8 @@ comparable. Its worst setup path still starts at
 ``stage.return_bank[0]_reg`` and passes 19 cells to a beat register. The
 margin removes its slow wires, so what is left there is logic depth, which
 needs a change in the packer or useful skew at its beat registers. The
-margin is not yet in the flow, and the ECO stage stays without slew
-repair. The ECO stage on the trial's route database resized 39 cells and
+margin is not yet in the flow, and the post-route repair stage stays without slew
+repair. The post-route repair stage on the trial's route database resized 39 cells and
 inserted 41 hold buffers, and then stopped in its incremental global route
 with GRT-0116 (congestion), which has not been traced yet. The margin needs
 that stage to finish before it can go into the flow.
@@ -837,17 +837,17 @@ nothing by construction. The GDS is streamed from the final DEF by the
 platform's KLayout merge script with the platform's layer map. The fakeram
 macros have no layout, so they stay empty cells in it.
 
-======= ========== ==================================================
-Target  Stage      Database
-======= ========== ==================================================
-scan    scan.odb   SDFH flops and eight chains, legal placement
-cts     cts.odb    Clock tree and repair after it
-grt     grt.odb    Global route without overflow, repaired
-route   route.odb  Detailed route
-eco     eco.odb    Repair with extracted parasitics, rerouted
-finish  final.odb  Fillers, supplies, with final.def and final.v
-gds     final.gds  Streamed layout
-======= ========== ==================================================
+========= ============= ==============================================
+Target    Stage         Database
+========= ============= ==============================================
+scan      scan.odb      SDFH flops and eight chains, legal placement
+cts       cts.odb       Clock tree and repair after it
+grt       grt.odb       Global route without overflow, repaired
+route     route.odb     Detailed route
+postroute postroute.odb Repair with extracted parasitics, rerouted
+finish    final.odb     Fillers, supplies, with final.def and final.v
+gds       final.gds     Streamed layout
+========= ============= ==============================================
 
 Cases settled after the second review
 -------------------------------------

@@ -1,13 +1,13 @@
 # Falun-QTX stages after placement: scan, clock tree, routing, finishing, GDS
 
-.PHONY: scan cts grt route eco finish gds bumps backend_checks port_skew port_skew_bad \
+.PHONY: scan cts grt route postroute finish gds bumps backend_checks port_skew port_skew_bad \
   slvt_share slvt_share_bad scan_flush scan_flush_bad
 
 scan: $(BUILD)/scan.odb
 cts: $(BUILD)/cts.odb
 grt: $(BUILD)/grt.odb
 route: $(BUILD)/route.odb
-eco: $(BUILD)/eco.odb
+postroute: $(BUILD)/postroute.odb
 finish: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 bumps: $(BUILD)/bumps.toml
@@ -41,11 +41,11 @@ $(BUILD)/route.odb: $(BUILD)/grt.odb flow/route.tcl $(BACKEND)
 
 $(BUILD)/route.spef: $(BUILD)/route.odb
 
-$(BUILD)/eco.odb: $(BUILD)/route.odb flow/eco.tcl $(BACKEND)
-	$(TIMED) $(BACKEND_OPENROAD) flow/eco.tcl > $(BUILD)/eco.log 2>&1 || (tail -20 $(BUILD)/eco.log; false)
+$(BUILD)/postroute.odb: $(BUILD)/route.odb flow/postroute.tcl $(BACKEND)
+	$(TIMED) $(BACKEND_OPENROAD) flow/postroute.tcl > $(BUILD)/postroute.log 2>&1 || (tail -20 $(BUILD)/postroute.log; false)
 
-# The ECO stage can be left out with FINISH_FROM=route.
-export FINISH_FROM ?= eco
+# Post-route repair can be left out with FINISH_FROM=route.
+export FINISH_FROM ?= postroute
 $(BUILD)/final.odb: $(BUILD)/$(FINISH_FROM).odb flow/finish.tcl $(BACKEND)
 	$(TIMED) $(BACKEND_OPENROAD) flow/finish.tcl > $(BUILD)/finish.log 2>&1 || (tail -20 $(BUILD)/finish.log; false)
 

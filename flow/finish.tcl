@@ -1,7 +1,7 @@
 # Falun-QTX finishing: fillers, supplies, final database, DEF and netlist
 set ::clock_tree_built 1
 source flow/scenes.tcl
-# FINISH_FROM=route finishes the detailed route without the ECO stage.
+# FINISH_FROM=route finishes the detailed route without post-route repair.
 load_stage $::env(FINISH_FROM)
 
 # Fillers

@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 
 # Parasitics extracted by the route stage
 read_spef $build/route.spef
-report_scenes $reports/eco_before.txt
+report_scenes $reports/postroute_before.txt
 
 # Cells and nets as they stand, to find what repair touches
 proc net_pins {net} {
@@ -99,22 +99,22 @@ foreach net [$block getNets] {
     incr removed
   }
 }
-puts "eco: $touched nets changed by repair, wires removed on $removed nets"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+puts "postroute: $touched nets changed by repair, wires removed on $removed nets"
+global_route -end_incremental -congestion_report_file $reports/postroute_congestion.rpt
 set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 10 -verbose 1
-check_antennas -report_file $reports/eco_antennas.txt
+detailed_route -output_drc $reports/postroute_drc.rpt -drc_report_iter_step 10 -verbose 1
+check_antennas -report_file $reports/postroute_antennas.txt
 if {![design_is_routed]} {
-  error "eco: the design has unrouted nets"
+  error "postroute: the design has unrouted nets"
 }
 report_design_area
-write_db $build/eco.odb
+write_db $build/postroute.odb
 
 # Reports
 # Extraction drops the router's patches, so it follows write_db.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 # The timer sees extracted parasitics only once they are read back.
-write_spef $build/eco.spef
-read_spef $build/eco.spef
-report_scenes $reports/eco_slack.txt
+write_spef $build/postroute.spef
+read_spef $build/postroute.spef
+report_scenes $reports/postroute_slack.txt

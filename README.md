@@ -57,7 +57,7 @@ Open, by class:
 
 - Slew and capacitance: 358 pins at SS. Extraction finds about 35% more wire capacitance on long nets than global routing's estimate, so slew repair at global route leaves x1 and x2 gates driving 60 to 100 um nets. The plan's routing section gives the cause and a trial with a repair margin.
 - Timing: setup misses by 7.1 ps on five of the packer's beat registers behind `stage.return_bank[0]_reg`, on nets of the same kind; hold misses by 3.9 ps at SS on `scan_in[5]` to the first flop of chain 5, whose clock arrives 85 ps after the port budgets' mean.
-- Routing: one M2 spacing marker between `sent_data[32]` and the notch obstruction after the ECO stage's reroute.
+- Routing: one M2 spacing marker between `sent_data[32]` and the notch obstruction after the post-route repair stage's reroute.
 - The late change (the C1 allowance rule settled after the second review) is specified and not built.
 
 ## Use
@@ -75,7 +75,7 @@ The test command is `make ci`. It runs the reference model's tests, `signoff run
 | `make check_floorplan`, `make check_floorplan_bad` | Floorplan and layer targets on the placed design, and the same check failing on a spoiled copy |
 | `make ci-flow` | All of the above from synthesis |
 | `make congestion` | Global-route congestion estimate on the placed design |
-| `make scan cts grt route eco finish gds` | Scan stitching, clock tree, global and detailed routing, repair on extracted parasitics, finishing and GDS. `FINISH_FROM=route` finishes without the repair stage |
+| `make scan cts grt route postroute finish gds` | Scan stitching, clock tree, global and detailed routing, repair on extracted parasitics, finishing and GDS. `FINISH_FROM=route` finishes without the repair stage |
 | `make bumps` | Sign-off power sources at the bump sites (committed as signoff/qtx.bumps.toml) |
 | `make picture`, `make picture_final` | Small PNGs of the placed and of the routed design |
 | `make backend_checks` | Port-register skew, SLVT share and scan flush on the final database, each also on a spoiled copy |
@@ -94,7 +94,7 @@ The test command is `make ci`. It runs the reference model's tests, `signoff run
 | The staging row has only M6 for horizontal routing over its banks | Channels of 24 um were needed, and clock nets detour around the banks |
 | `scripts/port_skew.py` reads mean insertion 35 ps above sign-off at SS on the r08 layout (508.4 against 473.6 ps) | Its skew figures (45.2, 34.9, 29.5 ps) are within 2.4 ps of sign-off's but are not sign-off figures; its spoiled copy fails on estimated parasitics only, since the new buffers have no wires |
 | Extraction finds about 35% more wire capacitance on long nets than global routing's estimate | Slew repair there leaves 358 pins over the limit at SS after routing, and the worst setup paths run through such nets |
-| The ECO stage judges its repairs before it reroutes every wire | Its estimate of +0.46 ps setup and +10.0 ps hold came out at -7.1 ps and -0.3 ps after the reroute in r08, and the reroute left one M2 spacing marker |
+| The post-route repair stage judges its repairs before it reroutes every wire | Its estimate of +0.46 ps setup and +10.0 ps hold came out at -7.1 ps and -0.3 ps after the reroute in r08, and the reroute left one M2 spacing marker |
 | The first flop of chain 5 is clocked 85 ps after the port budgets' mean arrival | `scan_in[5]` misses hold by 3.9 ps at SS |
 | Finishing's own timing report times `scan_en` at one functional cycle, unlike the other stages | Its -272 ps of setup is on `scan_en` paths that no sign-off mode times that way; sign-off's figures stand |
 | Two mutants survive: 3 (a clock gate's clock inverted at one slot entry's gate) and 103 (`slot_fill[12]` stuck at 1 in the logic of slot entry 12's stored offset) | No bench run kills them. The plan's section on surviving mutants argues from the RTL that no legal use of the ports shows either change, which is not a proof |
