@@ -165,7 +165,10 @@ module qtx_stage (
   end
 
   // Read return, the even bank in the low half
-  logic [1:0] return_bank;
+  // Each half's bank select is registered as it is used, because an XOR
+  // behind the register in front of 256 select pins was the worst setup path.
+  logic return_low_upper;
+  logic return_high_upper;
 
   always_ff @(posedge clk) begin
     if (!reset_n_q) begin
@@ -174,11 +177,12 @@ module qtx_stage (
       read_data_valid <= read_go;
     end
     if (read_go) begin
-      return_bank <= first_bank;
+      return_low_upper <= first_bank[0] ^ first_bank[1];
+      return_high_upper <= first_bank[1];
     end
   end
 
-  assign read_data[255:0] = return_bank[0] ^ return_bank[1] ? bank_read_data[2] : bank_read_data[0];
-  assign read_data[511:256] = return_bank[1] ? bank_read_data[3] : bank_read_data[1];
+  assign read_data[255:0] = return_low_upper ? bank_read_data[2] : bank_read_data[0];
+  assign read_data[511:256] = return_high_upper ? bank_read_data[3] : bank_read_data[1];
 
 endmodule
