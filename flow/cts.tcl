@@ -1,7 +1,7 @@
 # Falun-QTX clock tree and the repair after it
 source flow/scenes.tcl
 load_stage scan
-relax_scan_enable
+flow_constraints
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -224,7 +224,7 @@ detailed_placement
 set ::clock_tree_built 1
 estimate_parasitics -placement
 source flow/qtx.sdc
-relax_scan_enable
+flow_constraints
 estimate_parasitics -placement
 report_clock_skew > $reports/cts_skew.txt
 
@@ -595,9 +595,7 @@ puts $out "cells after setup repair $setup_cells"
 puts $out "hold buffers $hold_buffers"
 close $out
 report_clock_skew >> $reports/cts_skew.txt
-report_scenes $reports/cts_slack.txt
-report_checks -path_delay max -scenes ss -group_path_count 10 -format full_clock_expanded > $reports/cts_setup_paths.txt
-report_checks -path_delay min -scenes ff -group_path_count 10 -format full_clock_expanded > $reports/cts_hold_paths.txt
+report_scenes $reports/cts_slack.txt cts
 report_design_area
 
 write_db $build/cts.odb

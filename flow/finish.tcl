@@ -43,7 +43,5 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 # The timer sees extracted parasitics only once they are read back.
 write_spef $build/final.spef
 read_spef $build/final.spef
-report_scenes $reports/final_slack.txt
+report_scenes $reports/final_slack.txt final
 report_clock_skew > $reports/final_skew.txt
-report_checks -path_delay max -scenes ss -group_path_count 10 > $reports/final_setup_paths.txt
-report_checks -path_delay min -scenes ff -group_path_count 10 > $reports/final_hold_paths.txt

@@ -2,7 +2,7 @@
 set ::clock_tree_built 1
 source flow/scenes.tcl
 load_stage route
-relax_scan_enable
+flow_constraints
 set block [ord::get_db_block]
 
 # Parasitics extracted by the route stage
@@ -117,4 +117,4 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 # The timer sees extracted parasitics only once they are read back.
 write_spef $build/postroute.spef
 read_spef $build/postroute.spef
-report_scenes $reports/postroute_slack.txt
+report_scenes $reports/postroute_slack.txt postroute

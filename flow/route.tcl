@@ -5,7 +5,7 @@ set step $::env(ROUTE_STEP)
 
 if {$step eq "global"} {
   load_stage cts
-  relax_scan_enable
+  flow_constraints
   set block [ord::get_db_block]
 
   # Layer capacity
@@ -55,17 +55,15 @@ if {$step eq "global"} {
   puts $out "cells added by setup repair [expr {$setup_cells - $cells_before}]"
   puts $out "hold buffers $hold_buffers"
   close $out
-  report_scenes $reports/grt_slack.txt
+  report_scenes $reports/grt_slack.txt grt
   report_clock_skew > $reports/grt_skew.txt
-  report_checks -path_delay max -scenes ss -group_path_count 10 > $reports/grt_setup_paths.txt
-  report_checks -path_delay min -scenes ff -group_path_count 10 > $reports/grt_hold_paths.txt
   report_design_area
 
   write_db $build/grt.odb
 
 } elseif {$step eq "detailed"} {
   load_stage grt
-  relax_scan_enable
+  flow_constraints
   set_thread_count $::env(ROUTE_THREADS)
 
   # Port pins on their tracks
@@ -124,7 +122,7 @@ if {$step eq "global"} {
   write_spef $build/route.spef
   # The timer sees extracted parasitics only once they are read back.
   read_spef $build/route.spef
-  report_scenes $reports/route_slack.txt
+  report_scenes $reports/route_slack.txt route
 
 } else {
   error "route: ROUTE_STEP must be global or detailed, not $step"

@@ -24,7 +24,14 @@ foreach corner $::scene_list {
   define_scene $corner -mode default -liberty $scene_libs($corner)
 }
 
-proc report_scenes {file} {
+# Stage reports
+# Repair runs on the flow's constraints, but every stage reports on the
+# functional sign-off constraints, with scan_en held at 0, so that the
+# figures of all stages and of sign-off compare. A stage name also writes
+# the worst setup paths at SS and hold paths at FF.
+proc report_scenes {file {stage ""}} {
+  global reports
+  set_case_analysis 0 [get_ports scan_en]
   report_tns > $file
   report_worst_slack -max >> $file
   report_worst_slack -min >> $file
@@ -34,16 +41,29 @@ proc report_scenes {file} {
     close $out
     report_checks -path_delay min_max -scenes $corner -format slack_only >> $file
   }
+  if {$stage ne ""} {
+    report_checks -path_delay max -scenes ss -group_path_count 10 -fields {fanout cap slew} \
+      -format full_clock_expanded > $reports/${stage}_setup_paths.txt
+    report_checks -path_delay min -scenes ff -group_path_count 10 -format full_clock_expanded \
+      > $reports/${stage}_hold_paths.txt
+  }
+  unset_case_analysis [get_ports scan_en]
 }
 
-# Scan enable in the flow
+# Flow constraints
 # The flow leaves scan_en free and so times it at the functional clock, which
 # no sign-off mode does (func holds it at 0, shift at 1). The tester changes
 # scan_en only in scan tests, at the 10 ns shift period with half a cycle
 # outside the block, which leaves it 5 ns. Four functional cycles are those
 # 5 ns, and the hold check stays on the launch edge, as for any port, so
 # repair does not chase a 1.25 ns enable tree over 16,000 flops.
-proc relax_scan_enable {} {
+#
+# Sign-off launches scan_in at the early mean arrival and checks hold at the
+# first flop's late arrival, which lay 73 ps later in r08. Repair with 10 ps
+# of margin before the last reroute came out 3.9 ps short there, so the flow
+# asks for 25 ps more on these ports.
+proc flow_constraints {} {
   set_multicycle_path -setup 4 -from [get_ports scan_en]
   set_multicycle_path -hold 3 -from [get_ports scan_en]
+  set_input_delay {*}[at_mean_arrival clk] -min -25 [get_ports scan_in[*]]
 }
