@@ -153,7 +153,9 @@ set_io_pin_constraint -pin_names [concat [get_ports clk] [get_ports rst_n] [get_
 
 # Sent records on the notch's inner edges
 # The placer only uses the die boundary, so these go by hand. The data is split
-# between the two inner edges, starting at the inner corner and two tracks apart.
+# between the two inner edges, starting 2 um from the inner corner and eight
+# tracks apart. At four tracks from 1 um, the reroute after post-route repair
+# left an M2 spacing marker against the notch where the pins crowd the corner.
 set sent_pins {}
 foreach port [get_ports sent_*] {
   lappend sent_pins [get_name $port]
@@ -165,8 +167,8 @@ set sent_pins [lsort -dictionary $sent_pins]
 proc on_track {value} {
   return [expr {0.012 + 0.048 * round(($value - 0.012) / 0.048)}]
 }
-set pitch [expr {4 * 0.048}]
-set offset 1.0
+set pitch [expr {8 * 0.048}]
+set offset 2.0
 set index 0
 foreach name $sent_pins {
   set step [expr {$offset + ($index / 2) * $pitch}]
