@@ -37,15 +37,37 @@ Staging     ``qtx_stage``  Write buffer for DMA beats, bank arbitration,        
 Top         ``qtx``        Instances, sent-record queue, reset sequencing       2,000
 =========== ============== ==================================================== ===========
 
-The first ASAP7 synthesis at N_CONN = 1,024 gave 101,108 cells, about twice
-the estimates, with the packer and the selector far over theirs (run r01).
-After the packer and selector rework it gave 93,021 (run r02). We keep
-N_CONN at 1,024. Only the ready map and the scheduler scale with it in logic,
-and the scheduler is about 5,300 cells at 1,024, so 768 would save a few
-thousand cells while it drops three context, stream and retransmission banks
-from the 18 memories that the requirements list. The packer and the
-selector, which do not depend on N_CONN, are where the count has to come
-down.
+Size
+~~~~
+
+The specification's 48,000 cells was an estimate made before the units were
+designed. The first ASAP7 synthesis at N_CONN = 1,024 gave 101,108 cells,
+with the packer and the selector far over their estimates (run r01), and
+93,021 after their rework (run r02). The planned size is now about 84,000
+cells at N_CONN = 1,024. Run r08 (commit 5145959) gave 83,498 cells after
+flat synthesis, the count that sign-off reads, and the hierarchical count
+below. The design is neither padded nor cut to meet the first estimate.
+
+=========== ======= ========== =======
+Unit        Cells   Area (um2) Macros
+=========== ======= ========== =======
+Ingest        2,981        428       0
+Scheduler     5,416        740       0
+Selector     19,841      2,517      14
+Splitter        194         25       0
+Builder       3,215        410       0
+Packer       35,571      4,884       0
+Staging       4,924        683       4
+Whole block  83,663     11,157      18
+=========== ======= ========== =======
+
+The table comes from ``scripts/cells_by_unit.py`` on r08's hierarchical
+synthesis statistics, and the top's own cells (the sent-record queue and
+reset sequencing) make up the difference to the whole block. Only the ready
+map and the scheduler scale with N_CONN in logic. The scheduler is about
+5,300 cells at 1,024, so 768 would save a few thousand cells while it drops
+three context, stream and retransmission banks from the 18 memories that the
+requirements list. We therefore keep N_CONN at 1,024.
 
 The selector and builder run at least one packet ahead of the packer, through
 FIFOs, so the packer can start the next packet in the cycle after ``tlast``.
