@@ -62,8 +62,9 @@ Whole block  83,663     11,157      18
 =========== ======= ========== =======
 
 The table comes from ``scripts/cells_by_unit.py`` on r08's hierarchical
-synthesis statistics, and the top's own cells (the sent-record queue and
-reset sequencing) make up the difference to the whole block. Only the ready
+synthesis statistics. The other 11,521 cells of the whole block are the
+top's own: the descriptor and sent-record FIFOs, reset sequencing and the
+port registers. Only the ready
 map and the scheduler scale with N_CONN in logic. The scheduler is about
 5,300 cells at 1,024, so 768 would save a few thousand cells while it drops
 three context, stream and retransmission banks from the 18 memories that the
