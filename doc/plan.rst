@@ -760,7 +760,7 @@ next tree needs its own trunk along the rows below the banks, or cloned gates
 for flops that span several channels. Hold buffers are counted at every
 repair and reported with the stage.
 
-In the release run r08, the first with the raised notch, hold before repair
+In the full run r08, the first with the raised notch, hold before repair
 at global route was -17.6, -32.6 and -51.2 ps at SS, TT and FF, and the
 three repairs inserted 4,657, 1,621 and 59 hold buffers, 6,337 in all
 against 11,747 in r07. Sign-off's clock checks pass on that layout:
@@ -811,7 +811,7 @@ detailed route that kept the untouched wires stopped ten minutes in with
 DRT-1231, a pin without an access point on a net that repair had not
 touched.
 
-In the release run r08 the stage's own estimate after repair read +0.46 ps
+In the full run r08 the stage's own estimate after repair read +0.46 ps
 of setup and +10.0 ps of hold, and after the reroute the extracted layout
 read -7.1 ps of setup at SS and -0.3 ps of hold at SS. The slew misses of
 that run's sign-off were already in the route stage's extraction: 380 pins

@@ -1,5 +1,5 @@
-r08: release run, make signoff from a clean export
-==================================================
+r08: full run, make signoff from a clean export
+===============================================
 
 ``/usr/bin/time -v make signoff`` in a clean export of commit 5145959, with
 8 threads a stage and 10 for detailed routing. The run was neither stopped

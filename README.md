@@ -4,13 +4,13 @@ Falun-QTX is the QUIC transmit frame scheduler and packetizer of one port of a 2
 
 ![Routed layout](runs/layout_final.png)
 
-Routed layout of the release run r08: the arm along the north edge holds the context and control banks, the south row of the lower leg the stream and retransmission banks, and the four staging banks sit under the notch (northeast, blocked).
+Routed layout of the full run r08: the arm along the north edge holds the context and control banks, the south row of the lower leg the stream and retransmission banks, and the four staging banks sit under the notch (northeast, blocked).
 
 The RTL is frozen, and so is the outline: a box of 488.376 x 247.320 um (120,785 um2) whose L is 90,589 um2, with the notch of 244.188 x 123.660 um in the northeast. The plan's floorplan section gives the reasons.
 
 ## Targets and results
 
-Figures come from the release run r08, one uninterrupted `make signoff` from a clean export of commit 5145959 (runs/r08-release-run.rst; table runs/runs.csv, one record per run; runs/signoff.csv from its sign-off run), and from `make ci` where the table says so. Later commits change only documents, runs/ and signoff/pending.
+Figures come from the full run r08, one uninterrupted `make signoff` from a clean export of commit 5145959 (runs/r08-full-run.rst; table runs/runs.csv, one record per run; runs/signoff.csv from its sign-off run), and from `make ci` where the table says so. Later commits change only documents, runs/ and signoff/pending.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
