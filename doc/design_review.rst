@@ -116,3 +116,8 @@ marked planned do not exist in the repository yet.
      - serious
      - The C1 allowance subtracts both. Late change, not built yet.
      - ECO bench cases (planned).
+   * - 21
+     - Staging's return select is registered after the XOR of the first bank's two bits instead of before it (the change that took the XOR off r08's worst setup path). Every first bank (0 to 3), reads in consecutive cycles, a read held off by ``read_ready``, a read that waits on the write buffer, reset in mid-traffic and the first read after it were worked through both versions, and the two were also simulated side by side for 200,000 random cycles with resets. No case gives a different ``read_data``.
+     - none found
+     - None needed. The XOR now sits in front of the select register, whose input had 539 ps of setup slack at SS in r08.
+     - Bench ``+test=staging``, ``+test=banks`` and ``+test=workload``.
