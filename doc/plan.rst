@@ -412,7 +412,14 @@ Notch           244.188 x 123.660 um
 =============== ===================
 
 A later RTL change needs a reason from a report, a review or a failing test,
-and must fit this outline.
+and must fit this outline. One has been made since. In r08 the worst setup
+path at SS ran from staging's ``return_bank[0]`` register through the XOR of
+the two bank bits and the buffer tree to 256 select pins, then through the
+pair swap and the five-level rotator to a beat register of the prefetch queue
+(-75.9 ps after global-route repair, -7.1 ps after post-route repair). Each
+half's select is now registered as it is used, so the XOR moves in front of
+the register, whose input had 539 ps to spare. The behaviour at every cycle
+is the same, as the design review's entry for this change shows.
 
 The freeze needed no RTL change for the proof of the netlist against the
 RTL, which failed in r07 on 5,270 register next states while equivalence and
