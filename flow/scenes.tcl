@@ -40,6 +40,7 @@ proc report_scenes {file {stage ""}} {
     puts $out "\nScene $corner"
     close $out
     report_checks -path_delay min_max -scenes $corner -format slack_only >> $file
+    report_check_types -max_slew -max_capacitance -violators -scenes $corner >> $file
   }
   if {$stage ne ""} {
     report_checks -path_delay max -scenes ss -group_path_count 10 -fields {fanout cap slew} \
