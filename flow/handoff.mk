@@ -1,6 +1,6 @@
 # Falun-QTX hand-off views of one level
 
-.PHONY: handoff
+.PHONY: handoff pin_order pin_order_bad
 
 # Level and its finished layout
 # The ECO's views come from the same rules, with HANDOFF_LEVEL=qtx_eco and
@@ -20,7 +20,7 @@ export HANDOFF_LEVEL HANDOFF_ODB HANDOFF_SPEF HANDOFF_DIR HANDOFF_WORK
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 HANDOFF_OPENROAD := openroad -exit -no_init -threads 3
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(HANDOFF_LEVEL), .gds .lef .v \
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(HANDOFF_LEVEL), .gds .lef .v _pins.rst \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
 
@@ -77,3 +77,19 @@ $(HANDOFF_DIR)/$(HANDOFF_LEVEL)_%.sdc: $(HANDOFF_ODB) $(HANDOFF_SPEF) flow/qtx.s
 	SIGNOFF_MODE=$* $(HANDOFF_OPENROAD) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 || (tail -20 $(HANDOFF_WORK)/sdc_$*.log; rm -f $@; false)
 	test -s $@ || { rm -f $@; false; }
 
+# Pin order by edge
+# The table in the integration notes is this file. pin_order fails when the
+# layout's pins no longer match it, which for the ECO means they moved.
+$(HANDOFF_DIR)/$(HANDOFF_LEVEL)_pins.rst: $(HANDOFF_ODB) scripts/pin_order.py
+	mkdir -p $(@D)
+	openroad -exit -no_init -python scripts/pin_order.py $(HANDOFF_ODB) $@ || { rm -f $@; false; }
+	test -s $@ || { rm -f $@; false; }
+
+pin_order: $(HANDOFF_DIR)/$(HANDOFF_LEVEL)_pins.rst
+	cmp $< doc/pin_order.rst
+
+# A copy of the layout without the pkt_tkeep pins must fail
+pin_order_bad: $(HANDOFF_ODB) scripts/pin_order.py
+	mkdir -p $(HANDOFF_WORK)
+	openroad -exit -no_init -python scripts/pin_order.py --spoil $(HANDOFF_WORK)/pins_spoiled.odb $(HANDOFF_ODB)
+	! openroad -exit -no_init -python scripts/pin_order.py $(HANDOFF_WORK)/pins_spoiled.odb $(HANDOFF_WORK)/pins_spoiled.rst
