@@ -10,7 +10,7 @@ The RTL is frozen, and so is the outline: a box of 488.376 x 247.320 um (120,785
 
 ## Targets and results
 
-Figures come from the release run r08, one uninterrupted `make signoff` from a clean export of commit 5145959 (runs/r08-release-run.rst; table runs/runs.csv, one record per run; runs/signoff.csv from its sign-off run), and from `make ci` where the table says so. Later commits change only documents, runs/ and signoff/pending.
+Figures come from the release run r08, one uninterrupted `make signoff` from a clean export of commit 5145959 (runs/r08-release-run.rst; table runs/runs.csv, one record per run; runs/signoff.csv from its sign-off run), and from `make ci` where the table says so. Later commits change only documents, runs/, signoff/pending and the hand-off rules, none of which changes the layout.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -47,6 +47,7 @@ Nothing is signed off. The sign-off run of r08 ends in SIGNOFF FAIL. Routing and
 Closed at this commit:
 
 - The specification (doc/plan.rst), the port and message contract (doc/interface.rst) and the review table (doc/design_review.rst).
+- The hand-off views (`make handoff`) and the integration notes (doc/integration.rst) with the pin order of the r08 layout.
 - The Murphi models (`make model`, outside CI), the Python reference model and its 35 tests.
 - The whole RTL at N_CONN = 1,024 with all 18 macros, frozen with its outline. Sign-off proves the final netlist against it, apart from 53 compare points checked on random cycles.
 - The testbench with eleven runs, which all pass on the RTL and, in sign-off's gate-level runs, on the synthesized and the final netlist. Coverage and mutants pass.
@@ -79,6 +80,8 @@ The test command is `make ci`. It runs the reference model's tests, `signoff run
 | `make bumps` | Sign-off power sources at the bump sites (committed as signoff/qtx.bumps.toml) |
 | `make picture`, `make picture_final` | Small PNGs of the placed and of the routed design |
 | `make backend_checks` | Port-register skew, SLVT share and scan flush on the final database, each also on a spoiled copy |
+| `make handoff` | Hand-off views of the final layout in build/qtx/handoff/qtx: GDS, abstract LEF, netlist, a timing model and SPEF for SS, TT and FF, the SDC of each mode and the pin order. `HANDOFF_LEVEL` and `HANDOFF_FROM` select another level's layout |
+| `make pin_order`, `make pin_order_bad` | The pin order of the final layout against doc/pin_order.rst, and the script failing on a copy without the `pkt_tkeep` pins |
 | `make signoff` | Every stage to GDS, `signoff run` in both modes on 8 cores, recorded in runs/signoff.csv, then the project's own checks. A failing check stops none of the others, only the target's status |
 
 ## Known weaknesses
