@@ -92,12 +92,28 @@ w1[61:0]      id      QUIC stream ID
 A NEW_DATA slot is appended to the stream's chain of slots, and the stream is
 linked into its connection's stream list if it was not already there, behind
 every linked stream of its own or a higher priority. A RETX_RANGE entry is appended to the connection's retransmission list.
-The queue manager must stage a stream's slots in offset order. A NEW_DATA slot
-whose offset is not the stream's send offset when it reaches the head of the
-chain is returned unsent (``slot_free_used`` = 0), so the queue manager can
-stage it again in order. Only the low 16 bits of the two offsets are
-compared, which covers every slot left behind a short one. A slot staged out
-of order by a multiple of 65,536 bytes is not caught.
+The queue manager must stage a stream's slots in offset order, each one
+starting where the one before it ends, and must stage a returned remainder
+again before any new data of that stream. A NEW_DATA slot whose offset is not
+the stream's send offset when it reaches the head of the chain is returned
+unsent (``slot_free_used`` = 0), so the queue manager can stage it again in
+order.
+
+When the block takes a NEW_DATA descriptor, the slot's offset must be at or
+above its stream's send offset and at most 30,720 bytes above it. A queue
+manager that stages in order always meets this. Every byte between the send
+offset and the new slot is held in one of the other slots, and the new slot
+is itself one of the 16, so at most 15 slots of 2,048 bytes lie in between.
+A partly sent slot still ahead in the chain holds fewer than
+2,048 bytes past the send offset, so it does not raise the bound. For
+example, with a send offset of 55,536 and 15 full slots chained, the next
+slot starts at 86,256. The slot table keeps only the low 16 bits of a slot's
+offset and compares them with the low 16 bits of the send offset. This is
+exact for every slot that keeps the rule, because the send offset never
+passes a slot's offset before that slot reaches the head. A slot that breaks
+the rule is not detected. If its offset differs from the send offset by a
+multiple of 65,536, it passes the compare and its bytes are sent as if they
+started at the send offset. Any other such slot is returned unsent.
 
 CTRL_FRAME
 ~~~~~~~~~~
