@@ -5,6 +5,7 @@ module qtx_tb;
 
   localparam longint unsigned CREDIT_MAX = 64'hFFFF_FFFF_FFFF;
   localparam longint unsigned PN_LAST = 64'hFF_FFFF_FFFF;
+  localparam longint unsigned SLOT_AHEAD_MAX = 15 * 2048;
 
   // Ports
   logic clk = 0;
@@ -98,6 +99,7 @@ module qtx_tb;
   int stream_conn[1024];
   longint unsigned stream_bound[1024];
   longint unsigned stream_next[1024];
+  longint unsigned stream_used_end[1024];
   longint unsigned stream_end[1024];
   longint unsigned stream_id[1024];
   int stream_hold[1024];
@@ -283,6 +285,7 @@ module qtx_tb;
         if (slot_ticket[slot] >= 0) error($sformatf("descriptor names slot %0d that the block owns", slot));
         if (op == 1) begin
           stream = int'(w0[19:10]);
+          check_slot_offset(stream, w0[84:37]);
           t = new_ticket(1, conn, stream, 0, slot, w0[84:37], int'(w0[35:24]), int'(w0[36]));
           stream_tix[stream].push_back(t);
         end else begin
@@ -323,6 +326,7 @@ module qtx_tb;
         stream_conn[stream] = int'(w0[19:10]);
         stream_bound[stream] = w0[70:23];
         stream_next[stream] = w0[118:71];
+        stream_used_end[stream] = w0[118:71];
       end
       8: if (w0[7:0] == 0) begin
         overhead = w0[71:8];
@@ -331,6 +335,19 @@ module qtx_tb;
       end
       default: ;
     endcase
+  endfunction
+
+  // Slot offset rule of NEW_DATA. The sent records can trail the slot
+  // returns by several frames, so the bytes that a return reports as used
+  // count as sent too.
+  function automatic void check_slot_offset(int stream, longint unsigned offset);
+    longint unsigned sent = stream_next[stream];
+    if (stream_used_end[stream] > sent) sent = stream_used_end[stream];
+    if (offset < sent || offset - sent > SLOT_AHEAD_MAX) begin
+      errors++;
+      $error("stream %0d slot offset %0d outside the %0d bytes from send offset %0d",
+             stream, offset, SLOT_AHEAD_MAX, sent);
+    end
   endfunction
 
   // Mirrors the dropping rules for malformed messages
@@ -819,6 +836,7 @@ module qtx_tb;
     pool.push_back(slot);
     if (t_kind[t] == 1) begin
       stream = t_stream[t];
+      if (used > 0 && t_offset[t] + used > stream_used_end[stream]) stream_used_end[stream] = t_offset[t] + used;
       if (outstanding[stream] > 0) outstanding[stream]--;
       if (used < t_length[t]) begin
         tail.stream = stream;

@@ -483,6 +483,29 @@
     release_stream(66);
     wait_drained(5000);
 
+    // All 16 slots chained on one stream while building is held, so the
+    // last slot is 30,720 bytes ahead of the send offset, the most that the
+    // slot offset rule allows. The offsets cross 65,536, so the 16-bit
+    // compare wraps for some of the 15 slots that must come back unsent
+    // behind the first short frame. Remainders are restaged in chunks that
+    // fill one 1,200-byte packet each.
+    global_write(1, 0);
+    conn_init(68, 1200, 0, CREDIT_MAX);
+    stream_init(68, 68, 0, CREDIT_MAX, 65536 - 10000, 272);
+    chunk_max[68] = 1191;
+    for (int i = 0; i < 16; i++) stage(68, 2048);
+    wait_quiet();
+    global_write(1, 1);
+    wait_quiet();
+    for (int i = 0; i < 3000 && !t_returned[stream_tix[68][15]]; i++) @(negedge clk);
+    for (int i = 1; i < 16; i++) begin
+      int t = stream_tix[68][i];
+      if (!t_returned[t] || t_used[t] != 0)
+        error($sformatf("slot %0d of the full chain returned %0d with %0d used, unsent expected",
+                        i, t_returned[t], t_used[t]));
+    end
+    wait_drained(20000);
+
     conn_init(60, 1200, 0, CREDIT_MAX);
     conn_init(61, 500, 0, CREDIT_MAX);
     conn_init(62, 300, 0, CREDIT_MAX);
