@@ -11,7 +11,7 @@ TIMED = /usr/bin/time -f "$@ %e s" -a -o $(BUILD)/reports/stage_times.txt
 export RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SETUP := flow/setup.tcl flow/qtx.sdc
 
-.PHONY: signoff ci model-test bench-signoff bench-assert bench-assert-bad reset-x reset-x-bad model synth floorplan place_global place checks early check_floorplan check_floorplan_bad picture picture_final congestion ci-flow clean
+.PHONY: signoff ci model-test bench-signoff bench-assert bench-assert-bad bench-offset-bad reset-x reset-x-bad model synth floorplan place_global place checks early check_floorplan check_floorplan_bad picture picture_final congestion ci-flow clean
 
 synth: $(BUILD)/synth.v $(BUILD)/cells_by_unit.txt
 floorplan: $(BUILD)/floorplan.odb
@@ -114,6 +114,15 @@ bench-assert-bad:
 	! cmp -s rtl/qtx_select.sv build/assert/rtl/qtx_select.sv
 	! python3 scripts/bench_assert.py --work build/assert/bad --rtl build/assert/rtl
 
+# A bench copy that stages one workload slot 65,536 bytes ahead must fail on
+# the slot offset rule, which the block itself cannot see
+bench-offset-bad:
+	rm -rf build/offset/tb && mkdir -p build/offset && cp -r tb build/offset/tb
+	sed -i "s/stage_now(next, next, cursor, fill/stage_now(next, next, cursor + (staged == 20 ? 65536 : 0), fill/" build/offset/tb/qtx_tb_tests.sv
+	! cmp -s tb/qtx_tb_tests.sv build/offset/tb/qtx_tb_tests.sv
+	! python3 scripts/bench_assert.py --work build/offset/bad --tb build/offset/tb --threads 2 > build/offset/bad.log
+	grep "test=workload FAIL: .*slot offset" build/offset/bad.log
+
 # Four-state reset run in Icarus: no control output unknown after reset
 reset-x:
 	scripts/reset_x.sh build/reset_x/good
@@ -132,7 +141,7 @@ signoff: gds bumps
 	cmp $(BUILD)/bumps.toml signoff/qtx.bumps.toml
 	status=0; \
 	signoff run signoff/qtx.toml -j 8 --record || status=1; \
-	$(MAKE) -k backend_checks reset-x reset-x-bad bench-assert bench-assert-bad || status=1; \
+	$(MAKE) -k backend_checks reset-x reset-x-bad bench-assert bench-assert-bad bench-offset-bad || status=1; \
 	exit $$status
 
 # Murphi models, run outside CI

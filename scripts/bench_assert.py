@@ -16,12 +16,17 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--work", required=True)
     parser.add_argument("--rtl", help="folder with a replacement copy of rtl/")
+    parser.add_argument("--tb", help="folder with a replacement copy of tb/")
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
 
     with open("design.json") as handle:
         design = json.load(handle)
-    bench = design["bench"]
+    bench = dict(design["bench"])
+    if args.tb:
+        bench["files"] = [os.path.join(args.tb, os.path.basename(path)) if path.startswith("tb/") else path
+                          for path in bench["files"]]
+        bench["inc"] = [args.tb if path == "tb" else path for path in bench["inc"]]
     period = design["clocks"][0]["period_ns"]
 
     files = list(design["files"])
