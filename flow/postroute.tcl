@@ -48,7 +48,9 @@ if {$::env(SETUP_PASSES) > 0} {
   repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -max_passes $::env(SETUP_PASSES) \
     -max_iterations 600 -skip_buffering -skip_buffer_removal -skip_gate_cloning -verbose
 }
-repair_timing -hold -hold_margin 10 -setup_margin 100 -verbose
+# The reroute below took up to 14 ps of hold from r08's estimate, which
+# left FF at +1.3 ps, so hold repair here keeps 15 ps.
+repair_timing -hold -hold_margin 15 -setup_margin 100 -verbose
 
 # Legal placement of new and resized cells only
 # Cells that repair left alone are locked, so that their wires stay.

@@ -26,7 +26,12 @@ if {$step eq "global"} {
   # Repair on global-route parasitics
   estimate_parasitics -global_routing
   report_scenes $reports/grt_before_repair.txt
-  repair_design
+
+  # Slew and capacitance repair with margin
+  # With the fitted wire values the median long net matches extraction, but
+  # nets in dense buses (the SRAM read data on M6 and M7) still read about
+  # 20% more capacitance once extracted, so repair keeps that much room.
+  repair_design -slew_margin 20 -cap_margin 20
   set cells_before [llength [$block getInsts]]
   # SETUP_PASSES=0 skips setup repair, for a trial of the later stages
   if {$::env(SETUP_PASSES) > 0} {
