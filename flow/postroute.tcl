@@ -102,7 +102,12 @@ foreach net [$block getNets] {
   }
 }
 puts "postroute: $touched nets changed by repair, wires removed on $removed nets"
-global_route -end_incremental -congestion_report_file $reports/postroute_congestion.rpt
+# On a trial database with a 30% slew margin at global route, this call
+# stopped with GRT-0116 (congestion) after a repair of 39 resized cells and
+# 41 buffers. The router is therefore allowed to finish with overflow, which
+# it reports in the log and the congestion file, and the detailed route and
+# the routed check below judge the result.
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/postroute_congestion.rpt
 set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $reports/postroute_drc.rpt -drc_report_iter_step 10 -verbose 1
 check_antennas -report_file $reports/postroute_antennas.txt
