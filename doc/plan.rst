@@ -358,8 +358,9 @@ Clocking, reset and modes
 -------------------------
 
 There is one clock, ``clk``, at 1.25 ns. Mode ``func`` runs at 1.25 ns and
-mode ``shift`` runs the same port at 10 ns with ``scan_en`` set to 1 by case
-analysis. Setup is timed at SS (0.63 V, 100 C), hold at every corner, with
+mode ``shift`` runs the same port at 10 ns. Functional sign-off holds
+``scan_en`` at 0 by case analysis. Shift sign-off leaves it free, so that the
+scan-enable tree itself is timed at the tester period. Setup is timed at SS (0.63 V, 100 C), hold at every corner, with
 35 ps setup and 8 ps hold uncertainty and 5% derates, and the typical-only
 SRAM views get 10%.
 
