@@ -88,7 +88,7 @@ The test command is `make ci`. It runs the reference model's tests, `signoff run
 
 | Weakness | Effect |
 |---|---|
-| The slot table compares only the low 16 bits of a slot's offset | A slot staged out of order by a multiple of 65,536 bytes is not returned unsent |
+| The slot table compares only the low 16 bits of a slot's offset | Exact while the queue manager keeps the interface's rule (a slot at most 30,720 bytes above its stream's send offset), which the bench checks on every descriptor (`make bench-offset-bad` shows the check failing); a slot that breaks it by a multiple of 65,536 bytes is not caught |
 | The packer holds at most 16 frames of one open packet | The selector closes a packet after 16 frames, a slot returned unsent counting as one |
 | The packer is about 35,500 ASAP7 cells against a plan of 12,000 | Most of the gap between the 84,000-cell count and the 48,000 of the plan |
 | The signoff bench builds without `--assert` | The RTL assertions run only in `make bench-assert` |
