@@ -32,6 +32,7 @@ foreach corner $::scene_list {
 proc report_scenes {file {stage ""}} {
   global reports
   set_case_analysis 0 [get_ports scan_en]
+  set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_in[*]]
   report_tns > $file
   report_worst_slack -max >> $file
   report_worst_slack -min >> $file
@@ -49,11 +50,12 @@ proc report_scenes {file {stage ""}} {
       > $reports/${stage}_hold_paths.txt
   }
   unset_case_analysis [get_ports scan_en]
+  flow_constraints
 }
 
 # Flow constraints
 # The flow leaves scan_en free and so times it at the functional clock, which
-# no sign-off mode does (func holds it at 0, shift at 1). The tester changes
+# no sign-off mode does (func holds it at 0, shift times it at 10 ns). The tester changes
 # scan_en only in scan tests, at the 10 ns shift period with half a cycle
 # outside the block, which leaves it 5 ns. Four functional cycles are those
 # 5 ns, and the hold check stays on the launch edge, as for any port, so
