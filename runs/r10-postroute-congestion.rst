@@ -7,8 +7,10 @@ against 287 in r08), the post-route repair stage resized 39 cells, inserted
 41 hold buffers and then stopped in ``global_route -end_incremental`` with
 ``[ERROR GRT-0116] Global routing finished with congestion``. The same stage
 had passed on r08's own databases after 91 resized cells and 59 hold buffers.
-We traced the stop to the way the incremental global route starts on a
-database that is already routed in detail.
+The probes below show how the incremental global route starts on a
+database that is already routed in detail, which we take to be the cause.
+The trial's own route database was not reached in this work (see the last
+section), so the cause is inferred and not yet confirmed on it.
 
 Cause
 -----
@@ -90,12 +92,21 @@ spread over the die
 Wires kept at start, 400 buffers on   704        0      passes
 packer flops
 Same, adjustments set in the session  704        0      passes
+Wires kept at start, 4,000 buffers    6,297      0      passes
+on the first flops in database order
 Wires removed, full ``global_route``  704        0      passes
 first, 400 buffers on packer flops
 ===================================== ========== ====== ========
 
-In the last row the session starts from the full derated capacity with
-every net as demand (2,157,538 before and 2,156,666 after the reroute), as
+Even 4,000 new buffers fit into what r08's wires leave free, so r08's
+route database has room nearly everywhere. A stop after 80 changes needs
+gcells that the detailed wires have filled beyond the derated capacity,
+which the trial's denser routing may have and r08's has not. This is
+unconfirmed, and so is the alternative that the overflow sits at the
+trial's slew buffers.
+
+In the row with the full global route, the session starts from the full
+derated capacity with every net as demand (2,157,538 before and 2,156,666 after the reroute), as
 in the grt stage. The full global route of the routed block took
 2 min 53 s on 2 threads.
 
