@@ -71,7 +71,11 @@ Opcode Message        Words Purpose
 6      CONN_INIT      1     Open a connection
 7      STREAM_INIT    1     Open a stream
 8      GLOBAL_WRITE   1     Write a global register
+9      CONN_RECEIVED  1     Bytes received and address validation (late change)
 ====== ============== ===== =====================================================
+
+The frozen design drops CONN_RECEIVED as an unknown opcode. It is taken only
+by the design with the late change (see Anti-amplification limit).
 
 NEW_DATA and RETX_RANGE
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -138,10 +142,15 @@ STREAM_INIT    w0[9:0]       stream     Stream index
                w0[118:71]    offset     Send offset
 GLOBAL_WRITE   w0[7:0]       address    Register
                w0[71:8]      value      Register value
+CONN_RECEIVED  w0[9:0]       conn       Connection
+               w0[10]        validated  1 once the peer's address is validated
+               w0[58:11]     received   Total bytes received from the peer
 ============== ============= ========== ===========================================
 
-A credit that would pass 2^48 - 1 saturates there. CONN_INIT clears bytes
-sent and every list of the connection, and is meant for a connection with
+A credit that would pass 2^48 - 1 saturates there. CONN_RECEIVED replaces
+the connection's received count and validated flag. It is not added to the
+old count, so the host sends its running total. CONN_INIT clears bytes
+sent, the received count and the limit, and every list of the connection, and is meant for a connection with
 nothing queued: entries and slots still queued on it are never sent or
 returned. STREAM_INIT on a stream that still has slots leaves the chain as it
 is.
@@ -240,6 +249,50 @@ bytes plus ``packet_overhead``, and the packet number by one. A connection
 whose packet number has reached 2^40 - 1 sends nothing more, and a record of
 kind PN_EXHAUSTED is sent once.
 
+Anti-amplification limit
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+This rule belongs to the late change. A connection is limited from a
+CONN_RECEIVED with ``validated`` = 0 until one with ``validated`` = 1 or a
+CONN_INIT. A connection that never gets CONN_RECEIVED is never limited, so
+the host must send CONN_RECEIVED right after CONN_INIT for a server
+connection, before any descriptor that names it.
+
+The block keeps the received count in 64-byte units, rounded down, and
+saturates it at 511 units (32,704 bytes). A limited connection then puts at
+most 192 x units bytes on the wire, counting the frames and
+``packet_overhead`` of every packet, which is the ``offset`` of its close
+records. Before each frame the allowance is::
+
+  allowance = 192 x units - bytes sent - packet_overhead - frame bytes already in the packet
+
+- A STREAM frame (new data or retransmission) is clamped so that its header
+  and payload fit in the allowance, as for the room left in the packet.
+- An ACK or control frame goes only if its whole length fits.
+- If the frame does not fit and the packet already holds frames, the packet
+  is closed and the connection stays ready.
+- If the frame does not fit in an empty packet, the connection is skipped
+  and sends nothing until its next grant. Its ACK and control entries stay
+  queued. Its head retransmission ranges are released, each with a RELEASED
+  record and its slot returned with the bytes of the range sent so far.
+  Its new-data slots are returned with ``slot_free_used`` = 0. A skip counts
+  every release and return against the 16 frames of a packet, and goes on
+  at the next grant if that limit cut it short.
+- After a skip the connection is ready only while it holds a range or a
+  new-data slot. Any later message for the connection makes it ready again
+  if it has work, and CONN_RECEIVED with a higher count or ``validated`` = 1
+  is what lets it send. Loss recovery should queue a released range again,
+  and the queue manager restage a returned slot, only after such a message.
+
+For example, with 1,216 bytes received (19 units, 3,648 bytes), 2,600 bytes
+sent, ``packet_overhead`` = 30 and a maximum packet size of 1,200, the next
+packet holds 1,018 bytes of frames and brings bytes sent to 3,648. Its
+STREAM frame at offset 2,490 of a stream with ID 2,000 carries 1,011 bytes
+behind a 7-byte header. The connection is then skipped until the count
+rises.
+
+A validated connection is never clamped or skipped by this rule.
+
 Sent records
 ~~~~~~~~~~~~
 
@@ -248,18 +301,19 @@ One record for every frame, then one for the packet close.
 =========== ========= ===================================================================
 Bits        Field     Meaning
 =========== ========= ===================================================================
-[3:0]       kind      1 STREAM, 2 retransmitted STREAM, 3 ACK, 4 control, 5 packet close, 6 PN_EXHAUSTED
+[3:0]       kind      1 STREAM, 2 retransmitted STREAM, 3 ACK, 4 control, 5 packet close, 6 PN_EXHAUSTED, 7 RELEASED (late change)
 [13:4]      conn      Connection
 [53:14]     pn        Packet number
-[63:54]     index     Stream index (1, 2), control or ACK entry (3, 4), retransmission entry (2)
-[111:64]    offset    Stream offset (1, 2); bytes sent after the close (5)
+[63:54]     index     Stream index (1, 2), control or ACK entry (3, 4), retransmission entry (2, 7)
+[111:64]    offset    Stream offset (1, 2); bytes sent after the close (5); first unsent byte of the range (7)
 [122:112]   length    Frame payload bytes (1, 2), frame bytes (3, 4), packet bytes (5)
 [123]       fin       The frame carries fin
-[124]       released  The entry is free again (2 when the range is sent whole, 3, 4)
+[124]       released  The entry is free again (2 when the range is sent whole, 3, 4, 7)
 [127:125]   zero
 =========== ========= ===================================================================
 
-Records leave in the order of the frames in the packets. With ``sent_ready``
+A RELEASED record has length 0 and belongs to no packet. Its ``pn`` is the
+connection's next packet number. Records leave in the order of the frames in the packets. With ``sent_ready``
 held low, the record queue fills and the selector stops adding frames.
 
 Where requests meet
@@ -274,6 +328,7 @@ DMA write and packer read on one bank           The write waits in the write buf
 DMA write and packer read of one beat           The read returns the written data if the write was taken at an earlier edge
 Ready-map set and clear for one connection      Ordered by the selector pipeline. The later operation's result stands
 A slot returned while a descriptor names it     The queue manager must not name a slot it does not own. Such a descriptor is taken and its effect is undefined
+CONN_RECEIVED during the connection's packet    The packet keeps the allowance it has been cut to. A lower count, or ``validated`` = 0, cuts it further at the next frame, and a higher count counts from the next packet
 =============================================== =================================================================
 
 Reset
@@ -290,6 +345,8 @@ sampled low and E1 the first edge at which it is sampled high again.
   memories, one word of each bank a cycle, for 256 cycles. It then returns all
   16 slots, slot 0 first, one a cycle, with ``slot_free_used`` = 0.
 - ``desc_ready`` rises in the cycle after the last slot return.
+- With the late change, the sweep also clears every received count and
+  limit, so no connection is limited until its next CONN_RECEIVED.
 
 A reset therefore hands every slot and entry back to the host, and the queue
 manager must repeat any DMA that overlapped it. Note that a slot is returned

@@ -511,7 +511,8 @@ select. It fits only because C1 has already formed packet space less header
 for every pair of varint sizes. The slot table cannot be read earlier,
 because the slot comes from the entry word, so C2 also carries a 16-way
 flop mux (four levels) between the SRAM and the compares. The late change
-adds a fifth term here.
+was planned as a fifth term here, and is kept out of C2 instead (see `The
+late change`_).
 
 The selector RTL keeps C2 to this shape in four ways:
 
@@ -867,10 +868,186 @@ Cases settled after the second review
 4. A stream without credit is unlinked from its connection's stream list, so
    the streams behind it are served. STREAM_CREDIT links it again, and the
    connection stays ready while any list holds work.
-5. Anti-amplification clamp, for the late change and not built yet. The
-   allowance formed in C1 subtracts the frame bytes already in the open
-   packet and, for a data frame, the STREAM header, so the clamp covers the
-   packet being built and not only closed ones.
+5. Anti-amplification clamp, for the late change. The allowance formed in
+   C1 subtracts the frame bytes already in the open packet and, for a data
+   frame, the STREAM header, so the clamp covers the packet being built and
+   not only closed ones. It is built as described in `The late change`_.
+
+The late change
+---------------
+
+QUIC's anti-amplification limit goes in after sign-off of the frozen design,
+as an ECO on its routed database. Before the peer's address is validated, a
+server connection may put at most three times the bytes it has received on
+the wire, counting every frame and the per-packet overhead. The RTL, bench
+and model of the frozen design stay as they are. The change is kept as
+patches in ``eco/`` that ``make eco-rtl`` applies to a copy (see
+`ECO patches`_).
+
+The host reports what the connection has received with a new configuration
+message, CONN_RECEIVED (opcode 9), which carries the total bytes received
+and the validated flag. Its fields are in the interface document. The
+selector stores two fields in the context word's spare bits:
+
+========== ====================================== =====
+Bits       Field                                  Width
+========== ====================================== =====
+234        Limited (address not yet validated)    1
+243:235    Bytes received, 64-byte units          9
+255:244    Spare                                  12
+========== ====================================== =====
+
+The bit is stored as "limited" rather than "validated", so that zero means
+the frozen behaviour. The reset sweep writes zeros and CONN_INIT clears both
+fields, so a connection that never gets CONN_RECEIVED, a client connection
+for example, is never limited. The host must therefore send CONN_RECEIVED
+right after CONN_INIT for a server connection, before the first descriptor
+that names it. Both go through the one update queue in order, so no frame
+can slip out in between.
+
+The count is rounded down to 64-byte units and saturates at 511 units
+(32,704 bytes, an allowance of 98,112 bytes). Rounding down and saturating
+both err on the safe side, since the stored count never exceeds the true
+one. A wrapping count would instead drop the allowance below what has
+already been sent after 32 KB and stall the connection. A client's first
+Initial (1,200 bytes) is 18 units, or 1,152 bytes, which still lets the
+server answer with 3,456 bytes. A peer that has sent more than 32 KB
+without being validated is held at 98,112 bytes until the host validates
+it.
+
+Allowance
+~~~~~~~~~
+
+For a limited connection the allowance before a frame is
+
+  A = 192 x received units - bytes sent - ``packet_overhead`` - frame bytes already in the open packet.
+
+Bytes sent already counts wire bytes (frames and overhead of every closed
+packet). The overhead is taken once more, for the open packet, since the
+close will add it. For a data frame (new data or retransmission) the STREAM
+header comes out of A as well, so a frame is clamped to A less its header
+(case 5 of the second review). An ACK or control frame goes only if its
+whole length fits in A. For example, with 1,216 bytes received (19 units,
+3,648 bytes), 2,600 bytes sent and an overhead of 30 bytes, the next packet
+may hold 1,018 bytes of frames even with a maximum size of 1,200, and its
+close brings bytes sent to exactly 3,648.
+
+A validated connection behaves exactly as in the frozen design.
+
+Where it sits in the pipeline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In C1 the selector forms A from the context word (received units and the
+low 17 bits of bytes sent, with the high bits only OR-ed into a "spent"
+flag), the overhead register and ``packet_used``, saturates it to 11 bits
+and registers it beside ``c2_room``. C1 already ends in the room table,
+whose path from the context bank had 17 ps of slack at SS in r08, so A does
+not join that path. Instead the selector keeps a second byte count for the
+open packet, ``packet_taken``, which C1 subtracts from the maximum size in
+place of ``packet_used``. It equals ``packet_used`` until the allowance
+binds.
+
+In C2 the registered allowance is compared with the registered room, both
+from flops. When A is smaller, ``packet_taken`` is raised to the maximum
+size less A, so that from then on the room is exactly the allowance, and
+the decision sends nothing (outcome HOLD) if it had picked a frame. The next
+decision for the connection starts in C3 as usual and clamps through the
+unchanged room table, with the STREAM header of every size already taken
+off. Every frame adds its bytes to both counts, so the room and A fall
+together and the cut is needed only once per packet, unless the count,
+bytes sent or the overhead changes. The C2 compare and the stream, slot and
+credit terms are unchanged, and the late change adds no term to the C2
+minimum. The cost is one extra four-cycle operation in a packet that the
+allowance cuts short, which only a limited connection near its limit sees.
+
+The operation that cuts starts, reads and forwards as any other decision,
+so the credit loop stays at five cycles and the selector assertion checks
+it in every run.
+
+The new state is 25 flops: ``packet_taken`` (11), the registered allowance
+(11), the registered limited bit, ``packet_limited`` and a fourth bit of the
+registered outcome. The two context
+fields reuse the spare bits that the context hold register already
+carries.
+
+Skipping a connection
+~~~~~~~~~~~~~~~~~~~~~
+
+A frame that does not fit in an open packet with frames in it closes the
+packet, and the connection stays ready, as in the frozen design. A frame
+that does not fit in an empty packet of a limited connection can only be
+held back by the allowance, since the smallest maximum size (64 bytes)
+holds the longest STREAM header with a byte of payload. The connection is then skipped for the rest of the grant. The
+selector sets ``packet_limited`` and sends no frame until the next grant.
+Each further decision takes the head entry of the lists in their usual
+order and lets go of what holds staging:
+
+- ACK and control entries stay queued, and the decision moves on to the
+  next kind.
+- A retransmission range is released: its slot is returned with the bytes
+  of the range sent so far, and a sent record of kind RELEASED (7) tells
+  loss recovery the entry and the offset of its first unsent byte. Loss
+  recovery queues the rest again once the limit allows.
+- A new-data slot is returned with zero bytes used, as when credit blocks
+  it, and the queue manager stages it again after a count update.
+
+Each release and return counts against the 16 commands of a packet. The
+grant ends when the lists are empty or the count is reached. The ready
+bit then stays set only while a range or a slot is left, so a connection
+with only ACK and control entries is not granted again. Any update for the
+connection writes the ready bit from its lists again. CONN_RECEIVED with a
+higher count or the validated flag is what makes it send again, while any
+other update only brings a grant that skips once more.
+
+Tests
+~~~~~
+
+The bench checks the limit at every packet close of a limited connection,
+and six runs exercise it. They are added to the bench list of
+``design.json`` in the patched copy. Each fails on the frozen RTL, which
+drops CONN_RECEIVED as an unknown message, and ``make eco-bench-frozen``
+shows that.
+
+=========================== ==================================================
+Run                         What it checks
+=========================== ==================================================
+``amplification``           The second review's case: 1,216 bytes received,
+                            2,600 sent, 30 bytes of overhead, 1,200-byte
+                            packets. Bytes sent reaches exactly 3,648, then
+                            7,104 after a count update, and never more
+``amplification_header``    Single STREAM frames clamped with their header,
+                            with a two-byte and a one-byte length field, and
+                            an ACK frame that waits whole
+``amplification_skip``      Sixteen skipped connections with ranges, slots
+                            and ACK entries hold every slot, while four
+                            validated ones wait for slots and then send.
+                            Every slot comes back and every range is released
+``amplification_validated`` A validated connection with nothing received
+                            sends eight full packets beside a limited one
+``amplification_wake``      A skipped connection with an ACK entry stays idle
+                            until CONN_RECEIVED raises its count, and a
+                            credit update only brings another skip
+``amplification_reset``     Reset in the middle of limited traffic, with a
+                            DMA beat at E1 and the first descriptor at the
+                            first ready edge. The limit holds again from a
+                            CONN_RECEIVED queued during the sweep
+=========================== ==================================================
+
+ECO patches
+~~~~~~~~~~~
+
+``eco/rtl.patch`` changes ``qtx_pkg`` (the RELEASED kind), ``qtx_ingest``
+(opcode 9 is a one-word message) and ``qtx_select``. ``eco/bench.patch``
+changes the testbench and adds the six runs to ``design.json``.
+``eco/model.patch`` changes the reference model and its tests. ``make
+eco-rtl`` copies ``rtl/``, ``tb/``, ``model/``, ``tests/``, ``scripts/``,
+``sim/`` and ``design.json`` to ``build/eco/src`` and applies the three
+patches there with ``git apply``, which refuses a whole patch if one hunk
+fails. ``make eco-model`` runs the model tests on that copy, and ``make
+eco-bench`` every bench run of the copy with the RTL assertions on, with
+the repository's own runner. ``make eco-bench-frozen`` builds the patched
+bench against the frozen RTL and passes only if each of the six runs fails
+there and the eleven others pass.
 
 Protocol models
 ---------------
