@@ -166,3 +166,4 @@ model:
 	grep -q "gap or overlap in stream bytes" $(MODEL_BUILD)/queue_no_offset_check.log
 	grep -q "no lost wake-up" $(MODEL_BUILD)/select_ingest_ready.log
 include flow/backend.mk
+include eco/eco.mk

@@ -1,0 +1,43 @@
+# Late change (anti-amplification limit): the frozen sources copied and patched
+
+ECO_ROOT := build/eco
+ECO_SRC := $(ECO_ROOT)/src
+ECO_COPY := rtl tb model tests scripts sim design.json
+ECO_GIT := git -C $(ECO_SRC) -c user.name=eco -c user.email=eco@localhost
+
+.PHONY: eco-rtl eco-model eco-bench eco-bench-frozen eco-patches
+
+# The copy is a repository of its own, so that eco-patches can diff it.
+# git apply takes a patch whole or not at all, so one failing hunk stops here.
+eco-rtl:
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPY) $(ECO_SRC)/
+	find $(ECO_SRC) -name __pycache__ -prune -exec rm -rf {} +
+	$(ECO_GIT) init -q && $(ECO_GIT) add -A && $(ECO_GIT) commit -qm frozen
+	$(ECO_GIT) apply --verbose $(CURDIR)/eco/rtl.patch
+	$(ECO_GIT) apply --verbose $(CURDIR)/eco/bench.patch
+	$(ECO_GIT) apply --verbose $(CURDIR)/eco/model.patch
+
+eco-model: eco-rtl
+	cd $(ECO_SRC) && python3 -m pytest -q -p no:cacheprovider tests
+
+# Every bench run of the patched copy, with the RTL assertions compiled in
+eco-bench: eco-rtl
+	cd $(ECO_SRC) && python3 scripts/bench_assert.py --work ../bench --threads 4
+
+# The patched bench on the frozen RTL: the six amplification runs must fail
+# with bench errors and the other eleven pass
+eco-bench-frozen: eco-rtl
+	cd $(ECO_SRC) && python3 scripts/bench_assert.py --work ../frozen --rtl $(CURDIR)/rtl --threads 4 > ../frozen.log || true
+	cat $(ECO_ROOT)/frozen.log
+	test $$(grep -c "test=amplification[a-z_]* FAIL: BENCH FAIL" $(ECO_ROOT)/frozen.log) -eq 6
+	test $$(grep -c " pass$$" $(ECO_ROOT)/frozen.log) -eq 11
+
+# Writes the patches again from an edited copy
+eco-patches:
+	echo "Written by make eco-patches from the edited copy in $(ECO_SRC)" > eco/rtl.patch
+	$(ECO_GIT) diff -- rtl >> eco/rtl.patch
+	echo "Written by make eco-patches from the edited copy in $(ECO_SRC)" > eco/bench.patch
+	$(ECO_GIT) diff -- tb design.json >> eco/bench.patch
+	echo "Written by make eco-patches from the edited copy in $(ECO_SRC)" > eco/model.patch
+	$(ECO_GIT) diff -- model tests >> eco/model.patch
