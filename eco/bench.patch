@@ -1,17 +1,14 @@
 Written by make eco-patches from the edited copy in build/eco/src
 diff --git a/design.json b/design.json
-index 0895050..4ceff7f 100644
+index 0895050..48902fe 100644
 --- a/design.json
 +++ b/design.json
-@@ -9,7 +9,10 @@
+@@ -9,7 +9,7 @@
    "bench": {"top": "qtx_tb", "files": ["tb/qtx_tb.sv"], "inc": ["tb"], "data": [], "seconds": 30,
              "plusargs": ["+test=workload", "+test=reset", "+test=backpressure", "+test=backpressure +seed=7",
                           "+test=credit", "+test=space", "+test=slots", "+test=ids", "+test=staging",
 -                         "+test=banks", "+test=reset +seed=5"]},
-+                         "+test=banks", "+test=reset +seed=5", "+test=amplification",
-+                         "+test=amplification_header", "+test=amplification_skip",
-+                         "+test=amplification_validated", "+test=amplification_wake",
-+                         "+test=amplification_reset"]},
++                         "+test=banks", "+test=reset +seed=5", "+test=amplification"]},
    "spec": "doc/interface.rst",
    "model": "model/qtx_model.py",
    "macros": ["fakeram7_256x256", "fakeram_256x128"],
@@ -277,7 +274,7 @@ index 3ee8969..43d6e4f 100644
    endtask
  
 diff --git a/tb/qtx_tb_tests.sv b/tb/qtx_tb_tests.sv
-index c0cefc5..71ea85b 100644
+index c0cefc5..04afdd8 100644
 --- a/tb/qtx_tb_tests.sv
 +++ b/tb/qtx_tb_tests.sv
 @@ -10,6 +10,7 @@
@@ -288,12 +285,21 @@ index c0cefc5..71ea85b 100644
  
    int seed = 1;
    // Control entries are one pool for all connections
-@@ -831,6 +832,354 @@
+@@ -831,6 +832,365 @@
      wait_drained(5000);
    endtask
  
-+  // Amplification limit, the late change. Every run below checks the limit
-+  // at each packet close, so each fails on a block without it.
++  // Amplification limit, the late change. The bench checks the limit at
++  // each packet close, so every part below fails on a block without it. The
++  // sign-off list runs them in one run, as it takes twelve runs at most.
++  task automatic test_amplification();
++    test_amplification_review();
++    test_amplification_header();
++    test_amplification_skip();
++    test_amplification_validated();
++    test_amplification_wake();
++    test_amplification_reset();
++  endtask
 +
 +  // Sent bytes of a connection once its packets have been parsed
 +  task automatic wait_sent(int conn, longint unsigned bytes, int limit);
@@ -313,7 +319,7 @@ index c0cefc5..71ea85b 100644
 +
 +  // The second review's case: 1,216 bytes received, 2,600 sent, 30 bytes of
 +  // overhead and 1,200-byte packets. The next packet may hold 1,018 bytes.
-+  task automatic test_amplification();
++  task automatic test_amplification_review();
 +    global_write(0, 30);
 +    conn_init(500, 1200, 0, CREDIT_MAX);
 +    stream_init(500, 500, 0, CREDIT_MAX, 0, 2000);
@@ -413,6 +419,7 @@ index c0cefc5..71ea85b 100644
 +  // released, while four validated connections wait for slots and then send.
 +  task automatic test_amplification_skip();
 +    int entries[16];
++    int released = releases;
 +    int waited = 0;
 +    bit all_back;
 +    global_write(0, 28);
@@ -459,7 +466,7 @@ index c0cefc5..71ea85b 100644
 +      if (conn_sent[520 + c] != 0) error($sformatf("skipped connection %0d sent %0d bytes", 520 + c, conn_sent[520 + c]));
 +      if (c % 2 == 0 && ack_q[520 + c].size() != 1) error($sformatf("ACK entry of skipped connection %0d not kept", 520 + c));
 +    end
-+    if (releases != 6) error($sformatf("%0d released-range records, 6 expected", releases));
++    if (releases - released != 6) error($sformatf("%0d released-range records, 6 expected", releases - released));
 +    for (int c = 0; c < 4; c++)
 +      if (stream_next[540 + c] != 1500) error($sformatf("validated connection %0d sent %0d of 1,500 bytes", 540 + c, stream_next[540 + c]));
 +
@@ -554,6 +561,7 @@ index c0cefc5..71ea85b 100644
 +  // sweep are taken from the first ready edge, and a DMA beat at E1 holds.
 +  task automatic test_amplification_reset();
 +    int where[$];
++    int start = packets;
 +    logic [127:0] w0;
 +    logic [127:0] w1;
 +
@@ -569,7 +577,7 @@ index c0cefc5..71ea85b 100644
 +    fork
 +      traffic(8);
 +    join_none
-+    while (packets < 12 || releases_or_skips() == 0) @(negedge clk);
++    while (packets < start + 12 || releases_or_skips() == 0) @(negedge clk);
 +    traffic_on = 0;
 +    while (traffic_running) @(negedge clk);
 +    for (int c = 5; c < 8; c++) stage(c, 2000);
@@ -643,11 +651,12 @@ index c0cefc5..71ea85b 100644
    // Run selection
    initial begin
      void'($value$plusargs("seed=%d", seed));
-@@ -856,6 +1205,12 @@
+@@ -856,6 +1216,13 @@
        "slots": test_slots();
        "ids": test_ids();
        "staging": test_staging();
 +      "amplification": test_amplification();
++      "amplification_review": test_amplification_review();
 +      "amplification_header": test_amplification_header();
 +      "amplification_skip": test_amplification_skip();
 +      "amplification_validated": test_amplification_validated();

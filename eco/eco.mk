@@ -25,13 +25,21 @@ eco-model: eco-rtl
 eco-bench: eco-rtl
 	cd $(ECO_SRC) && python3 scripts/bench_assert.py --work ../bench --threads 4
 
-# The patched bench on the frozen RTL: the six amplification runs must fail
-# with bench errors and the other eleven pass
+# The patched bench on the frozen RTL. The eleven runs of the frozen bench
+# must pass, and the amplification run and each of its six parts must fail
+# with bench errors.
+ECO_PARTS := review header skip validated wake reset
+
 eco-bench-frozen: eco-rtl
 	cd $(ECO_SRC) && python3 scripts/bench_assert.py --work ../frozen --rtl $(CURDIR)/rtl --threads 4 > ../frozen.log || true
 	cat $(ECO_ROOT)/frozen.log
-	test $$(grep -c "test=amplification[a-z_]* FAIL: BENCH FAIL" $(ECO_ROOT)/frozen.log) -eq 6
 	test $$(grep -c " pass$$" $(ECO_ROOT)/frozen.log) -eq 11
+	grep -q "test=amplification FAIL: BENCH FAIL" $(ECO_ROOT)/frozen.log
+	cd $(ECO_SRC) && for part in $(ECO_PARTS); do \
+	  ../frozen/obj/bench +test=amplification_$$part +period_ns=1.25 > ../frozen_$$part.log 2>&1; \
+	  echo "amplification_$$part: $$(grep -m1 ERROR ../frozen_$$part.log)"; \
+	  grep -q "^BENCH FAIL" ../frozen_$$part.log || { echo "amplification_$$part does not fail on the frozen RTL"; exit 1; }; \
+	done
 
 # Writes the patches again from an edited copy
 eco-patches:
