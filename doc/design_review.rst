@@ -55,7 +55,7 @@ marked planned do not exist in the repository yet.
      - The late change's received count saturates below an Initial packet, bytes sent misses the overhead, and ACK or control frames bypass the clamp.
      - serious
      - Received count in 64-byte units, per-packet overhead added at close, every frame kind clamped.
-     - Bench check of bytes sent in ``+test=workload``. Late change, patched copy: ``+test=amplification`` (bytes sent reaches 3,648 and no more), ``+test=amplification_header`` (STREAM and ACK frames at the allowance), the bench's limit check at every close, and the reference model's amplification check.
+     - Bench check of bytes sent in ``+test=workload``. Late change, patched copy: ``+test=amplification``, whose parts ``amplification_review`` (bytes sent reaches 3,648 and no more) and ``amplification_header`` (STREAM and ACK frames at the allowance, saturated count) cover this row, the bench's limit check at every close, and the reference model's amplification check.
    * - 9
      - In a reset in mid-traffic, ``desc_ready`` drops a cycle late, the slot table is wiped with slots still held, and DMA beats are dropped silently.
      - serious
@@ -115,4 +115,4 @@ marked planned do not exist in the repository yet.
      - The anti-amplification allowance ignores the open packet's bytes and the STREAM header, so a packet can pass the limit.
      - serious
      - The C1 allowance subtracts both, and the packet's room is cut to it.
-     - Late change, patched copy: ``+test=amplification`` and ``+test=amplification_header``, each seen failing on the frozen RTL.
+     - Late change, patched copy: parts ``amplification_review`` and ``amplification_header`` of ``+test=amplification``, each seen failing on the frozen RTL (``make eco-bench-frozen``).

@@ -275,9 +275,7 @@ records. Before each frame the allowance is::
   and sends nothing until its next grant. Its ACK and control entries stay
   queued. Its head retransmission ranges are released, each with a RELEASED
   record and its slot returned with the bytes of the range sent so far.
-  Its new-data slots are returned with ``slot_free_used`` = 0. A skip counts
-  every release and return against the 16 frames of a packet, and goes on
-  at the next grant if that limit cut it short.
+  Its new-data slots are returned with ``slot_free_used`` = 0.
 - After a skip the connection is ready only while it holds a range or a
   new-data slot. Any later message for the connection makes it ready again
   if it has work, and CONN_RECEIVED with a higher count or ``validated`` = 1

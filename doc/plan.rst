@@ -966,9 +966,8 @@ it in every run.
 
 The new state is 25 flops: ``packet_taken`` (11), the registered allowance
 (11), the registered limited bit, ``packet_limited`` and a fourth bit of the
-registered outcome. The two context
-fields reuse the spare bits that the context hold register already
-carries.
+registered outcome. The two context fields reuse the spare bits that the
+context hold register already carries.
 
 Skipping a connection
 ~~~~~~~~~~~~~~~~~~~~~
@@ -976,11 +975,11 @@ Skipping a connection
 A frame that does not fit in an open packet with frames in it closes the
 packet, and the connection stays ready, as in the frozen design. A frame
 that does not fit in an empty packet of a limited connection can only be
-held back by the allowance, since the smallest maximum size (64 bytes)
-holds the longest STREAM header with a byte of payload. The connection is then skipped for the rest of the grant. The
-selector sets ``packet_limited`` and sends no frame until the next grant.
-Each further decision takes the head entry of the lists in their usual
-order and lets go of what holds staging:
+held back by the allowance, since the smallest maximum size (64 bytes) holds
+the longest STREAM header with a byte of payload. The connection is then
+skipped for the rest of the grant. The selector sets ``packet_limited`` and
+sends no frame until the next grant. Each further decision takes the head
+entry of the lists in their usual order and lets go of what holds staging:
 
 - ACK and control entries stay queued, and the decision moves on to the
   next kind.
@@ -991,54 +990,106 @@ order and lets go of what holds staging:
 - A new-data slot is returned with zero bytes used, as when credit blocks
   it, and the queue manager stages it again after a count update.
 
-Each release and return counts against the 16 commands of a packet. The
-grant ends when the lists are empty or the count is reached. The ready
-bit then stays set only while a range or a slot is left, so a connection
-with only ACK and control entries is not granted again. Any update for the
-connection writes the ready bit from its lists again. CONN_RECEIVED with a
-higher count or the validated flag is what makes it send again, while any
-other update only brings a grant that skips once more.
+The grant ends when the lists are empty. Releases and returns are not
+counted against the 16 commands of a packet, because each gives back a slot
+held by the block, so one skip issues at most 16 of them. Slot returns that
+an earlier credit skip of the same grant issued are counted as in the frozen
+design, and if they reach 16 the grant ends and the skip goes on at the next
+one. The ready bit stays set after a skip only while a range or a slot is
+left, so a connection with only ACK and control entries is not granted
+again. Any update for the connection writes the ready bit from its lists
+again. CONN_RECEIVED with a higher count or the validated flag is what makes
+it send again, while any other update only brings a grant that skips once
+more.
 
 Tests
 ~~~~~
 
-The bench checks the limit at every packet close of a limited connection,
-and six runs exercise it. They are added to the bench list of
-``design.json`` in the patched copy. Each fails on the frozen RTL, which
-drops CONN_RECEIVED as an unknown message, and ``make eco-bench-frozen``
-shows that.
+The bench checks the limit at every packet close of a limited connection.
+One run, ``+test=amplification``, is added to the bench list of
+``design.json`` in the patched copy, since sign-off takes twelve runs at
+most. It runs six parts in turn, and each part can also be run alone by its
+own name. Each fails on the frozen RTL, which drops CONN_RECEIVED as an
+unknown message.
 
-=========================== ==================================================
-Run                         What it checks
-=========================== ==================================================
-``amplification``           The second review's case: 1,216 bytes received,
-                            2,600 sent, 30 bytes of overhead, 1,200-byte
-                            packets. Bytes sent reaches exactly 3,648, then
-                            7,104 after a count update, and never more
-``amplification_header``    Single STREAM frames clamped with their header,
-                            with a two-byte and a one-byte length field, and
-                            an ACK frame that waits whole
-``amplification_skip``      Sixteen skipped connections with ranges, slots
-                            and ACK entries hold every slot, while four
-                            validated ones wait for slots and then send.
-                            Every slot comes back and every range is released
-``amplification_validated`` A validated connection with nothing received
-                            sends eight full packets beside a limited one
-``amplification_wake``      A skipped connection with an ACK entry stays idle
-                            until CONN_RECEIVED raises its count, and a
-                            credit update only brings another skip
-``amplification_reset``     Reset in the middle of limited traffic, with a
-                            DMA beat at E1 and the first descriptor at the
-                            first ready edge. The limit holds again from a
-                            CONN_RECEIVED queued during the sweep
-=========================== ==================================================
+============================ ==================================================
+Part                         What it checks
+============================ ==================================================
+``amplification_review``     The second review's case: 1,216 bytes received,
+                             2,600 sent, 30 bytes of overhead, 1,200-byte
+                             packets. Bytes sent reaches exactly 3,648, then
+                             7,104 after a count update, and never more
+``amplification_header``     Single STREAM frames clamped with their header,
+                             with a two-byte and a one-byte length field, an
+                             ACK frame that waits whole, and a count of
+                             32,832 bytes that saturates instead of wrapping
+``amplification_skip``       Sixteen skipped connections with ranges, slots
+                             and ACK entries hold every slot, while four
+                             validated ones wait for slots and then send.
+                             Every slot comes back and every range is released
+``amplification_validated``  A validated connection with nothing received
+                             sends eight full packets beside a limited one
+``amplification_wake``       A skipped connection with an ACK entry stays idle
+                             until CONN_RECEIVED raises its count, and a
+                             credit update only brings another skip
+``amplification_reset``      Reset in the middle of limited traffic, with a
+                             DMA beat at E1 and the first descriptor at the
+                             first ready edge. The limit holds again from a
+                             CONN_RECEIVED queued during the sweep
+============================ ==================================================
+
+Results on the patched copy
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These figures come from one ``make eco-bench`` and one ``make
+eco-bench-frozen`` on the patches as committed, a ``signoff run`` of
+design, bench, coverage and mutants on the patched copy with a
+configuration like ``signoff/qtx.toml`` (the ECO's own configuration was
+not used), and a synthesis of the patched RTL with ``flow/synth.tcl``. No
+layout, timing, gate-level or equivalence run was made for the late change.
+
+============================================ =============== ================
+Check                                        Frozen RTL      Patched RTL
+============================================ =============== ================
+Eleven runs of the frozen bench              pass            pass
+``amplification`` run                        fails           passes
+Each of its six parts run alone              fails           passes
+``cycles_per_packet`` (workload)             38.00           38.00
+Selector assertions, 12 runs (``--assert``)                  hold
+Model tests                                  35 pass         49 pass
+Sign-off coverage, lines / branches          99.9 / 99.6%    99.9 / 99.6%
+Sign-off mutants, all / control              29/30, 19/20    29/30, 19/20
+Cells after synthesis                        83,516          83,860
+Flops after synthesis                        16,944          16,970
+============================================ =============== ================
+
+The frozen column's coverage and mutants are those of r08's sign-off. The
+synthesis of the frozen RTL was repeated with the same tools and gave r08's
+83,516 cells. The selector grows by 732 cells and 25 flops, and ingest
+shrinks by 354 cells, since a decode of opcodes 4 to 9 maps smaller than
+one of 4 to 8. The mutants that survive are 3 and 103, as in the frozen
+design (see Surviving mutants). A first version counted each release and
+return of a skip against the 16 commands of a packet, and sign-off's mutant
+check left that count's increment as a survivor. No legal input shows it,
+because a skip returns at most the 16 slots, so it was removed.
+
+On the frozen RTL each part stops at its first limit check, for example:
+
+.. code-block:: text
+
+   amplification_review: ERROR at cycle 709: connection 500 packet of 1200 bytes, expected 1018
+   amplification_skip: ERROR at cycle 508: connection 520 has sent 335 bytes before address validation, limit 0
+   amplification_reset: ERROR at cycle 3613: connection 0 has sent 2197 bytes before address validation, limit 1920
+
+The four-state reset run (``scripts/reset_x.sh``) was also run by hand on
+the patched RTL and passes.
 
 ECO patches
 ~~~~~~~~~~~
 
 ``eco/rtl.patch`` changes ``qtx_pkg`` (the RELEASED kind), ``qtx_ingest``
 (opcode 9 is a one-word message) and ``qtx_select``. ``eco/bench.patch``
-changes the testbench and adds the six runs to ``design.json``.
+changes the testbench and adds the amplification run to ``design.json``.
 ``eco/model.patch`` changes the reference model and its tests. ``make
 eco-rtl`` copies ``rtl/``, ``tb/``, ``model/``, ``tests/``, ``scripts/``,
 ``sim/`` and ``design.json`` to ``build/eco/src`` and applies the three
@@ -1046,8 +1097,8 @@ patches there with ``git apply``, which refuses a whole patch if one hunk
 fails. ``make eco-model`` runs the model tests on that copy, and ``make
 eco-bench`` every bench run of the copy with the RTL assertions on, with
 the repository's own runner. ``make eco-bench-frozen`` builds the patched
-bench against the frozen RTL and passes only if each of the six runs fails
-there and the eleven others pass.
+bench against the frozen RTL and passes only if the amplification run and
+each of its six parts fail there and the eleven other runs pass.
 
 Protocol models
 ---------------

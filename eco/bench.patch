@@ -274,7 +274,7 @@ index 3ee8969..43d6e4f 100644
    endtask
  
 diff --git a/tb/qtx_tb_tests.sv b/tb/qtx_tb_tests.sv
-index c0cefc5..04afdd8 100644
+index c0cefc5..fb31cf9 100644
 --- a/tb/qtx_tb_tests.sv
 +++ b/tb/qtx_tb_tests.sv
 @@ -10,6 +10,7 @@
@@ -285,7 +285,7 @@ index c0cefc5..04afdd8 100644
  
    int seed = 1;
    // Control entries are one pool for all connections
-@@ -831,6 +832,365 @@
+@@ -831,6 +832,374 @@
      wait_drained(5000);
    endtask
  
@@ -395,8 +395,17 @@ index c0cefc5..04afdd8 100644
 +    exp_len[512] = '{168};
 +    repeat (15) ack(512, 12);
 +
++    // 32,832 bytes received saturate at 511 units, where a wrapped count
++    // would allow 192 bytes
++    conn_init(513, 1200, 0, CREDIT_MAX);
++    conn_received(513, 0, 32832);
++    stream_init(513, 513, 0, CREDIT_MAX, 70000, 1212);
++    exp_len[513] = '{9 + 1000};
++    stage(513, 1000);
++
 +    wait_quiet();
 +    wait_cycles(3000);
++    expect_sent(513, 1029, "saturated count");
 +    expect_sent(510, 384, "header case");
 +    expect_sent(511, 191, "one-byte length case");
 +    expect_sent(512, 188, "ACK case");
@@ -651,7 +660,7 @@ index c0cefc5..04afdd8 100644
    // Run selection
    initial begin
      void'($value$plusargs("seed=%d", seed));
-@@ -856,6 +1216,13 @@
+@@ -856,6 +1225,13 @@
        "slots": test_slots();
        "ids": test_ids();
        "staging": test_staging();

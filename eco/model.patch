@@ -1,6 +1,6 @@
 Written by make eco-patches from the edited copy in build/eco/src
 diff --git a/model/qtx_model.py b/model/qtx_model.py
-index 2924a28..b91ca02 100644
+index 2924a28..eebd4dd 100644
 --- a/model/qtx_model.py
 +++ b/model/qtx_model.py
 @@ -23,6 +23,7 @@ CONN_CREDIT = 5
@@ -111,29 +111,27 @@ index 2924a28..b91ca02 100644
              return
          connection.bytes_sent = (connection.bytes_sent + len(data) + self.overhead) & MASK48
          self.packets.append(Packet(conn, connection.pn, bytes(data)))
-@@ -436,6 +476,29 @@ class Model:
+@@ -436,6 +476,27 @@ class Model:
                                     len(data)))
          connection.pn += 1
  
 +    def skip(self, conn, connection):
 +        """A frame missed the allowance of an empty packet: ranges and slots go back.
 +
-+        ACK and control entries stay queued. Each release and return takes the
-+        place of a frame, and what the 16 leave is skipped at the next grant.
++        ACK and control entries stay queued. Every return frees a slot of the
++        16, so a skip needs no frame count.
 +        """
 +        connection.skipped = True
-+        while connection.retx and self.frames < PACKET_FRAMES:
++        while connection.retx:
 +            entry = connection.retx.popleft()
 +            self.records.append(Record(KIND_RELEASED, conn, connection.pn, entry.index,
 +                                       entry.offset + entry.sent, 0, 0, 1))
 +            self.give_back(conn, entry.slot, entry.sent)
-+            self.frames += 1
 +        for streams in connection.lists:
-+            while streams and self.frames < PACKET_FRAMES:
++            while streams:
 +                stream = self.streams[streams[0]]
 +                if stream.chain:
 +                    self.give_back(conn, stream.chain.popleft().slot, 0)
-+                    self.frames += 1
 +                if not stream.chain:
 +                    stream.linked = False
 +                    streams.popleft()
@@ -141,7 +139,7 @@ index 2924a28..b91ca02 100644
      def select(self, conn, connection, room):
          """Adds the next frame of the packet and returns its bytes, or None to close it."""
          pn = connection.pn
-@@ -443,6 +506,7 @@ class Model:
+@@ -443,6 +504,7 @@ class Model:
              if queue:
                  entry, frame = queue[0]
                  if len(frame) > room:
@@ -149,7 +147,7 @@ index 2924a28..b91ca02 100644
                      return None
                  queue.popleft()
                  self.records.append(Record(kind, conn, pn, entry, 0, len(frame), 0, 1))
-@@ -454,6 +518,7 @@ class Model:
+@@ -454,6 +516,7 @@ class Model:
              left = entry.length - entry.sent
              length = stream_frame_length(entry.stream_id, offset, left, room)
              if not length:
@@ -157,7 +155,7 @@ index 2924a28..b91ca02 100644
                  return None
              entry.sent += length
              whole = entry.sent == entry.length
-@@ -493,6 +558,7 @@ class Model:
+@@ -493,6 +556,7 @@ class Model:
                  limit = min(stream.credit, connection.credit, head.length)
                  length = stream_frame_length(head.stream_id, head.offset, limit, room)
                  if not length:
@@ -165,7 +163,7 @@ index 2924a28..b91ca02 100644
                      return None
                  fin = int(head.fin and length == head.length)
                  stream.chain.popleft()
-@@ -550,6 +616,7 @@ class TraceChecker:
+@@ -550,6 +614,7 @@ class TraceChecker:
          self.staged = {}
          self.slot_users = {}
          self.overheads = {0}
@@ -173,7 +171,7 @@ index 2924a28..b91ca02 100644
          for event in self.events:
              if event[0] == "dma":
                  start = event[1] * BEAT_BYTES
-@@ -589,6 +656,14 @@ class TraceChecker:
+@@ -589,6 +654,14 @@ class TraceChecker:
              self.stream_credit[values["stream"]] = values["credit"]
          elif opcode == GLOBAL_WRITE and values["address"] == 0:
              self.overheads.add(values["value"] & 0xFF)
@@ -188,7 +186,7 @@ index 2924a28..b91ca02 100644
  
      def fail(self, message):
          self.errors.append(message)
-@@ -609,6 +684,7 @@ class TraceChecker:
+@@ -609,6 +682,7 @@ class TraceChecker:
  
      def check_packets(self, packets, records):
          frames = deque(record for record in records if record.kind != KIND_PN_EXHAUSTED)
@@ -196,7 +194,7 @@ index 2924a28..b91ca02 100644
          next_pn = {conn: init["pn"] for conn, init in self.inits.items()}
          bytes_sent = dict.fromkeys(self.inits, 0)
          offsets = {index: init["offset"] for index, init in self.stream_inits.items()}
-@@ -650,6 +726,11 @@ class TraceChecker:
+@@ -650,6 +724,11 @@ class TraceChecker:
              if record.offset not in [value & MASK48 for value in expected]:
                  self.fail(f"{where}: bytes sent {record.offset}, expected one of {expected}")
              bytes_sent[conn] = record.offset
@@ -208,7 +206,7 @@ index 2924a28..b91ca02 100644
          if frames:
              self.fail(f"{len(frames)} sent records have no packet")
  
-@@ -666,6 +747,24 @@ class TraceChecker:
+@@ -666,6 +745,24 @@ class TraceChecker:
              if sent > self.conn_credit.get(conn, 0):
                  self.fail(f"conn {conn}: {sent} bytes of new data over its credit")
  
@@ -233,7 +231,7 @@ index 2924a28..b91ca02 100644
      def check_control(self, where, record, data, position):
          queue = self.controls.get((record.conn, record.kind))
          if not queue:
-@@ -748,7 +847,7 @@ class TraceChecker:
+@@ -748,7 +845,7 @@ class TraceChecker:
                  if entry.used != entry.returned:
                      self.fail(f"slot {slot} returned with {entry.returned} used, frames took "
                                f"{entry.used}")
@@ -242,7 +240,7 @@ index 2924a28..b91ca02 100644
                      self.fail(f"slot {slot} returned before its range was sent whole")
  
      def compare(self, packets, records, slot_returns):
-@@ -847,8 +946,35 @@ def scenario_exhausted():
+@@ -847,8 +944,35 @@ def scenario_exhausted():
      return events
  
  

@@ -58,7 +58,7 @@ Open, by class:
 - Slew and capacitance: 358 pins at SS. Extraction finds about 35% more wire capacitance on long nets than global routing's estimate, so slew repair at global route leaves x1 and x2 gates driving 60 to 100 um nets. The plan's routing section gives the cause and a trial with a repair margin.
 - Timing: setup misses by 7.1 ps on five of the packer's beat registers behind `stage.return_bank[0]_reg`, on nets of the same kind; hold misses by 3.9 ps at SS on `scan_in[5]` to the first flop of chain 5, whose clock arrives 85 ps after the port budgets' mean.
 - Routing: one M2 spacing marker between `sent_data[32]` and the notch obstruction after the post-route repair stage's reroute.
-- The late change (the C1 allowance rule settled after the second review) is specified and not built.
+- The late change (anti-amplification limit) is specified, and its RTL, bench and model changes are patches in eco/ that pass in simulation on a patched copy (`make eco-rtl eco-model eco-bench eco-bench-frozen`). Its layout, the ECO on the r08 database, is not built.
 
 ## Use
 
@@ -79,6 +79,7 @@ The test command is `make ci`. It runs the reference model's tests, `signoff run
 | `make bumps` | Sign-off power sources at the bump sites (committed as signoff/qtx.bumps.toml) |
 | `make picture`, `make picture_final` | Small PNGs of the placed and of the routed design |
 | `make backend_checks` | Port-register skew, SLVT share and scan flush on the final database, each also on a spoiled copy |
+| `make eco-rtl`, `make eco-model`, `make eco-bench`, `make eco-bench-frozen` | The late change's patches applied to a copy in build/eco/src, its model tests, its bench with assertions, and its bench failing on the frozen RTL |
 | `make signoff` | Every stage to GDS, `signoff run` in both modes on 8 cores, recorded in runs/signoff.csv, then the project's own checks. A failing check stops none of the others, only the target's status |
 
 ## Known weaknesses
