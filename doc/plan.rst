@@ -1094,11 +1094,15 @@ changes the testbench and adds the amplification run to ``design.json``.
 eco-rtl`` copies ``rtl/``, ``tb/``, ``model/``, ``tests/``, ``scripts/``,
 ``sim/`` and ``design.json`` to ``build/eco/src`` and applies the three
 patches there with ``git apply``, which refuses a whole patch if one hunk
-fails. ``make eco-model`` runs the model tests on that copy, and ``make
-eco-bench`` every bench run of the copy with the RTL assertions on, with
-the repository's own runner. ``make eco-bench-frozen`` builds the patched
-bench against the frozen RTL and passes only if the amplification run and
-each of its six parts fail there and the eleven other runs pass.
+fails. It also writes ``build/eco/design.json``, which names the patched
+RTL, bench and model from the project's root, where sign-off reads a
+design's paths, so that the ECO's sign-off configuration can run bench,
+coverage and mutants on the copy. ``make eco-model`` runs the model tests on
+that copy, and ``make eco-bench`` every bench run of the copy with the RTL
+assertions on, with the repository's own runner. ``make eco-bench-frozen``
+builds the patched bench against the frozen RTL and passes only if the
+amplification run and each of its six parts fail there and the eleven other
+runs pass.
 
 Protocol models
 ---------------

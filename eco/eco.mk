@@ -9,6 +9,8 @@ ECO_GIT := git -C $(ECO_SRC) -c user.name=eco -c user.email=eco@localhost
 
 # The copy is a repository of its own, so that eco-patches can diff it.
 # git apply takes a patch whole or not at all, so one failing hunk stops here.
+# Sign-off reads a design's paths from the project's root, so build/eco gets
+# a design.json that names the patched files from there.
 eco-rtl:
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	cp -r $(ECO_COPY) $(ECO_SRC)/
@@ -17,6 +19,7 @@ eco-rtl:
 	$(ECO_GIT) apply --verbose $(CURDIR)/eco/rtl.patch
 	$(ECO_GIT) apply --verbose $(CURDIR)/eco/bench.patch
 	$(ECO_GIT) apply --verbose $(CURDIR)/eco/model.patch
+	sed -e 's#"\(rtl\|tb\|model\)/#"$(ECO_SRC)/\1/#g' -e 's#\["tb"\]#["$(ECO_SRC)/tb"]#' $(ECO_SRC)/design.json > $(ECO_ROOT)/design.json
 
 eco-model: eco-rtl
 	cd $(ECO_SRC) && python3 -m pytest -q -p no:cacheprovider tests
