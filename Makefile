@@ -176,3 +176,4 @@ model:
 	grep -q "no lost wake-up" $(MODEL_BUILD)/select_ingest_ready.log
 include flow/backend.mk
 include flow/handoff.mk
+include eco/eco.mk
