@@ -177,3 +177,4 @@ model:
 include flow/backend.mk
 include flow/handoff.mk
 include eco/eco.mk
+include flow/eco.mk

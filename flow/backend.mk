@@ -59,13 +59,18 @@ KLAYOUT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM)/lef/fakeram7_256x256.lef $(PLATFORM)/lef/fakeram_256x128.lef
 CELL_GDS := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
+# Streams FOLDER/final.def to FOLDER/final.gds, for the frozen layout and the ECO
+define stream_gds
+python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
+  --output $(1)/klayout.lyt --reference-dir $(1) --lef-files $(KLAYOUT_LEFS)
+GDS_ALLOW_EMPTY='fakeram.*' $(TIMED) klayout -zz -rd design_name=qtx -rd in_def=$(1)/final.def \
+  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$(1)/streaming.gds -rd tech_file=$(1)/klayout.lyt \
+  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(1)/gds.log 2>&1 || (tail -20 $(1)/gds.log; false)
+mv $(1)/streaming.gds $(1)/final.gds
+endef
+
 $(BUILD)/final.gds: $(BUILD)/final.def
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
-	  --output $(BUILD)/klayout.lyt --reference-dir $(BUILD) --lef-files $(KLAYOUT_LEFS)
-	GDS_ALLOW_EMPTY='fakeram.*' $(TIMED) klayout -zz -rd design_name=qtx -rd in_def=$(BUILD)/final.def \
-	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$(BUILD)/streaming.gds -rd tech_file=$(BUILD)/klayout.lyt \
-	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/gds.log 2>&1 || (tail -20 $(BUILD)/gds.log; false)
-	mv $(BUILD)/streaming.gds $@
+	$(call stream_gds,$(BUILD))
 
 # Project checks on the final database, each with a run on a spoiled input
 # that must fail

@@ -1,0 +1,51 @@
+# Falun-QTX late change as an ECO on the frozen final database
+
+.PHONY: eco-synth eco eco-gds eco-kept eco-kept-bad eco-signoff
+
+ECO := $(BUILD)/eco
+ECO_SRC := $(ECO)/src
+ECO_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO_SRC)/design.json'))['files']))" 2>/dev/null)
+
+eco-synth: $(ECO)/synth.v
+eco: $(ECO)/final.odb
+eco-gds: $(ECO)/final.gds
+
+# Patched RTL through the frozen synthesis script
+# The patched copy (make eco-rtl) lists its files in its own design.json.
+# synth.tcl reads Liberty from the build folder it is given, so the ECO
+# folder borrows the frozen one's.
+$(ECO)/synth.v: $(ECO_SRC)/design.json $(wildcard $(ECO_SRC)/rtl/*.sv) flow/synth.tcl $(BUILD)/lib/.unpacked
+	mkdir -p $(ECO)/reports
+	ln -sfn ../lib $(ECO)/lib
+	BUILD=$(ECO) RTL_FILES="$(ECO_RTL)" $(TIMED) yosys -q -c flow/synth.tcl -l $(ECO)/synth.log > /dev/null
+
+# Netlist difference: the cones of changed and new registers, as edits
+$(ECO)/edits.txt: $(BUILD)/synth.v $(ECO)/synth.v scripts/eco_cones.py
+	python3 scripts/eco_cones.py --frozen $(BUILD)/synth.v --patched $(ECO)/synth.v \
+	  --liberty $(BUILD)/lib --out $@ > $(ECO)/eco_cones.log || (tail -20 $(ECO)/eco_cones.log; false)
+	tail -12 $(ECO)/eco_cones.log
+
+# Edits placed and repaired on the frozen final database, then routed
+export ECO_THREADS ?= 8
+$(ECO)/placed.odb: $(BUILD)/final.odb $(ECO)/edits.txt flow/eco.tcl $(BACKEND)
+	ECO_STEP=place $(TIMED) $(BACKEND_OPENROAD) flow/eco.tcl > $(ECO)/place.log 2>&1 || (tail -20 $(ECO)/place.log; false)
+
+$(ECO)/final.odb: $(ECO)/placed.odb
+	ECO_STEP=route $(TIMED) $(BACKEND_OPENROAD) flow/eco.tcl > $(ECO)/route.log 2>&1 || (tail -20 $(ECO)/route.log; false)
+
+$(ECO)/final.def $(ECO)/final.v: $(ECO)/final.odb
+
+$(ECO)/final.gds: $(ECO)/final.def
+	$(call stream_gds,$(ECO))
+
+# At least 95% of the frozen cells keep their place, and every macro stays
+eco-kept: $(ECO)/final.odb
+	openroad -exit -no_init -python scripts/eco_kept.py $(BUILD)/final.odb $(ECO)/final.odb
+
+# A copy with a tenth of the cells and one macro moved must fail
+eco-kept-bad: $(ECO)/final.odb
+	openroad -exit -no_init -python scripts/eco_kept.py --spoil $(ECO)/kept_spoiled.odb $(BUILD)/final.odb $(ECO)/final.odb
+	! openroad -exit -no_init -python scripts/eco_kept.py $(BUILD)/final.odb $(ECO)/kept_spoiled.odb
+
+eco-signoff: $(ECO)/final.gds $(ECO)/synth.v
+	signoff run signoff/qtx_eco.toml -j 8 --out build/signoff/qtx_eco

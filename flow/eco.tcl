@@ -1,0 +1,438 @@
+# Falun-QTX late change on the frozen final database
+# ECO_STEP=place applies the edits of scripts/eco_cones.py, places and
+# repairs them and writes eco/placed.odb; ECO_STEP=route routes the changed
+# nets, puts the fillers back and writes eco/final.odb.
+set ::clock_tree_built 1
+source flow/scenes.tcl
+set_thread_count $::env(ECO_THREADS)
+set eco $build/eco
+file mkdir $eco/reports
+set step $::env(ECO_STEP)
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+if {$step eq "place"} {
+  load_stage final
+  relax_scan_enable
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+
+  # Frozen cells, nets and fillers as they stand
+  set cells_before [dict create]
+  set fillers_before {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+      lappend fillers_before [list [$inst getName] [$master getName] {*}[$inst getLocation] [$inst getOrient]]
+      continue
+    }
+    dict set cells_before [$inst getName] [list [$inst getLocation] [$inst getOrient] [$master getName]]
+  }
+  set nets_before [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set nets_before [$net getName] [net_pins $net]
+  }
+
+  # Fillers out, so that new cells find free sites
+  remove_fillers
+
+  # Edits
+  proc port_net {block name} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      set bterm [$block findBTerm [db_name $name]]
+    }
+    if {$bterm eq "NULL"} {
+      error "eco: no port $name"
+    }
+    set net [$bterm getNet]
+    # Logic hangs behind the input buffer, not on the port net itself.
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+      set buffer [[lindex $loads 0] getInst]
+      foreach iterm [$buffer getITerms] {
+        if {[$iterm isOutputSignal]} {
+          return [$iterm getNet]
+        }
+      }
+    }
+    return $net
+  }
+
+  # Instance names keep the netlist's brackets escaped.
+  proc db_name {name} {
+    return [string map {[ \\[ ] \\]} $name]
+  }
+
+  proc instance_pin {block name pin} {
+    set inst [$block findInst [db_name $name]]
+    if {$inst eq "NULL"} {
+      error "eco: no instance $name in the frozen database"
+    }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "eco: no pin $pin on $name"
+    }
+    return $iterm
+  }
+
+  set nets [dict create]
+  set new_cells {}
+  set touched [dict create]
+  set unloaded {}
+  set edits [open $eco/edits.txt]
+  while {[gets $edits line] >= 0} {
+    if {[string match "#*" $line]} continue
+    set words [split $line]
+    switch [lindex $words 0] {
+      ref {
+        lassign $words - name kind where pin
+        if {$kind eq "port"} {
+          set net [port_net $block $where]
+        } else {
+          set net [[instance_pin $block $where $pin] getNet]
+        }
+        if {$net eq "NULL"} {
+          error "eco: $where $pin has no net"
+        }
+        dict set nets $name $net
+      }
+      cell {
+        lassign $words - name master_name
+        set master [$db findMaster $master_name]
+        if {$master eq "NULL" || [$block findInst [db_name $name]] ne "NULL"} {
+          error "eco: cannot add $name as $master_name"
+        }
+        lappend new_cells [odb::dbInst_create $block $master [db_name $name]]
+      }
+      net {
+        dict set nets [lindex $words 1] [odb::dbNet_create $block [lindex $words 1]]
+      }
+      conn {
+        lassign $words - name pin net_name
+        set net [dict get $nets $net_name]
+        [instance_pin $block $name $pin] connect $net
+        dict set touched [$net getName] 1
+      }
+      rewire {
+        lassign $words - name pin net_name
+        set iterm [instance_pin $block $name $pin]
+        set old [$iterm getNet]
+        $iterm disconnect
+        lappend unloaded $old
+        dict set touched [$old getName] 1
+        set net [dict get $nets $net_name]
+        $iterm connect $net
+        dict set touched [$net getName] 1
+      }
+      default {
+        error "eco: unknown edit $line"
+      }
+    }
+  }
+  close $edits
+
+  # Dead gates
+  # A gate whose output lost its last load goes, and so may its drivers in
+  # turn. Registers, clock gates, macros and clock nets stay.
+  proc has_loads {net} {
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return 1
+      }
+    }
+    return 0
+  }
+  set swept 0
+  while {[llength $unloaded] > 0} {
+    set net [lindex $unloaded 0]
+    set unloaded [lrange $unloaded 1 end]
+    if {[$net getSigType] ne "SIGNAL" || [has_loads $net]} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [[$driver getMaster] getType] ne "CORE"
+        || [regexp {^(DFF|SDF|DHL|DLL|ICG|TAP)} [[$driver getMaster] getName]]} continue
+    foreach iterm [$driver getITerms] {
+      set input [$iterm getNet]
+      if {$input ne "NULL" && [$iterm isInputSignal]} {
+        $iterm disconnect
+        lappend unloaded $input
+        dict set touched [$input getName] 1
+      }
+    }
+    dict unset touched [$net getName]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr swept
+  }
+  puts "eco: [llength $new_cells] cells added, $swept dead gates removed"
+
+  # First places: the mean of each new cell's placed neighbours
+  proc neighbour_centre {inst placed} {
+    set x 0
+    set y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      foreach other [$net getITerms] {
+        set cell [$other getInst]
+        if {$cell eq $inst || ![dict exists $placed [$cell getName]]} continue
+        lassign [dict get $placed [$cell getName]] cx cy
+        set x [expr {$x + $cx}]
+        set y [expr {$y + $cy}]
+        incr count
+      }
+    }
+    if {$count == 0} {
+      return {}
+    }
+    return [list [expr {$x / $count}] [expr {$y / $count}]]
+  }
+  set placed [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst isPlaced]} {
+      set box [$inst getBBox]
+      dict set placed [$inst getName] [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  # Cells fed only by other new cells take their places in later rounds.
+  set waiting $new_cells
+  for {set round 0} {$round < 20 && [llength $waiting] > 0} {incr round} {
+    set later {}
+    foreach inst $waiting {
+      set centre [neighbour_centre $inst $placed]
+      if {$centre eq ""} {
+        lappend later $inst
+        continue
+      }
+      dict set placed [$inst getName] $centre
+    }
+    set waiting $later
+  }
+  if {[llength $waiting] > 0} {
+    error "eco: [llength $waiting] new cells have no placed neighbour"
+  }
+  foreach inst $new_cells {
+    lassign [dict get $placed [$inst getName]] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+
+  # Legal places for new cells only
+  # Every frozen cell is locked, so that the legalizer moves none of them.
+  proc lock_frozen {block cells_before} {
+    set locked {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $cells_before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+      if {[lindex [dict get $cells_before $name] 2] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    return $locked
+  }
+  proc unlock {locked} {
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  set locked [lock_frozen $block $cells_before]
+  detailed_placement
+  unlock $locked
+
+  # Repair
+  # The frozen layout met its own repair, so on placement estimates only the
+  # new paths fail. Repair may still size a frozen cell on such a path, and
+  # that cell then counts as changed and is no longer locked. Buffer removal
+  # is off, since it took out port buffers.
+  estimate_parasitics -placement
+  report_scenes $eco/reports/eco_before_repair.txt
+  set count_before [llength [$block getInsts]]
+  repair_design
+  repair_timing -setup -skip_gate_cloning -skip_buffer_removal -max_iterations 300 -verbose
+  repair_timing -hold -hold_margin 10 -setup_margin 50 -verbose
+  puts "eco: repair added [expr {[llength [$block getInsts]] - $count_before}] cells"
+
+  # Repair cells legal, unchanged frozen cells locked again
+  set locked [lock_frozen $block $cells_before]
+  detailed_placement
+  unlock $locked
+
+  # Changed nets
+  # A net changed if its pins did, or if a cell on it is new, resized or
+  # moved. Buffer removal in repair leaves cells alone and changes only pins.
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name]
+        && [dict get $cells_before $name] eq [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} continue
+    if {[dict exists $cells_before $name]} {
+      incr moved
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+      dict set touched $name 1
+    }
+  }
+  puts "eco: $moved frozen cells changed"
+
+  write_db $eco/placed.odb
+  set out [open $eco/changed_nets.txt w]
+  foreach name [dict keys $touched] {
+    if {[$block findNet $name] ne "NULL"} {
+      puts $out $name
+    }
+  }
+  close $out
+  set out [open $eco/frozen_cells.txt w]
+  dict for {name place} $cells_before {
+    puts $out [list $name {*}$place]
+  }
+  close $out
+  set out [open $eco/frozen_fillers.txt w]
+  foreach filler $fillers_before {
+    puts $out $filler
+  }
+  close $out
+
+} elseif {$step eq "route"} {
+  # Wires
+  # Repair inside an incremental global route stopped with GRT-0703 once it
+  # sized a frozen cell, and a net made before the router starts is unknown
+  # to it. So every changed net is made again inside the incremental route,
+  # under its own name, with its pins, type and rule. A port net is only
+  # taken off one pin and back on, because connecting a port to a new net
+  # stops OpenROAD (ORD-2008).
+  load_stage eco/placed
+  relax_scan_enable
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+
+  global_route -start_incremental
+  set changed [split [string trim [read [open $eco/changed_nets.txt]]] "\n"]
+  foreach name $changed {
+    set old [$block findNet $name]
+    set wire [$old getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    set iterms [$old getITerms]
+    if {[llength [$old getBTerms]] > 0} {
+      set iterm [lindex $iterms 0]
+      $iterm disconnect
+      $iterm connect $old
+      continue
+    }
+    set type [$old getSigType]
+    set rule [$old getNonDefaultRule]
+    odb::dbNet_destroy $old
+    set net [odb::dbNet_create $block $name]
+    $net setSigType $type
+    if {$rule ne "NULL"} {
+      $net setNonDefaultRule $rule
+    }
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
+  }
+  puts "eco: [llength $changed] nets to route"
+  global_route -end_incremental -congestion_report_file $eco/reports/eco_congestion.rpt
+  set_thread_count $::env(ROUTE_THREADS)
+  detailed_route -output_drc $eco/reports/eco_drc.rpt -drc_report_iter_step 10 -verbose 1
+  set_thread_count $::env(ECO_THREADS)
+  check_antennas -report_file $eco/reports/eco_antennas.txt
+  if {![design_is_routed -verbose]} {
+    error "eco: the design has unrouted nets"
+  }
+
+  # Fillers
+  # Frozen fillers go back where no new cell sits, under their own names,
+  # and the placer fills what is left.
+  set cells_before [dict create]
+  foreach line [split [string trim [read [open $eco/frozen_cells.txt]]] "\n"] {
+    dict set cells_before [lindex $line 0] [lrange $line 1 end]
+  }
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name]
+        && [dict get $cells_before $name] eq [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set restored 0
+  set fillers_before [split [string trim [read [open $eco/frozen_fillers.txt]]] "\n"]
+  foreach filler $fillers_before {
+    lassign $filler name master_name x y orient
+    set master [$db findMaster $master_name]
+    set right [expr {$x + [$master getWidth]}]
+    set free 1
+    if {[dict exists $rows $y]} {
+      foreach span [dict get $rows $y] {
+        if {[lindex $span 0] < $right && [lindex $span 1] > $x} {
+          set free 0
+          break
+        }
+      }
+    }
+    if {!$free} continue
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr restored
+  }
+  puts "eco: [llength $fillers_before] frozen fillers, $restored restored"
+  set filler_masters {}
+  foreach vt {L R SL} {
+    lappend filler_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+  }
+  filler_placement -prefix ECO_FILLER_ $filler_masters
+  check_placement -verbose
+  global_connect
+
+  report_design_area
+  write_db $eco/final.odb
+  write_def $eco/final.def
+  write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $filler_masters] $eco/final.v
+
+  # Final timing with extracted parasitics
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $eco/final.spef
+  read_spef $eco/final.spef
+  report_scenes $eco/reports/eco_slack.txt
+  report_checks -path_delay max -scenes ss -group_path_count 10 > $eco/reports/eco_setup_paths.txt
+  report_checks -path_delay min -scenes ff -group_path_count 10 > $eco/reports/eco_hold_paths.txt
+
+} else {
+  error "eco: ECO_STEP must be place or route, not $step"
+}

@@ -1,0 +1,472 @@
+#!/usr/bin/env python3
+"""Functional ECO patch from two flat synthesis netlists.
+
+The frozen and the patched netlist are simulated side by side on the same
+random values at every register output, macro output and input port. A
+register, macro or clock gate input whose driver changes value, or whose
+cone reaches other leaves, is a changed compare point. The cone behind each
+changed point and behind each new register is written as edits for
+flow/eco.tcl. Inside a cone, a net that the frozen netlist already has, by
+structure or by value on the same leaves, is taken from the frozen design
+instead of being copied.
+"""
+
+import argparse
+import glob
+import os
+import random
+import re
+import sys
+from collections import defaultdict
+
+WIDTH = 2048
+
+
+# Liberty: directions and functions of the cells in use
+
+def read_liberty(folder):
+    cells = {}
+    for path in sorted(glob.glob(os.path.join(folder, "*.lib"))):
+        cell = pin = None
+        depth = cell_depth = pin_depth = 0
+        for line in open(path):
+            stripped = line.strip()
+            match = re.match(r"cell\s*\(\s*\"?([^\")]+)\"?\s*\)", stripped)
+            if match:
+                cell = cells.setdefault(match.group(1), {"inputs": [], "outputs": {}, "sequential": False})
+                cell_depth = depth
+            elif cell is not None:
+                match = re.match(r"(?:pin|bus)\s*\(\s*\"?([^\")]+)\"?\s*\)", stripped)
+                if match:
+                    pin = match.group(1)
+                    pin_depth = depth
+                elif re.match(r"(ff|latch|statetable|clock_gating_integrated_cell)\b", stripped):
+                    cell["sequential"] = True
+                elif pin is not None:
+                    match = re.match(r"direction\s*:\s*(\w+)", stripped)
+                    if match:
+                        if match.group(1) == "output":
+                            cell["outputs"].setdefault(pin, None)
+                        elif match.group(1) == "input" and pin not in cell["inputs"]:
+                            cell["inputs"].append(pin)
+                    match = re.match(r"function\s*:\s*\"([^\"]*)\"", stripped)
+                    if match:
+                        cell["outputs"][pin] = match.group(1)
+            depth += line.count("{") - line.count("}")
+            if pin is not None and depth <= pin_depth:
+                pin = None
+            if cell is not None and depth <= cell_depth:
+                cell = None
+    for cell in cells.values():
+        for function in cell["outputs"].values():
+            if function is None or re.search(r"\bIQN?\b", function):
+                cell["sequential"] = True
+    return cells
+
+
+def compile_function(function, inputs):
+    text = function.replace("!", " ~").replace("*", "&").replace("+", "|")
+    text = re.sub(r"\b1\b", "MASK", re.sub(r"\b0\b", "ZERO", text))
+    return eval("lambda MASK, ZERO, %s: %s" % (", ".join(inputs) or "_unused=0", text))
+
+
+# Flat netlist as written by Yosys (write_verilog -noattr, split nets)
+
+class Netlist:
+    def __init__(self, path):
+        self.widths = {}
+        self.inputs = []
+        self.outputs = []
+        self.cells = {}
+        text = open(path).read()
+        body = text[text.index(");") + 2:]
+        for statement in body.split(";"):
+            statement = statement.strip()
+            match = re.match(r"(input|output|wire)\s*(\[(\d+):(\d+)\])?\s*(\\\S+|\w+)", statement)
+            if match:
+                name = match.group(5).lstrip("\\")
+                msb = int(match.group(3)) if match.group(2) else None
+                lsb = int(match.group(4)) if match.group(2) else None
+                self.widths[name] = (msb, lsb)
+                if match.group(1) != "wire":
+                    bits = [name] if msb is None else ["%s[%d]" % (name, i) for i in self.range(msb, lsb)]
+                    (self.inputs if match.group(1) == "input" else self.outputs).extend(bits)
+                continue
+            match = re.match(r"(\S+)\s+(\\\S+|\S+)\s*\((.*)\)$", statement, re.S)
+            if not match or match.group(1) in ("module", "endmodule"):
+                continue
+            if statement.startswith("assign"):
+                raise SystemExit("eco_cones: assign statements are not expected: " + statement[:80])
+            pins = {}
+            for pin, value in re.findall(r"\.(\w+)\((.*?)\)\s*(?:,|$)", match.group(3), re.S):
+                pins[pin] = self.bits(value.strip())
+            self.cells[match.group(2).lstrip("\\")] = (match.group(1), pins)
+
+    @staticmethod
+    def range(msb, lsb):
+        step = -1 if msb >= lsb else 1
+        return range(msb, lsb + step, step)
+
+    def bits(self, value):
+        if not value:
+            return []
+        if value.startswith("{"):
+            out = []
+            for part in re.findall(r"\\\S+\s*(?:\[\d+\])?|[^\s,{}]+(?:\s*\[\d+\])?", value[1:-1]):
+                out.extend(self.bits(part.strip()))
+            return out
+        match = re.match(r"(\d+)'([bh])([0-9a-fA-FxzXZ]+)$", value)
+        if match:
+            width = int(match.group(1))
+            number = int(match.group(3), 2 if match.group(2) == "b" else 16)
+            return ["1'b%d" % ((number >> i) & 1) for i in reversed(range(width))]
+        match = re.match(r"(\\\S+|[^\s\[]+)\s*(\[(\d+)\])?$", value)
+        name = match.group(1).lstrip("\\")
+        if match.group(2):
+            return ["%s[%s]" % (name, match.group(3))]
+        msb, lsb = self.widths.get(name, (None, None))
+        if msb is None:
+            return [name]
+        return ["%s[%d]" % (name, i) for i in self.range(msb, lsb)]
+
+
+def pin_bits(pin, nets):
+    if len(nets) == 1:
+        return [(pin, nets[0])]
+    return [("%s[%d]" % (pin, len(nets) - 1 - i), net) for i, net in enumerate(nets)]
+
+
+class Design:
+    """Drivers, loads, values and structure of one netlist."""
+
+    def __init__(self, netlist, library, leaf_values, tag):
+        self.netlist = netlist
+        self.library = library
+        self.tag = tag
+        self.driver = {}
+        self.sinks = []
+        self.leaf_of = {}
+        for name, (master, pins) in netlist.cells.items():
+            if master not in library:
+                raise SystemExit("eco_cones: no Liberty for %s (%s)" % (master, name))
+            cell = library[master]
+            for pin, nets in pins.items():
+                for bit, net in pin_bits(pin, nets):
+                    if pin in cell["outputs"]:
+                        self.driver[net] = (name, bit)
+                        if cell["sequential"]:
+                            self.leaf_of[net] = "%s/%s" % (name, bit)
+                    elif cell["sequential"]:
+                        self.sinks.append((name, bit, net))
+        for port in netlist.inputs:
+            self.leaf_of[port] = "port:" + port
+        for port in netlist.outputs:
+            self.sinks.append(("port", port, port))
+        self.leaf_values = leaf_values
+        self.values = {"1'b0": 0, "1'b1": (1 << WIDTH) - 1}
+        self.shapes = {"1'b0": ("const", 0), "1'b1": ("const", 1)}
+        self.supports = {}
+        self.functions = {}
+
+    def leaf_value(self, leaf):
+        if leaf not in self.leaf_values:
+            generator = random.Random(leaf)
+            plain = generator.getrandbits(WIDTH // 2)
+            sparse = generator.getrandbits(WIDTH // 4) & generator.getrandbits(WIDTH // 4) & generator.getrandbits(WIDTH // 4)
+            dense = generator.getrandbits(WIDTH // 4) | generator.getrandbits(WIDTH // 4) | generator.getrandbits(WIDTH // 4)
+            self.leaf_values[leaf] = plain | sparse << (WIDTH // 2) | dense << (3 * WIDTH // 4)
+        return self.leaf_values[leaf]
+
+    def inputs_of(self, net):
+        name, _ = self.driver[net]
+        master, pins = self.netlist.cells[name]
+        return [(pin, pins[pin][0]) for pin in self.library[master]["inputs"] if pin in pins]
+
+    def evaluate(self, target):
+        """Value and structure of a net, iteratively over its cone."""
+        stack = [target]
+        while stack:
+            net = stack[-1]
+            if net in self.values:
+                stack.pop()
+                continue
+            if net in self.leaf_of or net not in self.driver:
+                leaf = self.leaf_of.get(net, "undriven:%s:%s" % (self.tag, net))
+                self.values[net] = self.leaf_value(leaf) if net in self.leaf_of else 0
+                self.shapes[net] = ("leaf", leaf)
+                stack.pop()
+                continue
+            inputs = self.inputs_of(net)
+            waiting = [source for _, source in inputs if source not in self.values]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            name, pin = self.driver[net]
+            master = self.netlist.cells[name][0]
+            key = (master, pin)
+            if key not in self.functions:
+                cell = self.library[master]
+                self.functions[key] = compile_function(cell["outputs"][pin], [p for p, _ in inputs])
+            mask = (1 << WIDTH) - 1
+            self.values[net] = self.functions[key](mask, 0, *[self.values[s] for _, s in inputs]) & mask
+            self.shapes[net] = hash((master, pin) + tuple((p, self.shapes[s]) for p, s in inputs))
+            stack.pop()
+        return self.values[target]
+
+    def evaluate_with(self, target, overrides):
+        """Value of a net with some leaves given other values."""
+        values = {"1'b0": 0, "1'b1": (1 << WIDTH) - 1}
+        stack = [target]
+        while stack:
+            net = stack[-1]
+            if net in values:
+                stack.pop()
+                continue
+            if net in self.leaf_of or net not in self.driver:
+                values[net] = overrides.get(self.leaf_of.get(net), self.evaluate(net))
+                stack.pop()
+                continue
+            inputs = self.inputs_of(net)
+            waiting = [source for _, source in inputs if source not in values]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            self.evaluate(net)
+            name, pin = self.driver[net]
+            function = self.functions[(self.netlist.cells[name][0], pin)]
+            mask = (1 << WIDTH) - 1
+            values[net] = function(mask, 0, *[values[s] for _, s in inputs]) & mask
+            stack.pop()
+        return values[target]
+
+    def support(self, target):
+        stack = [target]
+        while stack:
+            net = stack[-1]
+            if net in self.supports:
+                stack.pop()
+                continue
+            if net in self.leaf_of or net not in self.driver:
+                self.supports[net] = frozenset([self.leaf_of[net]]) if net in self.leaf_of else frozenset()
+                stack.pop()
+                continue
+            inputs = self.inputs_of(net)
+            waiting = [source for _, source in inputs if source not in self.supports]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            support = frozenset()
+            for _, source in inputs:
+                support = support | self.supports[source]
+            self.supports[net] = support
+            stack.pop()
+        return self.supports[target]
+
+
+def register_net(name):
+    return "eco_net_" + re.sub(r"[\[\]]", "_", name)
+
+
+def rich(value):
+    ones = bin(value).count("1")
+    return 32 <= ones <= WIDTH - 32
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--frozen", required=True)
+    parser.add_argument("--patched", required=True)
+    parser.add_argument("--liberty", required=True)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    library = read_liberty(args.liberty)
+    leaf_values = {}
+    frozen = Design(Netlist(args.frozen), library, leaf_values, "frozen")
+    patched = Design(Netlist(args.patched), library, leaf_values, "patched")
+    print("eco_cones: %d cells frozen, %d cells patched" % (len(frozen.netlist.cells), len(patched.netlist.cells)))
+
+    # Leaf instances that only one side has
+    def leaf_cells(design):
+        return {name for name, (master, _) in design.netlist.cells.items() if library[master]["sequential"]}
+    new_leaves = sorted(leaf_cells(patched) - leaf_cells(frozen))
+    gone_leaves = sorted(leaf_cells(frozen) - leaf_cells(patched))
+    for name in new_leaves:
+        master = patched.netlist.cells[name][0]
+        if not master.startswith("DFF"):
+            raise SystemExit("eco_cones: new %s %s is not a plain flop, which this ECO cannot place" % (master, name))
+
+    # Compare points
+    new_leaf_names = set()
+    for name in new_leaves:
+        for pin in library[patched.netlist.cells[name][0]]["outputs"]:
+            new_leaf_names.add("%s/%s" % (name, pin))
+    frozen_sinks = {(name, pin): net for name, pin, net in frozen.sinks}
+    changed = []
+    restructured = 0
+    for name, pin, net in patched.sinks:
+        if name in new_leaves:
+            if pin != "CLK":
+                changed.append((name, pin, net, "new register"))
+            continue
+        old = frozen_sinks.get((name, pin))
+        if old is None:
+            raise SystemExit("eco_cones: compare point %s/%s has no frozen counterpart" % (name, pin))
+        if patched.evaluate(net) != frozen.evaluate(old):
+            changed.append((name, pin, net, "value"))
+        else:
+            # A cone that reaches more leaves than before has changed if its
+            # value follows them. Leaves that restructuring only left in a
+            # cone have no effect, and such a point is unchanged.
+            extra = patched.support(net) - frozen.support(old)
+            if extra & new_leaf_names:
+                changed.append((name, pin, net, "reads a new register"))
+                continue
+            overrides = {leaf: random.Random("flip " + leaf).getrandbits(WIDTH) for leaf in extra}
+            if extra and patched.evaluate_with(net, overrides) != patched.evaluate(net):
+                changed.append((name, pin, net, "new leaves"))
+                continue
+            if patched.shapes[net] != frozen.shapes[old]:
+                restructured += 1
+            continue
+    print("eco_cones: %d compare points, %d changed, %d equal in value but restructured"
+          % (len(patched.sinks), len(changed), restructured))
+    for name, pin, _, reason in changed:
+        if pin == "CLK" and reason != "new register":
+            raise SystemExit("eco_cones: clock of %s changed, which this ECO cannot rewire" % name)
+        if name == "port":
+            raise SystemExit("eco_cones: output port %s changed, which this ECO cannot rewire" % pin)
+        if reason != "new register" and library[patched.netlist.cells[name][0]]["outputs"].keys() & {"GCLK"}:
+            raise SystemExit("eco_cones: clock gate %s changed, which this ECO cannot rewire" % name)
+
+    # Frozen nets by structure and by value
+    by_shape = {}
+    by_value = defaultdict(list)
+    for net in frozen.driver:
+        frozen.evaluate(net)
+    for net, shape in frozen.shapes.items():
+        if net in frozen.driver and net not in frozen.leaf_of:
+            by_shape.setdefault(shape, net)
+            if rich(frozen.values[net]):
+                by_value[frozen.values[net]].append(net)
+
+    edits = []
+    references = {}
+    copied = {}
+    stats = defaultdict(int)
+
+    def reference(kind, *where):
+        key = (kind,) + where
+        if key not in references:
+            references[key] = "eco_ref_%d" % len(references)
+            edits.append(" ".join(("ref", references[key], kind) + where))
+        return references[key]
+
+    def frozen_net(net):
+        name, pin = frozen.driver[net]
+        return reference("pin", name, pin)
+
+    def provide(target):
+        """Edits that give the patched net `target` in the database; returns its edit name."""
+        stack = [target]
+        while stack:
+            net = stack[-1]
+            if net in copied:
+                stack.pop()
+                continue
+            if net in ("1'b0", "1'b1") or (net not in patched.driver and net not in patched.leaf_of):
+                raise SystemExit("eco_cones: cone reaches a constant or undriven net %s" % net)
+            if net in patched.leaf_of:
+                leaf = patched.leaf_of[net]
+                if leaf.startswith("port:"):
+                    copied[net] = reference("port", leaf[5:])
+                else:
+                    name, pin = leaf.split("/")
+                    copied[net] = register_net(name) if name in new_leaves else reference("pin", name, pin)
+                stack.pop()
+                continue
+            patched.evaluate(net)
+            master = patched.netlist.cells[patched.driver[net][0]][0]
+            tie = master.startswith("TIE")
+            match = None if tie else by_shape.get(patched.shapes[net])
+            if match is not None:
+                stats["taken by structure"] += 1
+                copied[net] = frozen_net(match)
+                stack.pop()
+                continue
+            if not tie and rich(patched.values[net]):
+                for candidate in by_value.get(patched.values[net], []):
+                    if frozen.support(candidate) == patched.support(net):
+                        match = candidate
+                        break
+            if match is not None:
+                stats["taken by value"] += 1
+                copied[net] = frozen_net(match)
+                stack.pop()
+                continue
+            inputs = patched.inputs_of(net)
+            waiting = [source for _, source in inputs if source not in copied]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            name, pin = patched.driver[net]
+            cell_name = "eco_" + name.strip("_").replace("\\", "")
+            edits.append("cell %s %s" % (cell_name, master))
+            edits.append("net eco_net_%s" % cell_name[4:])
+            edits.append("conn %s %s eco_net_%s" % (cell_name, pin, cell_name[4:]))
+            for input_pin, source in inputs:
+                edits.append("conn %s %s %s" % (cell_name, input_pin, copied[source]))
+            copied[net] = "eco_net_" + cell_name[4:]
+            stats["cells copied"] += 1
+            stack.pop()
+        return copied[target]
+
+    # New registers first, since cones may read them
+    for name in new_leaves:
+        master, pins = patched.netlist.cells[name]
+        edits.append("cell %s %s" % (name, master))
+        edits.append("net " + register_net(name))
+        for pin in library[master]["outputs"]:
+            edits.append("conn %s %s %s" % (name, pin, register_net(name)))
+        # The clock comes from a frozen register on the same clock source,
+        # preferably one that the new register reads or feeds.
+        clock = pins["CLK"][0]
+        neighbours = sorted(patched.support(pins["D"][0]))
+        candidates = [leaf.split("/")[0] for leaf in neighbours if "/" in leaf and leaf.split("/")[0] not in new_leaves]
+        candidates += sorted(n for n, (m, p) in frozen.netlist.cells.items()
+                             if m.startswith("DFF") and n.split(".")[0] == name.split(".")[0])
+        source = None
+        for candidate in candidates:
+            cell = frozen.netlist.cells.get(candidate)
+            if cell and cell[0].startswith("DFF") and cell[1]["CLK"][0] == clock:
+                source = candidate
+                break
+        if source is None:
+            raise SystemExit("eco_cones: no frozen register shares the clock %s of %s" % (clock, name))
+        edits.append("conn %s CLK %s" % (name, reference("pin", source, "CLK")))
+        stats["registers added"] += 1
+
+    for name, pin, net, reason in changed:
+        driver = provide(net)
+        if name in new_leaves:
+            edits.append("conn %s %s %s" % (name, pin, driver))
+        else:
+            edits.append("rewire %s %s %s" % (name, pin, driver))
+            stats["compare points rewired"] += 1
+
+    with open(args.out, "w") as out:
+        out.write("# ECO edits written by scripts/eco_cones.py from %s and %s\n" % (args.frozen, args.patched))
+        for line in edits:
+            out.write(line + "\n")
+
+    for name, pin, _, reason in changed:
+        print("eco_cones: changed %s/%s (%s)" % (name, pin, reason))
+    for name in gone_leaves:
+        print("eco_cones: frozen register %s has no patched counterpart and stays" % name)
+    for key in ("registers added", "compare points rewired", "cells copied", "taken by structure", "taken by value"):
+        print("eco_cones: %s %d" % (key, stats[key]))
+    print("eco_cones: %d frozen nets referenced" % len(references))
+
+
+if __name__ == "__main__":
+    sys.exit(main())
