@@ -1,15 +1,5 @@
 #!/usr/bin/env python3
-"""Functional ECO patch from two flat synthesis netlists.
-
-The frozen and the patched netlist are simulated side by side on the same
-random values at every register output, macro output and input port. A
-register, macro or clock gate input whose driver changes value, or whose
-cone reaches other leaves, is a changed compare point. The cone behind each
-changed point and behind each new register is written as edits for
-flow/eco.tcl. Inside a cone, a net that the frozen netlist already has, by
-structure or by value on the same leaves, is taken from the frozen design
-instead of being copied.
-"""
+"""Edits for the late change, from the frozen and the patched synthesis netlists."""
 
 import argparse
 import glob
@@ -19,6 +9,7 @@ import re
 import sys
 from collections import defaultdict
 
+# Patterns per net: half unbiased, a quarter sparse and a quarter dense
 WIDTH = 2048
 
 

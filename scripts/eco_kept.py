@@ -1,10 +1,4 @@
-"""Share of frozen standard cells that the ECO left in place, and macro places.
-
-Run with openroad -python. Fillers are left out, since the ECO takes them out
-and puts back only those that no new cell displaces. --spoil writes a copy of
-the ECO database with every tenth kept cell and one macro moved, which must
-fail.
-"""
+"""Frozen standard cells that keep their place in the ECO, and macros (openroad -python)."""
 
 import argparse
 import sys
@@ -25,6 +19,7 @@ def places(block):
     macros = {}
     for inst in block.getInsts():
         master = inst.getMaster()
+        # The ECO takes fillers out and puts back those that no new cell displaces.
         if master.getType() == "CORE_SPACER":
             continue
         place = (inst.getLocation(), inst.getOrient())
