@@ -881,6 +881,114 @@ finish    final.odb     Fillers, supplies, with final.def and final.v
 gds       final.gds     Streamed layout
 ========= ============= ==============================================
 
+ECO stage
+---------
+
+The late change is built as an ECO on the frozen final database, so the
+frozen RTL and scripts stay as they are and ``make signoff`` still rebuilds
+the frozen layout first. ``make eco-rtl`` applies the patches in ``eco/`` to
+a copy of the RTL and bench in ``build/qtx/eco/src``, which has its own
+``design.json``. Everything the ECO writes goes to ``build/qtx/eco``.
+
+=========== ============= ==================================================
+Target      Output        Work
+=========== ============= ==================================================
+eco-synth   synth.v       The patched copy through the frozen synthesis
+                          script, the netlist that equivalence compares
+eco         edits.txt     Cones of changed and new registers
+                          (``scripts/eco_cones.py``)
+eco         placed.odb    Edits on the frozen final database, dead gates
+                          swept, new cells placed and repaired
+eco         final.odb     Changed nets routed, fillers back, with
+                          final.def and final.v
+eco-gds     final.gds     Streamed by the frozen layout's rule
+eco-kept    none          Frozen cells kept in place, macros unmoved
+eco-signoff none          ``signoff run signoff/qtx_eco.toml``
+=========== ============= ==================================================
+
+No tool computes a functional patch, so ``scripts/eco_cones.py`` compares
+the frozen and the patched synthesis netlists. Both keep the register
+names, but ABC maps a changed module afresh, and its gates get new names and
+often a new structure where nothing changed. The script therefore simulates
+both netlists on 2,048 random patterns (half of them with ones at 1/2, a
+quarter at 1/8 and a quarter at 7/8), with the same value on each register
+output, macro output and input port in both. A register, clock gate or
+macro input is a changed compare point when its value differs, when its
+cone reads a new register, or when its value follows leaves that the frozen
+cone did not read. The cone behind each changed point is copied, down to
+nets that the frozen netlist already has, either with the same structure or
+with the same value over the same leaves. Only nets with at least 32 ones
+and 32 zeros in the patterns are matched by value, because a nearly
+constant net, such as a wide equality compare, could hide a rare
+difference. Random patterns prove nothing, and sign-off's equivalence check
+of the ECO's final netlist against the patched synthesis is the proof. An
+output port, a clock pin or a clock gate whose cone changes, and a new cell
+that is not a plain flop, stop the script, since the stage cannot rewire
+those.
+
+``flow/eco.tcl`` applies the edits to the frozen final database. A gate
+whose output loses its last load is removed, and so are its drivers in
+turn. New flops are plain DFFHQN flops outside the scan chains, clocked from
+the leaf net of a frozen register on the same clock source. A new cell
+starts at the mean place of its placed neighbours, and detailed placement
+then legalizes the new cells with every frozen cell locked. Fillers are
+taken out for this and go back under their own names wherever no new cell
+sits, and filler placement fills the rest. Repair runs on placement
+estimates. It may size a frozen cell on a new path, which then counts as
+changed. Buffer removal is off, because in a trial it removed port buffers.
+
+Repair could not run inside the incremental global route, which stopped
+with GRT-0703 as soon as a frozen cell was resized. The route step
+therefore starts the incremental global route after placement and repair
+and makes each changed net again inside it, with its name, pins, type and
+rule, because the global router ignores a net made before it started. A
+port net cannot be connected to a new net (OpenROAD stops with ORD-2008),
+so a changed port net keeps its net and only has one pin taken off and put
+back. The detailed router then starts from the remaining wires.
+
+We tried the stage on the r08 final database with a trial patch that is
+not kept in the repository. It adds one register in C1 of the selector,
+an 18-bit compare of three times the spare context bits in 64-byte units
+against the low bits of bytes sent, and lets that register skip new data in
+C2. The run used the flow of commit cb62585 on 4 threads, beside other
+jobs.
+
+======================================== ====================================
+ECO trial on r08, trial patch            Result
+======================================== ====================================
+Compare points                           38,177, of which 4 changed and
+                                         12,686 equal in value but
+                                         restructured by ABC
+Cells added                              177 copied (one new flop), 27 by
+                                         repair (22 of them hold buffers)
+Frozen cells removed or changed          30 dead gates removed, 47 sized,
+                                         8 of those moved
+Frozen standard cells kept               112,274 of 112,312 (99.97%), 18 of
+                                         18 macros in place
+Nets routed again                        503
+Detailed route                           1 marker left, the M2 spacing
+                                         marker of r08 on ``sent_data[32]``
+                                         at the notch edge; no antenna
+                                         violation
+Setup at SS, extracted                   -69.3 ps, TNS -0.83 ns (r08
+                                         sign-off: -7.1 ps)
+Hold at SS, TT, FF, extracted            -0.30, +2.31, +1.94 ps
+Stage times                              synthesis 104 s, place 319 s,
+                                         route 2,571 s (detailed route
+                                         31 min), GDS 24 s
+======================================== ====================================
+
+The setup miss is of the ECO's own making. Before repair the new register
+read -294.5 ps on placement estimates, and repair brought that to +2.6 ps
+by sizing 99 cells. After routing, the worst path runs from
+``select.c1_forward_reg`` through the buffered forward select (``_122665_``)
+to ``select.room_c2[38]_reg``. The copied context-mux cones put 35 new
+loads on that one frozen net, which slows every C1 path behind it. New
+loads on a frozen net with many of them should hang behind a buffer of
+their own, and repair should run again on extracted parasitics. Neither is
+in the stage yet. The 22 hold buffers went on frozen packer paths that read
+negative only on placement estimates.
+
 Cases settled after the second review
 -------------------------------------
 

@@ -83,6 +83,9 @@ The test command is `make ci`. It runs the reference model's tests, `signoff run
 | `make handoff` | Hand-off views of the final layout in build/qtx/handoff/qtx: GDS, abstract LEF, netlist, a timing model and SPEF for SS, TT and FF, the SDC of each mode and the pin order. `HANDOFF_LEVEL` and `HANDOFF_FROM` select another level's layout |
 | `make pin_order`, `make pin_order_bad` | The pin order of the final layout against doc/pin_order.rst, and the script failing on a copy without the `pkt_tkeep` pins |
 | `make eco-rtl`, `make eco-model`, `make eco-bench`, `make eco-bench-frozen` | The late change's patches applied to a copy in build/eco/src, its model tests, its bench with assertions, and its bench failing on the frozen RTL |
+| `make eco-synth`, `make eco`, `make eco-gds` | The late change as an ECO on the frozen final database: synthesis of the patched copy (`make eco-rtl`), its changed cones as edits, placement with frozen cells locked, repair, incremental routing and GDS, in `build/qtx/eco` |
+| `make eco-kept`, `make eco-kept-bad` | At least 95% of the frozen standard cells keep their place and orientation and every macro stays, and the same check failing on a copy with a tenth of the cells and one macro moved |
+| `make eco-signoff` | `signoff run signoff/qtx_eco.toml` on the ECO's GDS |
 | `make signoff` | Every stage to GDS, `signoff run` in both modes on 8 cores, recorded in runs/signoff.csv, then the project's own checks. A failing check stops none of the others, only the target's status |
 
 ## Known weaknesses
@@ -104,4 +107,6 @@ The test command is `make ci`. It runs the reference model's tests, `signoff run
 | Two mutants survive: 3 (a clock gate's clock inverted at one slot entry's gate) and 103 (`slot_fill[12]` stuck at 1 in the logic of slot entry 12's stored offset) | No bench run kills them. The plan's section on surviving mutants argues from the RTL that no legal use of the ports shows either change, which is not a proof |
 | Sign-off proves the final netlist against the RTL except 53 of 55,167 compare points | Those rest on 20,000 random cycles, not on a proof |
 | The SRAM models have typical timing views only | Paths through the macros are estimates at SS and FF |
+| The ECO's new flops are plain flops outside the scan chains | Scan does not reach the late change's registers |
+| The ECO finds changed cones by random simulation of both netlists | A change that shows only on rare values is missed there, and only sign-off's equivalence check finds it |
 | CONN_INIT on a connection with queued work does not return that work | Written as a rule for the host in the interface |
