@@ -950,8 +950,8 @@ We tried the stage on the r08 final database with a trial patch that is
 not kept in the repository. It adds one register in C1 of the selector,
 an 18-bit compare of three times the spare context bits in 64-byte units
 against the low bits of bytes sent, and lets that register skip new data in
-C2. The run used the flow of commit cb62585 on 4 threads, beside other
-jobs.
+C2. The run used the ECO scripts of commit 37ffbe7 with the stage settings
+of r08, on 4 threads beside other jobs.
 
 ======================================== ====================================
 ECO trial on r08, trial patch            Result

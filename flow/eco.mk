@@ -3,18 +3,21 @@
 .PHONY: eco-synth eco eco-gds eco-kept eco-kept-bad eco-signoff
 
 ECO := $(BUILD)/eco
-ECO_SRC := $(ECO)/src
-ECO_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO_SRC)/design.json'))['files']))" 2>/dev/null)
+ECO_DESIGN := build/eco/design.json
+ECO_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO_DESIGN)'))['files']))")
 
 eco-synth: $(ECO)/synth.v
 eco: $(ECO)/final.odb
 eco-gds: $(ECO)/final.gds
 
+# Patched copy of the sources, remade when a patch changes
+$(ECO_DESIGN): eco/rtl.patch eco/bench.patch eco/model.patch
+	$(MAKE) eco-rtl
+
 # Patched RTL through the frozen synthesis script
-# The patched copy (make eco-rtl) lists its files in its own design.json.
 # synth.tcl reads Liberty from the build folder it is given, so the ECO
 # folder borrows the frozen one's.
-$(ECO)/synth.v: $(ECO_SRC)/design.json $(wildcard $(ECO_SRC)/rtl/*.sv) flow/synth.tcl $(BUILD)/lib/.unpacked
+$(ECO)/synth.v: $(ECO_DESIGN) flow/synth.tcl $(BUILD)/lib/.unpacked
 	mkdir -p $(ECO)/reports
 	ln -sfn ../lib $(ECO)/lib
 	BUILD=$(ECO) RTL_FILES="$(ECO_RTL)" $(TIMED) yosys -q -c flow/synth.tcl -l $(ECO)/synth.log > /dev/null

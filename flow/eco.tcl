@@ -22,7 +22,7 @@ proc net_pins {net} {
 
 if {$step eq "place"} {
   load_stage final
-  relax_scan_enable
+  flow_constraints
   set block [ord::get_db_block]
   set db [ord::get_db]
 
@@ -332,7 +332,7 @@ if {$step eq "place"} {
   # taken off one pin and back on, because connecting a port to a new net
   # stops OpenROAD (ORD-2008).
   load_stage eco/placed
-  relax_scan_enable
+  flow_constraints
   set block [ord::get_db_block]
   set db [ord::get_db]
 

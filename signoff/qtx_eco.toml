@@ -1,6 +1,6 @@
 include = ["signoff/qtx.limits.toml", "signoff/qtx.bumps.toml"]
 # The patched copy of the RTL and bench, written by make eco-rtl
-design = "build/qtx/eco/src/design.json"
+design = "build/eco/design.json"
 # About 120,000 placed instances, as in the frozen layout
 patience = 3
 
