@@ -23,8 +23,8 @@ $(ECO)/synth.v: $(ECO_DESIGN) flow/synth.tcl $(BUILD)/lib/.unpacked
 	BUILD=$(ECO) RTL_FILES="$(ECO_RTL)" $(TIMED) yosys -q -c flow/synth.tcl -l $(ECO)/synth.log > /dev/null
 
 # Netlist difference: the cones of changed and new registers, as edits
-$(ECO)/edits.txt: $(BUILD)/synth.v $(ECO)/synth.v scripts/eco_cones.py
-	python3 scripts/eco_cones.py --frozen $(BUILD)/synth.v --patched $(ECO)/synth.v \
+$(ECO)/edits.txt: $(BUILD)/synth.v $(BUILD)/final.v $(ECO)/synth.v scripts/eco_cones.py
+	python3 scripts/eco_cones.py --frozen $(BUILD)/synth.v --layout $(BUILD)/final.v --patched $(ECO)/synth.v \
 	  --liberty $(BUILD)/lib --out $@ > $(ECO)/eco_cones.log || (tail -20 $(ECO)/eco_cones.log; false)
 	tail -12 $(ECO)/eco_cones.log
 

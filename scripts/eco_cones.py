@@ -268,6 +268,7 @@ def main():
     parser.add_argument("--frozen", required=True)
     parser.add_argument("--patched", required=True)
     parser.add_argument("--liberty", required=True)
+    parser.add_argument("--layout", required=True, help="netlist of the frozen final database")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -330,13 +331,14 @@ def main():
         if reason != "new register" and library[patched.netlist.cells[name][0]]["outputs"].keys() & {"GCLK"}:
             raise SystemExit("eco_cones: clock gate %s changed, which this ECO cannot rewire" % name)
 
-    # Frozen nets by structure and by value
+    # Frozen nets by structure and by value, on gates that the layout still has
+    present = set(re.findall(r"^\s*\S+\s+\\?(\S+)\s*\(", open(args.layout).read(), re.M))
     by_shape = {}
     by_value = defaultdict(list)
     for net in frozen.driver:
         frozen.evaluate(net)
     for net, shape in frozen.shapes.items():
-        if net in frozen.driver and net not in frozen.leaf_of:
+        if net in frozen.driver and net not in frozen.leaf_of and frozen.driver[net][0] in present:
             by_shape.setdefault(shape, net)
             if rich(frozen.values[net]):
                 by_value[frozen.values[net]].append(net)
