@@ -989,6 +989,19 @@ their own, and repair should run again on extracted parasitics. Neither is
 in the stage yet. The 22 hold buffers went on frozen packer paths that read
 negative only on placement estimates.
 
+The patches in ``eco/`` on the same r08 database give 4,640 changed
+compare points, 28 new flops and 15,018 copied cells, with 1,423 frozen
+nets taken by structure and 1,121 by value. Two things make the change that
+large. The r08 layout predates a frozen-RTL change in the staging unit
+(``stage.return_bank`` became ``stage.return_high`` and ``return_low``),
+which alone changes the 2,048 bits of ``pack.beats``. The new
+CONN_RECEIVED update also reaches every bit of the context, stream and
+retransmission write-back muxes. On a frozen layout rebuilt from the current
+RTL, only the second remains. That run stopped in the place step with a
+segmentation fault after all 91,278 edits were applied, in the sweep of
+dead gates, where a net queued twice was read after it had been removed.
+The sweep now queues nets by name, and the run has not been repeated.
+
 Cases settled after the second review
 -------------------------------------
 

@@ -129,7 +129,7 @@ if {$step eq "place"} {
         set iterm [instance_pin $block $name $pin]
         set old [$iterm getNet]
         $iterm disconnect
-        lappend unloaded $old
+        lappend unloaded [$old getName]
         dict set touched [$old getName] 1
         set net [dict get $nets $net_name]
         $iterm connect $net
@@ -144,7 +144,8 @@ if {$step eq "place"} {
 
   # Dead gates
   # A gate whose output lost its last load goes, and so may its drivers in
-  # turn. Registers, clock gates, macros and clock nets stay.
+  # turn. Registers, clock gates, macros and clock nets stay. Nets go by
+  # name, since one can be queued twice and is gone the second time.
   proc has_loads {net} {
     if {[llength [$net getBTerms]] > 0} {
       return 1
@@ -158,9 +159,9 @@ if {$step eq "place"} {
   }
   set swept 0
   while {[llength $unloaded] > 0} {
-    set net [lindex $unloaded 0]
+    set net [$block findNet [lindex $unloaded 0]]
     set unloaded [lrange $unloaded 1 end]
-    if {[$net getSigType] ne "SIGNAL" || [has_loads $net]} continue
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [has_loads $net]} continue
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -173,7 +174,7 @@ if {$step eq "place"} {
       set input [$iterm getNet]
       if {$input ne "NULL" && [$iterm isInputSignal]} {
         $iterm disconnect
-        lappend unloaded $input
+        lappend unloaded [$input getName]
         dict set touched [$input getName] 1
       }
     }
