@@ -13,23 +13,26 @@ index 0895050..48902fe 100644
    "model": "model/qtx_model.py",
    "macros": ["fakeram7_256x256", "fakeram_256x128"],
 diff --git a/tb/qtx_tb.sv b/tb/qtx_tb.sv
-index 3ee8969..43d6e4f 100644
+index 85bbadb..c683124 100644
 --- a/tb/qtx_tb.sv
 +++ b/tb/qtx_tb.sv
-@@ -95,6 +95,12 @@ module qtx_tb;
+@@ -96,6 +96,15 @@ module qtx_tb;
    int conn_exhausted[1024];
    longint unsigned overhead = 0;
  
 +  // Amplification limit as the block was told it: limited flag and three
 +  // times the received bytes, rounded down to 64-byte units
 +  bit amp_limited[1024];
++  // Limited at some point since CONN_INIT, since a release record can trail
++  // the validation that followed its skip
++  bit amp_skipped[1024];
 +  longint unsigned amp_budget[1024];
 +  int releases = 0;
 +
    int stream_conn[1024];
    longint unsigned stream_bound[1024];
    longint unsigned stream_next[1024];
-@@ -115,6 +121,7 @@ module qtx_tb;
+@@ -117,6 +126,7 @@ module qtx_tb;
    int t_consumed[$];
    int t_returned[$];
    int t_used[$];
@@ -37,16 +40,17 @@ index 3ee8969..43d6e4f 100644
    longint t_seq[$];
    longint t_taken[$];
    int slot_ticket[16];
-@@ -233,6 +240,8 @@ module qtx_tb;
+@@ -235,6 +245,9 @@ module qtx_tb;
        chunk_q[i].delete();
        outstanding[i] = 0;
        packet_taken[i] = 0;
 +      amp_limited[i] = 0;
++      amp_skipped[i] = 0;
 +      amp_budget[i] = 0;
      end
      for (int i = 0; i < 16; i++) slot_ticket[i] = -1;
      ticket_base = t_kind.size();
-@@ -259,6 +268,7 @@ module qtx_tb;
+@@ -261,6 +274,7 @@ module qtx_tb;
      t_consumed.push_back(0);
      t_returned.push_back(0);
      t_used.push_back(0);
@@ -54,16 +58,17 @@ index 3ee8969..43d6e4f 100644
      t_seq.push_back(message_seq);
      t_taken.push_back(cycle);
      return t_kind.size() - 1;
-@@ -315,6 +325,8 @@ module qtx_tb;
+@@ -318,6 +332,9 @@ module qtx_tb;
          conn_sent[conn] = 0;
          conn_left[conn] = -1;
          conn_exhausted[conn] = 0;
 +        amp_limited[conn] = 0;
++        amp_skipped[conn] = 0;
 +        amp_budget[conn] = 0;
          ack_q[conn].delete();
          ctl_q[conn].delete();
        end
-@@ -329,6 +341,12 @@ module qtx_tb;
+@@ -333,6 +350,13 @@ module qtx_tb;
          overhead_cycle.push_back(cycle);
          overhead_value.push_back(overhead);
        end
@@ -71,12 +76,13 @@ index 3ee8969..43d6e4f 100644
 +        longint unsigned units = w0[58:17];
 +        conn = int'(w0[9:0]);
 +        amp_limited[conn] = !w0[10];
++        if (!w0[10]) amp_skipped[conn] = 1;
 +        amp_budget[conn] = 192 * ((units > 511) ? 511 : units);
 +      end
        default: ;
      endcase
    endfunction
-@@ -343,7 +361,7 @@ module qtx_tb;
+@@ -360,7 +384,7 @@ module qtx_tb;
              first_word = word;
              desc_state = 1;
            end
@@ -85,7 +91,7 @@ index 3ee8969..43d6e4f 100644
            if (last) apply_message(word, '0);
            else desc_state = 2;
          end else if (!last) begin
-@@ -389,6 +407,9 @@ module qtx_tb;
+@@ -406,6 +430,9 @@ module qtx_tb;
                            conn_sent[conn] + frame.length + overhead));
          conn_sent[conn] = offset;
          packet_taken[conn] = 0;
@@ -95,7 +101,7 @@ index 3ee8969..43d6e4f 100644
          return;
        end
        3, 4: begin
-@@ -435,7 +456,7 @@ module qtx_tb;
+@@ -452,7 +479,7 @@ module qtx_tb;
            t = -1;
            foreach (retx_open[i]) begin
              int c = retx_open[i];
@@ -104,7 +110,7 @@ index 3ee8969..43d6e4f 100644
                  t_offset[c] + t_consumed[c] == frame.offset)
                t = c;
            end
-@@ -480,7 +501,7 @@ module qtx_tb;
+@@ -497,7 +524,7 @@ module qtx_tb;
      if (new_data) begin
        foreach (retx_open[i]) begin
          int c = retx_open[i];
@@ -113,7 +119,7 @@ index 3ee8969..43d6e4f 100644
            error($sformatf("new data of stream %0d sent before older retransmission entry %0d", frame.stream, t_entry[c]));
        end
      end
-@@ -500,12 +521,48 @@ module qtx_tb;
+@@ -517,12 +544,48 @@ module qtx_tb;
      return 0;
    endfunction
  
@@ -142,7 +148,7 @@ index 3ee8969..43d6e4f 100644
 +    releases++;
 +    if (rec[127:125] != 0 || rec[122:112] != 0 || !rec[124] || rec[123])
 +      error($sformatf("released-range record %032x: length, fin or released wrong", rec));
-+    if (!amp_limited[conn]) error($sformatf("range released on connection %0d, which is not limited", conn));
++    if (!amp_skipped[conn]) error($sformatf("range released on connection %0d, which was never limited", conn));
 +    if (rec[53:14] != conn_pn[conn])
 +      error($sformatf("released-range record packet number %0d, next packet %0d", rec[53:14], conn_pn[conn]));
 +    foreach (retx_open[i]) begin
@@ -164,7 +170,7 @@ index 3ee8969..43d6e4f 100644
    // Varint reader with the shortest-encoding rule
    function automatic longint unsigned read_varint(ref logic [7:0] bytes[$], ref int pos, input int total);
      int size = 1 << bytes[pos][7:6];
-@@ -653,6 +710,8 @@ module qtx_tb;
+@@ -670,6 +733,8 @@ module qtx_tb;
    int desc_before_e0 = 0;
    int pkt_near_e0 = 0;
    int sent_near_e0 = 0;
@@ -173,7 +179,7 @@ index 3ee8969..43d6e4f 100644
  
    always @(posedge clk) begin
      cycle++;
-@@ -661,6 +720,7 @@ module qtx_tb;
+@@ -678,6 +743,7 @@ module qtx_tb;
      if (!rst_n) begin
        if (!rst_seen) begin
          e0_cycle = cycle;
@@ -181,7 +187,7 @@ index 3ee8969..43d6e4f 100644
          if (desc_valid && desc_ready) desc_at_e0++;
          if (last_desc_cycle == cycle - 1) desc_before_e0++;
          if ((pkt_tvalid && pkt_tready) || pkt_wait) pkt_near_e0++;
-@@ -705,6 +765,7 @@ module qtx_tb;
+@@ -722,6 +788,7 @@ module qtx_tb;
          end
        end else if (sweep_next == -2) begin
          if (!desc_ready) error("desc_ready not raised in the cycle after the last slot return");
@@ -189,7 +195,7 @@ index 3ee8969..43d6e4f 100644
          sweep_next = -1;
        end else if (slot_free_valid) begin
          if (verbose) $display("%0d slot %0d returned, %0d used", cycle, slot_free_id, slot_free_used);
-@@ -716,6 +777,7 @@ module qtx_tb;
+@@ -733,6 +800,7 @@ module qtx_tb;
          if (desc_q.size() == 0) error("bench: descriptor taken with an empty queue");
          else void'(desc_q.pop_front());
          last_desc_cycle = cycle;
@@ -197,7 +203,7 @@ index 3ee8969..43d6e4f 100644
          if (verbose) $display("%0d desc %032x last %0d", cycle, desc_data, desc_last);
          take_word(desc_data, desc_last);
        end
-@@ -732,6 +794,7 @@ module qtx_tb;
+@@ -749,6 +817,7 @@ module qtx_tb;
          error("sent_ valid dropped or data changed before the transfer");
        if (sent_valid && sent_ready) begin
          if (verbose) $display("%0d record %032x", cycle, sent_data);
@@ -205,18 +211,18 @@ index 3ee8969..43d6e4f 100644
          if (sent_data[3:0] == 6) begin
            if (conn_exhausted[sent_data[13:4]] != 0) error("second PN_EXHAUSTED record");
            conn_exhausted[sent_data[13:4]]++;
-@@ -815,7 +878,9 @@ module qtx_tb;
+@@ -832,7 +901,9 @@ module qtx_tb;
      t_used[t] = used;
      if (used > t_length[t]) error($sformatf("slot %0d returned with %0d of %0d bytes used", slot, used, t_length[t]));
      if (t_consumed[t] > used) error($sformatf("slot %0d returned with %0d used, %0d already sent", slot, used, t_consumed[t]));
 -    if (t_kind[t] == 2 && used != t_length[t]) error("retransmission slot returned before its range was sent");
 +    // A range released by a skip comes back short, and its record may still be queued
-+    if (t_kind[t] == 2 && used != t_length[t] && !amp_limited[t_conn[t]])
++    if (t_kind[t] == 2 && used != t_length[t] && !amp_skipped[t_conn[t]])
 +      error("retransmission slot returned before its range was sent");
      pool.push_back(slot);
      if (t_kind[t] == 1) begin
        stream = t_stream[t];
-@@ -903,6 +968,12 @@ module qtx_tb;
+@@ -921,6 +992,12 @@ module qtx_tb;
      end
    end
  
@@ -229,7 +235,7 @@ index 3ee8969..43d6e4f 100644
    // Queue manager background, restages remainders one slot a cycle. A stream
    // without stream or connection credit left waits, as its slot would only
    // come back unsent again.
-@@ -913,7 +984,7 @@ module qtx_tb;
+@@ -931,7 +1008,7 @@ module qtx_tb;
      for (int i = 0; i < restage_streams.size(); i++) begin
        s = restage_streams[i];
        if (!stream_hold[s] && outstanding[s] == 0 && tail_q[s].size() > 0 &&
@@ -238,7 +244,7 @@ index 3ee8969..43d6e4f 100644
          plan_restage(s);
        if (!staged && chunk_q[s].size() > 0 && pool.size() > 0) begin
          stage_now(stream_conn[s], s, chunk_q[s][0].offset, chunk_q[s][0].length, chunk_q[s][0].fin, 0, 0);
-@@ -976,6 +1047,15 @@ module qtx_tb;
+@@ -994,6 +1071,15 @@ module qtx_tb;
      send1(w);
    endtask
  
@@ -254,7 +260,7 @@ index 3ee8969..43d6e4f 100644
    task automatic global_write(int address, longint unsigned value);
      logic [127:0] w = '0;
      w[127:124] = 8;
-@@ -1068,7 +1148,8 @@ module qtx_tb;
+@@ -1086,7 +1172,8 @@ module qtx_tb;
        if (stream_conn[s] >= 0 && !exempt[stream_conn[s]] && stream_next[s] != stream_end[s]) return 0;
      for (int c = 0; c < 1024; c++)
        if (!exempt[c] && (ack_q[c].size() || ctl_q[c].size())) return 0;
@@ -264,7 +270,7 @@ index 3ee8969..43d6e4f 100644
      for (int i = 0; i < 16; i++) begin
        if (slot_ticket[i] >= 0 && exempt[t_conn[slot_ticket[i]]]) owned++;
        else if (slot_ticket[i] < 0 && reserved[i]) owned++;
-@@ -1100,6 +1181,8 @@ module qtx_tb;
+@@ -1118,6 +1205,8 @@ module qtx_tb;
      for (int t = ticket_base; t < t_kind.size(); t++) begin
        if (t_returned[t] && t_consumed[t] != t_used[t])
          error($sformatf("slot %0d returned with %0d used, %0d sent", t_slot[t], t_used[t], t_consumed[t]));
@@ -274,7 +280,7 @@ index 3ee8969..43d6e4f 100644
    endtask
  
 diff --git a/tb/qtx_tb_tests.sv b/tb/qtx_tb_tests.sv
-index c0cefc5..fb31cf9 100644
+index eac6c2d..397f7c9 100644
 --- a/tb/qtx_tb_tests.sv
 +++ b/tb/qtx_tb_tests.sv
 @@ -10,6 +10,7 @@
@@ -285,7 +291,7 @@ index c0cefc5..fb31cf9 100644
  
    int seed = 1;
    // Control entries are one pool for all connections
-@@ -831,6 +832,374 @@
+@@ -854,6 +855,478 @@
      wait_drained(5000);
    endtask
  
@@ -298,6 +304,7 @@ index c0cefc5..fb31cf9 100644
 +    test_amplification_skip();
 +    test_amplification_validated();
 +    test_amplification_wake();
++    test_amplification_update();
 +    test_amplification_reset();
 +  endtask
 +
@@ -566,6 +573,109 @@ index c0cefc5..fb31cf9 100644
 +    wait_drained(10000);
 +  endtask
 +
++  // A count update or validation that lands while the connection is being
++  // skipped. The output is stalled until connection 600 fills the builder
++  // and holds a packet open, and then takes one beat in four, so the skip's
++  // decisions wait for room in the selector's command queue and updates run
++  // between them. Each trial sends CONN_RECEIVED 10 cycles later.
++  int beat_every = 1;
++
++  task automatic test_amplification_update();
++    int trial = 0;
++    global_write(0, 28);
++    conn_init(600, 1200, 0, CREDIT_MAX);
++    stream_init(600, 600, 0, CREDIT_MAX, 0, 2400);
++    wait_quiet();
++    manual_ready = 1;
++    sent_ready = 1;
++    fork
++      while (manual_ready) begin
++        pkt_tready = beat_every > 0 && cycle % beat_every == 0;
++        @(negedge clk);
++      end
++    join_none
++    for (int delay = 240; delay <= 340; delay += 10) begin
++      update_trial(570 + trial, 581 + trial, trial % 2 == 1, delay);
++      trial++;
++    end
++    manual_ready = 0;
++  endtask
++
++  // The ACK must leave within 300 cycles of the output running at full rate
++  // again, and every range (released ones queued again, as loss recovery
++  // would) within 1,000. The second limited connection is ready during the
++  // grant, so the scheduler's next grant is not one taken from the tested
++  // connection's old ready bit, which would hide a lost wake-up.
++  task automatic update_trial(int conn, int other, bit validate, int delay);
++    int entries[3];
++    int tickets[$];
++    int waited = 0;
++    bit done;
++    string what = validate ? "validated" : "count raised";
++
++    conn_init(conn, 1200, 0, CREDIT_MAX);
++    conn_received(conn, 0, 0);
++    stream_init(conn, conn, 0, CREDIT_MAX, 0, 4 * conn);
++    stream_hold[conn] = 1;
++    exempt[conn] = 1;
++    conn_init(other, 1200, 0, CREDIT_MAX);
++    conn_received(other, 0, 0);
++    exempt[other] = 1;
++    wait_quiet();
++
++    beat_every = 0;
++    repeat (8) stage(600, 1100);
++    wait_quiet();
++    wait_cycles(40);
++    for (int i = 0; i < 3; i++) begin
++      entries[i] = retx_next;
++      stage_retx(conn, retx_next, 100 * i, 100);
++      retx_next = (retx_next + 1) % 1024;
++    end
++    ack(conn, 5);
++    ack(other, 5);
++    wait_quiet();
++    for (int t = ticket_base; t < t_kind.size(); t++) if (t_conn[t] == conn && t_kind[t] == 2) tickets.push_back(t);
++
++    beat_every = 4;
++    wait_cycles(delay);
++    conn_received(conn, validate, 10000);
++    wait_quiet();
++    wait_cycles(100);
++    beat_every = 1;
++
++    while (ack_q[conn].size() > 0 && waited < 300) begin
++      @(negedge clk);
++      waited++;
++    end
++    if (ack_q[conn].size() != 0)
++      error($sformatf("connection %0d: ACK entry not sent within 300 cycles of full output rate, %s %0d cycles into the slow output",
++                      conn, what, delay));
++
++    // Ranges released before the update go back to the block
++    waited = 0;
++    do begin
++      @(negedge clk);
++      waited++;
++      done = 1;
++      foreach (tickets[i]) if (!t_released[tickets[i]] && t_consumed[tickets[i]] < t_length[tickets[i]]) done = 0;
++    end while (!done && waited < 300);
++    foreach (tickets[i]) if (t_released[tickets[i]]) stage_retx(conn, entries[i], 100 * i, 100);
++    waited = 0;
++    do begin
++      @(negedge clk);
++      waited++;
++      done = 1;
++      for (int t = ticket_base; t < t_kind.size(); t++)
++        if (t_conn[t] == conn && t_kind[t] == 2 && !t_released[t] && t_consumed[t] < t_length[t]) done = 0;
++    end while (!done && waited < 1000);
++    if (!done) error($sformatf("connection %0d: ranges not sent within 1,000 cycles of the update", conn));
++    conn_received(other, 1, 0);
++    exempt[conn] = 0;
++    exempt[other] = 0;
++    wait_drained(5000);
++  endtask
++
 +  // Reset in the middle of limited traffic. Descriptors queued during the
 +  // sweep are taken from the first ready edge, and a DMA beat at E1 holds.
 +  task automatic test_amplification_reset();
@@ -660,7 +770,7 @@ index c0cefc5..fb31cf9 100644
    // Run selection
    initial begin
      void'($value$plusargs("seed=%d", seed));
-@@ -856,6 +1225,13 @@
+@@ -879,6 +1352,14 @@
        "slots": test_slots();
        "ids": test_ids();
        "staging": test_staging();
@@ -670,6 +780,7 @@ index c0cefc5..fb31cf9 100644
 +      "amplification_skip": test_amplification_skip();
 +      "amplification_validated": test_amplification_validated();
 +      "amplification_wake": test_amplification_wake();
++      "amplification_update": test_amplification_update();
 +      "amplification_reset": test_amplification_reset();
        default: error($sformatf("unknown test %s", test_name));
      endcase

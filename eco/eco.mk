@@ -25,16 +25,18 @@ eco-model: eco-rtl
 	cd $(ECO_SRC) && python3 -m pytest -q -p no:cacheprovider tests
 
 # Every bench run of the patched copy, with the RTL assertions compiled in
+ECO_THREADS ?= 4
+
 eco-bench: eco-rtl
-	cd $(ECO_SRC) && python3 scripts/bench_assert.py --work ../bench --threads 4
+	cd $(ECO_SRC) && python3 scripts/bench_assert.py --work ../bench --threads $(ECO_THREADS)
 
 # The patched bench on the frozen RTL. The eleven runs of the frozen bench
-# must pass, and the amplification run and each of its six parts must fail
+# must pass, and the amplification run and each of its seven parts must fail
 # with bench errors.
-ECO_PARTS := review header skip validated wake reset
+ECO_PARTS := review header skip validated wake update reset
 
 eco-bench-frozen: eco-rtl
-	cd $(ECO_SRC) && python3 scripts/bench_assert.py --work ../frozen --rtl $(CURDIR)/rtl --threads 4 > ../frozen.log || true
+	cd $(ECO_SRC) && python3 scripts/bench_assert.py --work ../frozen --rtl $(CURDIR)/rtl --threads $(ECO_THREADS) > ../frozen.log || true
 	cat $(ECO_ROOT)/frozen.log
 	test $$(grep -c " pass$$" $(ECO_ROOT)/frozen.log) -eq 11
 	grep -q "test=amplification FAIL: BENCH FAIL" $(ECO_ROOT)/frozen.log
