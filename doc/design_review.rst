@@ -121,3 +121,8 @@ marked planned do not exist in the repository yet.
      - none found
      - None needed. The XOR now sits in front of the select register, whose input had 539 ps of setup slack at SS in r08.
      - Bench ``+test=staging``, ``+test=banks`` and ``+test=workload``.
+   * - 22
+     - Late change. An update for a connection runs between two decisions of its own grant, which happens whenever the command queue is full under builder back-pressure. With 0 bytes received, an ACK and two ranges, the grant cuts the room to the allowance, skips the ACK and releases both ranges. CONN_RECEIVED with 10,000 bytes (or ``validated`` = 1) then sets the ready bit, but the decision that ends the grant still counts as a skip and clears it. The ACK is never sent. An update between the cut and the next decision leaves the room at the old allowance, with the same end.
+     - serious
+     - An update for the open packet's connection sets ``packet_taken`` back to ``packet_used`` and clears the skip, and a skipped packet starts again at the ACK list. The next decision forms the allowance and the ready bit afresh.
+     - Late change, patched copy: part ``amplification_update`` of ``+test=amplification``, seen failing on the patch without the fix in 8 of its 11 trials and on the frozen RTL. The case of an update between the cut and the next decision was not reached at the ports.

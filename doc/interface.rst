@@ -342,7 +342,7 @@ DMA write and packer read on one bank           The write waits in the write buf
 DMA write and packer read of one beat           The read returns the written data if the write was taken at an earlier edge
 Ready-map set and clear for one connection      Ordered by the selector pipeline. The later operation's result stands
 A slot returned while a descriptor names it     The queue manager must not name a slot it does not own. Such a descriptor is taken and its effect is undefined
-CONN_RECEIVED during the connection's packet    The packet keeps the allowance it has been cut to. A lower count, or ``validated`` = 0, cuts it further at the next frame, and a higher count counts from the next packet
+CONN_RECEIVED during the connection's packet    The next frame is held to the new allowance, higher or lower. After a skip in the same grant, the ACK and control entries are offered again and sent if they now fit
 =============================================== =================================================================
 
 Reset

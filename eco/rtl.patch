@@ -33,7 +33,7 @@ index 2970e73..d4d5522 100644
    // Selector to builder, one per frame or packet close
    typedef struct packed {
 diff --git a/rtl/qtx_select.sv b/rtl/qtx_select.sv
-index e53ac23..f59220e 100644
+index e53ac23..ea9db15 100644
 --- a/rtl/qtx_select.sv
 +++ b/rtl/qtx_select.sv
 @@ -46,7 +46,9 @@ module qtx_select (
@@ -218,7 +218,7 @@ index e53ac23..f59220e 100644
              context_next.credit = update_word0[108:61];
              context_next.bytes_sent = '0;
              context_next.pn = update_word0[60:21];
-@@ -1151,17 +1223,30 @@ module qtx_select (
+@@ -1151,33 +1223,65 @@ module qtx_select (
        packet_open <= 1'b0;
        packet_conn <= '0;
        packet_used <= '0;
@@ -249,7 +249,21 @@ index e53ac23..f59220e 100644
          if (c3_ends_packet) begin
            packet_open <= 1'b0;
          end
-@@ -1170,14 +1255,20 @@ module qtx_select (
+       end
++
++      // An update for the open packet's connection may have raised its count
++      // or validated it, so the next decision works out the room and the
++      // ready bit afresh. A skipped packet holds no frame yet, so its walk
++      // starts again at the ACK list.
++      if (c3_update && packet_open && c3_conn == packet_conn) begin
++        packet_taken <= packet_used;
++        packet_limited <= 1'b0;
++        if (packet_limited) begin
++          packet_rank <= RANK_ACK;
++        end
++      end
++
+       if (start_grant) begin
          packet_open <= 1'b1;
          packet_conn <= grant_conn;
          packet_used <= '0;
@@ -272,7 +286,7 @@ index e53ac23..f59220e 100644
    // The write reaches the map a cycle after C3, in the same order as the
    // operations. A grant taken from the old bit finds nothing to send.
    // A connection at the last packet number stays ready until its
-@@ -1256,6 +1347,21 @@ module qtx_select (
+@@ -1256,6 +1360,21 @@ module qtx_select (
            command.slot = held_stream.chain_head;
            command.slot_return = 1'b1;
          end
