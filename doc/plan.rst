@@ -1033,13 +1033,39 @@ again. CONN_RECEIVED with a higher count or the validated flag is what makes
 it send again, while any other update only brings a grant that skips once
 more.
 
+Updates during a grant
+~~~~~~~~~~~~~~~~~~~~~~
+
+An update can run in the middle of a connection's own grant. A decision
+waits while the command queue has no room, which happens under ordinary
+builder back-pressure (``pkt_tready`` low), and an update may start in that
+gap. When an update for the connection that owns the open packet reaches
+C3, the selector sets ``packet_taken`` back to ``packet_used`` and clears
+``packet_limited``. If the packet was being skipped, it holds no frame, so
+``packet_rank`` also goes back to the ACK list. The next decision then forms
+the allowance and the room from the updated context word, cuts again if the
+allowance is still short, and writes the ready bit from what it finds. A
+count raised or a validation made during a skip therefore lets the same
+grant send the ACK and control entries that it had passed over, and any
+range or slot not yet released.
+
+Before this was added, both marks outlived the update. The update's C3 set
+the ready bit, but the decision that ended the grant still counted as a
+skip and cleared it again with the ACK queued, so the connection was never
+granted again. An update between the cut and the next decision left the
+room at the old allowance, with the same end (row 22 of the design review).
+For a connection that is not limited, ``packet_taken`` equals
+``packet_used`` and ``packet_limited`` is clear, so the reload changes
+nothing and the frozen behaviour stands. It adds no flop and no pipeline
+stage, and the credit loop stays at five cycles.
+
 Tests
 ~~~~~
 
 The bench checks the limit at every packet close of a limited connection.
 One run, ``+test=amplification``, is added to the bench list of
 ``design.json`` in the patched copy, since sign-off takes twelve runs at
-most. It runs six parts in turn, and each part can also be run alone by its
+most. It runs seven parts in turn, and each part can also be run alone by its
 own name. Each fails on the frozen RTL, which drops CONN_RECEIVED as an
 unknown message.
 
@@ -1063,6 +1089,14 @@ Part                         What it checks
 ``amplification_wake``       A skipped connection with an ACK entry stays idle
                              until CONN_RECEIVED raises its count, and a
                              credit update only brings another skip
+``amplification_update``     CONN_RECEIVED (count raised or validated) during
+                             a skip. Eleven trials, each with connection 600
+                             holding the output and ``pkt_tready`` taking one
+                             beat in four, and CONN_RECEIVED sent 240 to 340
+                             cycles into the slow output. The ACK must leave
+                             within 300 cycles of full output rate, and every
+                             range, released ones queued again, within 1,000
+                             cycles after that
 ``amplification_reset``      Reset in the middle of limited traffic, with a
                              DMA beat at E1 and the first descriptor at the
                              first ready edge. The limit holds again from a
@@ -1072,19 +1106,23 @@ Part                         What it checks
 Results on the patched copy
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These figures come from one ``make eco-bench`` and one ``make
-eco-bench-frozen`` on the patches as committed, a ``signoff run`` of
+The bench and model figures come from one ``make eco-bench``, one ``make
+eco-bench-frozen`` (both with ``ECO_THREADS=3``) and one ``make eco-model``
+on the patches as committed, including the fix for updates during a grant.
+The coverage, mutant and synthesis figures come from a ``signoff run`` of
 design, bench, coverage and mutants on the patched copy with a
 configuration like ``signoff/qtx.toml`` (the ECO's own configuration was
-not used), and a synthesis of the patched RTL with ``flow/synth.tcl``. No
-layout, timing, gate-level or equivalence run was made for the late change.
+not used), and a synthesis of the patched RTL with ``flow/synth.tcl``. Both
+were made on the patches before that fix and the ``amplification_update``
+part, and were not repeated. No layout, timing, gate-level or equivalence
+run was made for the late change.
 
 ============================================ =============== ================
 Check                                        Frozen RTL      Patched RTL
 ============================================ =============== ================
 Eleven runs of the frozen bench              pass            pass
 ``amplification`` run                        fails           passes
-Each of its six parts run alone              fails           passes
+Each of its seven parts run alone            fails           passes
 ``cycles_per_packet`` (workload)             38.00           38.00
 Selector assertions, 12 runs (``--assert``)                  hold
 Model tests                                  35 pass         49 pass
@@ -1110,10 +1148,40 @@ On the frozen RTL each part stops at its first limit check, for example:
 
    amplification_review: ERROR at cycle 709: connection 500 packet of 1200 bytes, expected 1018
    amplification_skip: ERROR at cycle 508: connection 520 has sent 335 bytes before address validation, limit 0
+   amplification_update: ERROR at cycle 1145: connection 581 has sent 33 bytes before address validation, limit 0
    amplification_reset: ERROR at cycle 3613: connection 0 has sent 2197 bytes before address validation, limit 1920
 
 The four-state reset run (``scripts/reset_x.sh``) was also run by hand on
-the patched RTL and passes.
+the patched RTL, with the fix, and passes.
+
+The part ``amplification_update`` was also run on the patched copy with
+the selector of the earlier patch, which lacks the reload described in
+`Updates during a grant`_, using ``scripts/bench_assert.py --rtl``. It
+fails there, and every other run passes:
+
+======================================== ===================== ===============
+Run                                      Without the reload    With the reload
+======================================== ===================== ===============
+Eleven runs of the frozen bench          pass                  pass
+``amplification`` run                    fails, 8 errors       passes
+``amplification_update`` alone           fails, 8 of 11 trials passes
+======================================== ===================== ===============
+
+.. code-block:: text
+
+   ERROR at cycle 4177: connection 573: ACK entry not sent within 300 cycles of full output rate, validated 270 cycles into the slow output
+   ERROR at cycle 5280: connection 574: ACK entry not sent within 300 cycles of full output rate, count raised 280 cycles into the slow output
+
+The trials that fail are those that send CONN_RECEIVED 270 to 340 cycles
+into the slow output, four with a raised count and four with validation.
+In the three earlier ones the message reaches the selector before the
+grant, so they check the ordinary wake-up. In every failing trial the
+update lands after the skip has passed over the ACK. No trial puts it
+between the cut and the next decision, because the command queue is empty
+when the grant starts. That case, and the two others of row 22, were
+replayed only at the selector's own ports by a selector-level testbench,
+which is not kept. Without the reload all three end with the ACK queued and
+the ready bit clear, and with it the ACK is sent in the same grant.
 
 ECO patches
 ~~~~~~~~~~~
@@ -1132,7 +1200,7 @@ coverage and mutants on the copy. ``make eco-model`` runs the model tests on
 that copy, and ``make eco-bench`` every bench run of the copy with the RTL
 assertions on, with the repository's own runner. ``make eco-bench-frozen``
 builds the patched bench against the frozen RTL and passes only if the
-amplification run and each of its six parts fail there and the eleven other
+amplification run and each of its seven parts fail there and the eleven other
 runs pass.
 
 Protocol models

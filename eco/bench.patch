@@ -280,14 +280,14 @@ index 85bbadb..c683124 100644
    endtask
  
 diff --git a/tb/qtx_tb_tests.sv b/tb/qtx_tb_tests.sv
-index eac6c2d..397f7c9 100644
+index eac6c2d..35c339a 100644
 --- a/tb/qtx_tb_tests.sv
 +++ b/tb/qtx_tb_tests.sv
 @@ -10,6 +10,7 @@
  //   staging       2, 18
  //   backpressure  ready stalls on both output channels, all frame kinds
  //   banks         15, every memory bank, credit bit and ready-map group
-+//   amplification*  8 and 20 (the late change)
++//   amplification*  8, 20 and 22 (the late change)
  
    int seed = 1;
    // Control entries are one pool for all connections
