@@ -37,12 +37,54 @@ foreach net [$block getNets] {
 # by repair's own estimate. Without buffering in setup repair it still came
 # out at -267 ps, on BUFx2 wire buffers that slew repair had put on long
 # nets, each then driving 40 to 52 fF. Setup repair therefore only sizes and
-# swaps cells, slew repair is left to the global-route stage, and hold
-# repair keeps 100 ps of setup margin, so that a split net whose wire goes
-# unseen lies on a path with room for it. Setup repair is capped at 600
+# swaps cells, slew repair is left to the global-route stage but for the
+# driver sizes below, and hold repair keeps 100 ps of setup margin, so that
+# a split net whose wire goes unseen lies on a path with room for it. Setup repair is capped at 600
 # moves, since with incremental global routing a move takes about two
 # seconds at this size.
 global_route -start_incremental
+
+# Drivers of slew and capacitance misses
+# Global route's repair keeps 20% of margin, but r11's extraction still put
+# about 20 load pins over the slew limit, at the far end of 70 to 80 um nets
+# from x1 and x2 gates. Each such driver takes the largest size of its own
+# cell, which changes no net, so the estimate stays on extracted wires.
+set violators $reports/postroute_electrical_before.txt
+report_check_types -max_slew -max_capacitance -violators > $violators
+set upsized 0
+set drivers {}
+set in [open $violators]
+while {[gets $in line] >= 0} {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} continue
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    }
+  }
+}
+close $in
+foreach inst [lsort -unique $drivers] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*x)([0-9]+)(f?)(_ASAP7_75t_[A-Z]+)$} $master -> stem size fast suffix]} continue
+  set best ""
+  foreach larger {2 3 4 5 6 8 10 12 16} {
+    if {$larger <= $size} continue
+    set name $stem$larger$fast$suffix
+    if {[[ord::get_db] findMaster $name] ne "NULL"} {
+      set best $name
+    }
+  }
+  if {$best ne ""} {
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$best] 0]
+    incr upsized
+  }
+}
+puts "postroute: $upsized drivers of slew or capacitance misses upsized"
+
 # SETUP_PASSES=0 skips setup repair, for a trial of the later stages
 if {$::env(SETUP_PASSES) > 0} {
   repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -max_passes $::env(SETUP_PASSES) \
@@ -102,11 +144,13 @@ foreach net [$block getNets] {
   }
 }
 puts "postroute: $touched nets changed by repair, wires removed on $removed nets"
-# On a trial database with a 30% slew margin at global route, this call
-# stopped with GRT-0116 (congestion) after a repair of 39 resized cells and
-# 41 buffers. The router is therefore allowed to finish with overflow, which
-# it reports in the log and the congestion file, and the detailed route and
-# the routed check below judge the result.
+# On a routed database the incremental global route counts the detailed
+# wires as blockages and no net as demand, and on a trial database with
+# 1,930 more slew buffers it stopped here with GRT-0116 (congestion). A
+# whole new global route ahead of repair avoids that, but in a trial on r11
+# it took setup from -14 to -75 ps after the reroute. The router is
+# therefore allowed to finish with overflow, which it reports, and the
+# detailed route and the routed check below judge the result.
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/postroute_congestion.rpt
 set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $reports/postroute_drc.rpt -drc_report_iter_step 10 -verbose 1
