@@ -3,6 +3,35 @@ set ::clock_tree_built 1
 source flow/scenes.tcl
 # FINISH_FROM=route finishes the detailed route without post-route repair.
 load_stage $::env(FINISH_FROM)
+set block [ord::get_db_block]
+
+# Buffers that drive nothing
+# In r11 a slew buffer of global-route repair was left driving a net with no
+# load after later repair moved its loads, and such a cell serves no function.
+# Buffers and inverters whose output reaches no pin or port are removed,
+# with their nets and wires, until none is left. The tree's dummy loads
+# (clkload) drive nothing by design and stay.
+set unloaded 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV)} $master] || [string match clkload* [$inst getName]]} continue
+    set output NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output [$iterm getNet]
+      }
+    }
+    if {$output eq "NULL" || [llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0} continue
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr unloaded
+    set found 1
+  }
+}
+puts "finish: $unloaded buffers without loads removed"
 
 # Fillers
 # Fillers carry only the rails, so they go in after routing. Decap is left
@@ -20,7 +49,6 @@ global_connect
 # Net names apart from cell names
 # The scan_en tree names each buffer and its output net alike, which a
 # Verilog reader refuses, so such nets get a suffix.
-set block [ord::get_db_block]
 set renamed 0
 foreach net [$block getNets] {
   if {[$block findInst [$net getName]] ne "NULL"} {
