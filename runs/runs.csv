@@ -7,3 +7,4 @@ r05,1602707,clock tree,113706,,,-145,-20181,3.6,,,hold met at SS TT FF with 7360
 r06,53e417a,clock tree (older RTL),,,,,,1.7,,,chain ends moved: port-register skew 30.6 ps at SS
 r07,d720dd8,final layout (route without ECO),107492,15088,0.552,-90.7,-15700,-127.5,0,247,whole sign-off FAIL: rtl ir drc slack clocks electrical; 11747 hold buffers; IR 4.48/4.94%; power 111.1 mW
 r08,5145959,final layout (make signoff),101478,14634,0.552,-7.1,-19.6,-3.9,0,0,whole sign-off FAIL: routing (1 marker) electrical (358 slew pins at SS) and stale clocks rows; slack open; 6337 hold buffers; IR 2.89/1.84%; power 109.1 mW; 3 h 3 min and 20.0 GB
+r11,c511332,final layout (make signoff),106001,15102,,-14.3,-57.8,2.6,0,0,whole sign-off FAIL: ir (VDD 3.08%) slack (setup -14.3 ps) electrical (21 slew pins at SS); hold routing DRC clean; 7052 hold buffers; power 109.6 mW; 4 h 11 min and 20.4 GB

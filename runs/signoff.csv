@@ -1,14 +1,14 @@
 name,figure,value
 qtx,bench_cycles_per_packet,38
-qtx,cell_area_um2,14633.7
+qtx,cell_area_um2,15102.3
 qtx,core_area_um2,119201
 qtx,die_area_um2,120785
 qtx,excepted_endpoints,0
 qtx,exceptions,1
-qtx,hold_slack_ns,-0.003873
+qtx,hold_slack_ns,0.002557
 qtx,period_ns,1.25
-qtx,power_mw,109.133
-qtx,setup_slack_ns,-0.007055
-qtx,synth_cells,83498
+qtx,power_mw,109.571
+qtx,setup_slack_ns,-0.014279
+qtx,synth_cells,83637
 qtx,timed_endpoints,93006
-qtx,wire_length_um,1.24753e+06
+qtx,wire_length_um,1.25431e+06
