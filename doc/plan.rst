@@ -852,15 +852,32 @@ Detailed route violations            0                0
 ==================================== ================ ================
 
 The trial ran on 6 threads beside other runs, so its times are not
-comparable. Its worst setup path still starts at
-``stage.return_bank[0]_reg`` and passes 19 cells to a beat register. The
-margin removes its slow wires, so what is left there is logic depth, which
-needs a change in the packer or useful skew at its beat registers. The
-margin is not yet in the flow, and the post-route repair stage stays without slew
-repair. The post-route repair stage on the trial's route database resized 39 cells and
-inserted 41 hold buffers, and then stopped in its incremental global route
-with GRT-0116 (congestion), which has not been traced yet. The margin needs
-that stage to finish before it can go into the flow.
+comparable. Its worst setup path still started at
+``stage.return_bank[0]_reg`` and passed 19 cells to a beat register.
+
+Since then the estimate uses wire values fitted per layer to r08's
+extraction (run r09), global-route repair keeps a 20% slew and capacitance
+margin, and staging registers each half's select as it is used. In the full
+run r11 the route stage's extraction had 21 slew pins at SS (r08 380), no
+capacitance pin, and setup of -48.1 ps with TNS -1.25 ns (r08 -94.0 ps and
+-13.0 ns). The 21 pins are the far ends of 70 to 80 um nets from the
+staging select's AND2x2 gates to the rotator, which global-route repair
+left at x2. Post-route repair now gives each driver of a slew or
+capacitance miss the largest size of its own cell before its setup repair.
+On r11's final database that took the pins at SS from 21 to 1 in a timing
+session on the same wires. The worst setup path after the tree loses about
+70 ps to skew and derate: in r11 the launch clock's late arrival at
+``stage.return_low_upper_reg`` is 546 ps and the capture clock's early
+arrival at the beat register 478 ps, on a mean insertion of 496 ps at SS,
+so the derates alone take about 50 ps of the unshared tree.
+
+The post-route stage's incremental global route, on a database routed in
+detail, counts the wires as blockages and no net as demand (run r10). That
+explains the GRT-0116 stop on the margin trial's database, although the
+stop was not reproduced. A new global route of the whole block ahead of
+repair avoids it, but in a trial on r11 (run r12) it made setup -75 ps and
+hold -28 ps after the reroute, so the stage keeps its incremental route and
+lets it finish with overflow, leaving the result to the detailed route.
 
 Finishing
 also writes the final database, DEF and netlist before it extracts. Fillers go in last, because they carry only the rails.

@@ -4,62 +4,64 @@ Falun-QTX is the QUIC transmit frame scheduler and packetizer of one port of a 2
 
 ![Routed layout](runs/layout_final.png)
 
-Routed layout of the full run r08: the arm along the north edge holds the context and control banks, the south row of the lower leg the stream and retransmission banks, and the four staging banks sit under the notch (northeast, blocked).
+Routed layout of the full run r11: the arm along the north edge holds the context and control banks, the south row of the lower leg the stream and retransmission banks, and the four staging banks sit under the notch (northeast, blocked).
 
-The RTL is frozen, and so is the outline: a box of 488.376 x 247.320 um (120,785 um2) whose L is 90,589 um2, with the notch of 244.188 x 123.660 um in the northeast. The plan's floorplan section gives the reasons.
+The outline is frozen: a box of 488.376 x 247.320 um (120,785 um2) whose L is 90,589 um2, with the notch of 244.188 x 123.660 um in the northeast. The RTL is frozen too, with one change since the freeze (the staging select, for the worst setup path), which the plan's RTL freeze section gives with its reason and the design review with its cases.
 
 ## Targets and results
 
-Figures come from the full run r08, one uninterrupted `make signoff` from a clean export of commit 5145959 (runs/r08-full-run.rst; table runs/runs.csv, one record per run; runs/signoff.csv from its sign-off run), and from `make ci` where the table says so. Commits since then change the staging select in the RTL, the flow's wire estimates, pin spacing at the notch and stage reports, and add the hand-off rules; the next full run's figures replace these.
+Figures come from the full run r11, one uninterrupted `make signoff` from a clean export of commit c511332 (runs/r11-full-run.rst; table runs/runs.csv, one record per run; runs/signoff.csv from its sign-off run), and from `make ci` where the table says so. Commits since then change the post-route repair stage (driver upsizing for slew misses), finishing (buffers without loads removed), the stage reports, the late change and the documents, which no full run has built yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, func | WNS 0 at 1.25 ns | -7.1 ps, 5 of 37,480 endpoints, TNS -19.6 ps | r08, sign-off |
-| Hold, func and shift | no violation at SS, TT, FF | -3.9 ps at SS on one endpoint (`scan_in[5]` to a chain's first flop); +3.7 ps at TT, +1.3 ps at FF | r08, sign-off |
-| Setup in shift | no violation | +4,106 ps at SS | r08, sign-off |
-| Cells | at most 96,000 after synthesis (plan 48,000) | 83,498 after synthesis; 101,478 placed, with 6,337 hold buffers and 712 clock delay cells | r08, sign-off |
-| Die and L area | frozen outline | die 120,785 um2 (488.376 x 247.320 um), L 90,589 um2 | r08, sign-off |
-| L utilization | 54% at the floorplan | 55.2% after legal placement (`make check_floorplan`) | `make ci` at 5145959 |
-| Global-route overflow | none | 0 edges | r08 |
-| Routing | no marker, open or short | 1 M2 spacing marker at the notch edge on `sent_data[32]`; no open, no short | r08, sign-off |
-| DRC | no marker | none judged in 245 of 1,225 windows | r08, sign-off |
-| LVS | every pin on its net | passes | r08, sign-off |
-| Static IR drop per rail | at most 3% | VDD 2.89% (20.3 mV), VSS 1.84% (12.9 mV) | r08, sign-off |
-| Power on the workload | reported | 109.1 mW at TT, 83.2 mW of it in the SRAM models | r08, sign-off |
-| Clock skew at port registers | 62.5 ps from the mean | 42.8 / 33.1 / 27.9 ps at SS / TT / FF | r08, sign-off |
-| Clock slew at TT | at most 60 ps | 38.0 ps | r08, sign-off |
-| Slew and capacitance | Liberty and SDC limits | 358 pins over slew at SS (worst 0.417 ns against 0.32), 4 at TT, 3 at FF; 1 pin at 26.3 fF against 23.04 | r08, sign-off |
-| SLVT share | at most 28% | 17.17% of 101,478 cells; the all-SLVT copy fails | r08, `make slvt_share slvt_share_bad` |
-| Scan flush on the final netlist | every chain shifts | 8 chains of 2,118 flops in 2,318 shift cycles; the copy with chain 3 cut fails | r08, `make scan_flush scan_flush_bad` |
-| Port-register skew, own script | 62.5 ps | 45.2 / 34.9 / 29.5 ps at SS / TT / FF; the spoiled copy fails at SS and TT | r08, `make port_skew port_skew_bad` |
-| Throughput (`bench_cycles_per_packet`) | at most 38 | 38 | r08, sign-off |
-| Bench, gate-level runs, coverage, mutants | every run passes, 90% lines and branches, 85% / 70% mutants | 14 of 14 items, 22 of 22 gate-level runs, 99.9% lines and 99.6% branches, 96.7% and 95% of mutants | r08, sign-off |
-| Equivalence of final and synthesized netlist | proved | passes | r08, sign-off |
-| Final netlist against the RTL | proved | passes; 53 of 55,167 compare points rest on 20,000 random cycles, not on a proof | r08, sign-off |
-| Reset to known outputs (four-state run) | no control output unknown | passes; the copy that holds `desc_ready` fails | r08, `make reset-x reset-x-bad` |
-| Credit loop | at most 5 cycles | selector assertion holds in all 11 runs with `--assert` | r08, `make bench-assert` |
-| `make signoff` | one run from a clean export | 3 h 3 min wall time, 20.0 GB peak memory, 8 threads a stage and 10 for detailed routing | r08 |
+| Setup at SS 0.63 V 100 C, func | WNS 0 at 1.25 ns | -14.3 ps, 14 of 37,480 endpoints, TNS -57.8 ps; +194.7 ps at TT, +256.7 ps at FF | r11, sign-off |
+| Hold, func and shift | no violation at SS, TT, FF | +2.6 ps at SS, +8.0 ps at TT, +3.8 ps at FF | r11, sign-off |
+| Setup in shift | no violation | +4,219 ps at SS | r11, sign-off |
+| Cells | at most 96,000 after synthesis (plan 48,000, an early estimate; see the plan's size section) | 83,637 after synthesis; 106,001 in the final netlist, with 7,052 hold buffers and 864 clock delay cells | r11, sign-off |
+| Die and L area | die at most 120,785.2 um2 | die 120,785 um2 (488.376 x 247.320 um), L 90,589 um2 | r11, sign-off |
+| L utilization | 54% at the floorplan | 55.2% after legal placement in r08 (`make check_floorplan`) | `make ci` at 5145959 |
+| Global-route overflow | none | 0 edges | r11 |
+| Routing | no marker, open or short | none | r11, sign-off |
+| DRC | no marker | none judged in 245 of 1,225 windows | r11, sign-off |
+| LVS | every pin on its net | passes | r11, sign-off |
+| Static IR drop per rail | at most 3% | VDD 3.08% (21.5 mV), VSS 1.61% (11.3 mV) | r11, sign-off |
+| Power on the workload | reported | 109.6 mW at TT, 83.1 mW of it in the SRAM models | r11, sign-off |
+| Clock skew at port registers | 62.5 ps from the mean | 29.4 / 20.0 / 17.0 ps at SS / TT / FF | r11, sign-off |
+| Clock slew at TT | at most 60 ps | 43.2 ps | r11, sign-off |
+| Slew and capacitance | Liberty and SDC limits | 21 pins over slew at SS (worst 0.405 ns against 0.32), 1 at TT, none at FF; no capacitance pin | r11, sign-off |
+| SLVT share | at most 28% | 15.59% of 106,001 cells; the all-SLVT copy fails | r11, `make slvt_share slvt_share_bad` |
+| Scan flush on the final netlist | every chain shifts | 8 chains of 2,118 flops in 2,318 shift cycles; the copy with chain 3 cut fails | r11, `make scan_flush scan_flush_bad` |
+| Port-register skew, own script | 62.5 ps | failed to run in r11 on one buffer without load (see Status); after the finishing fix, on r11's post-route database, 31.8 / 21.1 / 18.0 ps at SS / TT / FF; the spoiled copy fails | r11, `make port_skew port_skew_bad` |
+| Throughput (`bench_cycles_per_packet`) | at most 38 | 38 | r11, sign-off |
+| Bench, gate-level runs, coverage, mutants | every run passes, 90% lines and branches, 85% / 70% mutants | 14 of 14 items, 22 of 22 gate-level runs, 99.9% lines and 99.6% branches, 96.7% and 95% of mutants | r11, sign-off |
+| Equivalence of final and synthesized netlist | proved | passes | r11, sign-off |
+| Final netlist against the RTL | proved | passes; 53 of 55,203 compare points rest on 20,000 random cycles, not on a proof | r11, sign-off |
+| Reset to known outputs (four-state run) | no control output unknown | passes; the copy that holds `desc_ready` fails | r11, `make reset-x reset-x-bad` |
+| Credit loop | at most 5 cycles | selector assertion holds in all 11 runs with `--assert`; the copy with the bound cut fails | r11, `make bench-assert bench-assert-bad` |
+| `make signoff` | one run from a clean export | see runs/r11-full-run.rst for wall time and memory | r11 |
 
 ## Status
 
-Nothing is signed off. The sign-off run of r08 ends in SIGNOFF FAIL. Routing and electrical failed, slack was open, and clocks failed only because the pending rows of r07 for port skew and clock slew matched nothing. signoff/pending now lists every miss of r08 with its figure and no other row. A second whole sign-off run on the same r08 layout with that list (`signoff run signoff/qtx.toml -j 6`, 3,539 s, without `--record`) ends in SIGNOFF OPEN, with routing, slack and electrical open and the other 26 checks passed. In the export the lock check did not apply, and `make ci` runs it in the tree.
+Nothing is signed off. The sign-off run of r11 ends in SIGNOFF FAIL with an empty pending list: 25 checks pass, and ir, slack and electrical fail. signoff/pending now lists those three misses with their figures and causes. Hold, routing, DRC, LVS, clocks, power and every function check pass.
 
 Closed at this commit:
 
-- The specification (doc/plan.rst), the port and message contract (doc/interface.rst) and the review table (doc/design_review.rst).
-- The hand-off views (`make handoff`) and the integration notes (doc/integration.rst) with the pin order of the r08 layout.
-- The Murphi models (`make model`, outside CI), the Python reference model and its 35 tests.
-- The whole RTL at N_CONN = 1,024 with all 18 macros, frozen with its outline. Sign-off proves the final netlist against it, apart from 53 compare points checked on random cycles.
-- The testbench with eleven runs, which all pass on the RTL and, in sign-off's gate-level runs, on the synthesized and the final netlist. Coverage and mutants pass.
-- The flow from RTL to GDS in one `make signoff`: synthesis, floorplan, placement, scan stitching, clock tree, global route with no overflow, detailed route, repair on extracted parasitics with a full reroute, finishing and GDS, then every sign-off check in both modes and the project's own checks.
-- Clock tree: port-register skew and clock slew pass at every corner. Power grid: static drop and DRC pass.
+- The specification (doc/plan.rst), the port and message contract (doc/interface.rst, now with the queue manager's slot-offset rule) and the review table (doc/design_review.rst).
+- The whole RTL at N_CONN = 1,024 with all 18 macros, frozen with its outline, and the testbench with eleven runs.
+- The flow from RTL to GDS in one `make signoff`, with stage reports on the functional sign-off constraints.
+- Wire parasitics: the estimate's per-layer values are fitted to the extraction (runs/r09-rc-correlation.rst). At the route stage the slew pins at SS fell from 380 (r08) to 21, and setup TNS from -13.0 to -1.25 ns.
+- Hold at every corner and mode, and routing (the notch marker of r08 is gone with the sent_ pins spread out).
+- The hand-off views (`make handoff`) and the integration notes (doc/integration.rst), with the pin order of the r11 layout.
+- The late change as patches with its bench, model and review (`make eco-rtl eco-bench eco-bench-frozen eco-model`), and an ECO layout stage with its own sign-off configuration and kept-in-place check (`make eco`, `make eco-kept`). It has run on the r08 database with a trial patch, not yet with the real patch.
 
 Open, by class:
 
-- Slew and capacitance: 358 pins at SS. Extraction finds about 35% more wire capacitance on long nets than global routing's estimate, so slew repair at global route leaves x1 and x2 gates driving 60 to 100 um nets. The plan's routing section gives the cause and a trial with a repair margin.
-- Timing: setup misses by 7.1 ps on five of the packer's beat registers behind `stage.return_bank[0]_reg`, on nets of the same kind; hold misses by 3.9 ps at SS on `scan_in[5]` to the first flop of chain 5, whose clock arrives 85 ps after the port budgets' mean.
-- Routing: one M2 spacing marker between `sent_data[32]` and the notch obstruction after the post-route repair stage's reroute.
-- The late change (anti-amplification limit) is specified, and its RTL, bench and model changes are patches in eco/ that pass in simulation on a patched copy (`make eco-rtl eco-model eco-bench eco-bench-frozen`). Its layout, the ECO on the r08 database, is not built.
+- Setup: -14.3 ps at SS on 14 beat registers, on the staging return path (select buffer tree, AND2x2 on a 70 to 80 um wire to the rotator) with 68 ps of skew and derate between launch and capture.
+- Slew: 21 pins at SS and 1 at TT, at the far ends of those same AND2x2 nets. Upsizing each driver to the largest size of its cell took them to 1 on the r11 database in a timing session; the post-route stage now does that, and no full run has built it yet.
+- IR: VDD 3.08% at the east edge below the notch; the grid there has not been changed.
+- Own check: `port_skew` could not run on r11's final layout because one repair buffer drove no load; finishing now removes such buffers.
+- The post-route stage's estimate and its extracted result differ by 15 ps (+0.54 against -14.3 ps).
+- The late change has not been placed and routed with the real patch, and neither the ECO sign-off nor its equivalence has run.
 
 ## Use
 
@@ -96,17 +98,18 @@ The test command is `make ci`. It runs the reference model's tests, `signoff run
 | The packer holds at most 16 frames of one open packet | The selector closes a packet after 16 frames, a slot returned unsent counting as one |
 | The packer is about 35,500 ASAP7 cells against a plan of 12,000 | Most of the gap between the 84,000-cell count and the 48,000 of the plan |
 | The signoff bench builds without `--assert` | The RTL assertions run only in `make bench-assert` |
-| Placed setup margin is small (+3.75 ps at SS in r08) and relies on one repair pass | The `scan_en` tree alone missed by up to 65 ps on some placements |
+| Placed setup margin is small (+2.36 ps at SS in r11) and relies on one repair pass | The clock tree's skew and derate then take 60 to 70 ps from the worst paths, which later stages win back only partly |
 | Clock estimates at the tree stage are placement estimates | Hold met after the tree (+9.6 ps at FF) read -51.2 ps at FF at global route in r08 (-175 ps in r07), and 1,621 more hold buffers went in there |
 | The staging row has only M6 for horizontal routing over its banks | Channels of 24 um were needed, and clock nets detour around the banks |
-| `scripts/port_skew.py` reads mean insertion 35 ps above sign-off at SS on the r08 layout (508.4 against 473.6 ps) | Its skew figures (45.2, 34.9, 29.5 ps) are within 2.4 ps of sign-off's but are not sign-off figures; its spoiled copy fails on estimated parasitics only, since the new buffers have no wires |
-| Extraction finds about 35% more wire capacitance on long nets than global routing's estimate | Slew repair there leaves 358 pins over the limit at SS after routing, and the worst setup paths run through such nets |
-| The post-route repair stage judges its repairs before it reroutes every wire | Its estimate of +0.46 ps setup and +10.0 ps hold came out at -7.1 ps and -0.3 ps after the reroute in r08, and the reroute left one M2 spacing marker |
-| The first flop of chain 5 is clocked 85 ps after the port budgets' mean arrival | `scan_in[5]` misses hold by 3.9 ps at SS |
-| Finishing's own timing report times `scan_en` at one functional cycle, unlike the other stages | Its -272 ps of setup is on `scan_en` paths that no sign-off mode times that way; sign-off's figures stand |
-| Two mutants survive: 3 (a clock gate's clock inverted at one slot entry's gate) and 103 (`slot_fill[12]` stuck at 1 in the logic of slot entry 12's stored offset) | No bench run kills them. The plan's section on surviving mutants argues from the RTL that no legal use of the ports shows either change, which is not a proof |
-| Sign-off proves the final netlist against the RTL except 53 of 55,167 compare points | Those rest on 20,000 random cycles, not on a proof |
+| `scripts/port_skew.py` refuses a layout in which any driver lacks extracted parasitics | In r11 one repair buffer without a load stopped it at every corner; finishing now removes such buffers |
+| The fitted wire values match the median long net, but dense buses still extract about 20% above the estimate (r09) | Global-route repair keeps a 20% slew margin, and 21 pins at SS were still over after routing in r11 |
+| The post-route repair stage judges its repairs before it reroutes every wire | Its estimate of +0.54 ps setup came out at -14.3 ps after the reroute in r11 (+0.46 against -7.1 ps in r08) |
+| A chain's first flop can be clocked 70 ps or more after the mean arrival that the port budgets use | The flow asks for 25 ps of extra hold margin on scan_in, which met hold in r11 (+2.6 ps at SS on another path) |
+| Two mutants survive: 4 (a clock gate's clock inverted at one slot entry's gate; 3 in r08) and 103 (`slot_fill[12]` stuck at 1 in the logic of slot entry 12's stored offset) | No bench run kills them. The plan's section on surviving mutants argues from the RTL that no legal use of the ports shows either change, which is not a proof |
+| Sign-off proves the final netlist against the RTL except 53 of 55,203 compare points | Those rest on 20,000 random cycles, not on a proof |
 | The SRAM models have typical timing views only | Paths through the macros are estimates at SS and FF |
 | The ECO's new flops are plain flops outside the scan chains | Scan does not reach the late change's registers |
+| The late change's IR and timing on a routed database are unknown | The ECO stage has run only with a trial patch on r08, where the new loads on one select net cost 69 ps of setup |
 | The ECO finds changed cones by random simulation of both netlists | A change that shows only on rare values is missed there, and only sign-off's equivalence check finds it |
+| The pin order inside each edge's region follows the placement | It changed between r08 and r11, so the chip team must take it from the released layout |
 | CONN_INIT on a connection with queued work does not return that work | Written as a rule for the host in the interface |
