@@ -1,6 +1,6 @@
 # Falun-QTX stages after placement: scan, clock tree, routing, finishing, GDS
 
-.PHONY: scan cts grt route postroute fix finish gds bumps backend_checks port_skew port_skew_bad \
+.PHONY: scan cts grt route postroute finish gds bumps backend_checks port_skew port_skew_bad \
   slvt_share slvt_share_bad scan_flush scan_flush_bad
 
 scan: $(BUILD)/scan.odb
@@ -8,7 +8,6 @@ cts: $(BUILD)/cts.odb
 grt: $(BUILD)/grt.odb
 route: $(BUILD)/route.odb
 postroute: $(BUILD)/postroute.odb
-fix: $(BUILD)/fix.odb
 finish: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 bumps: $(BUILD)/bumps.toml
@@ -42,19 +41,10 @@ $(BUILD)/route.odb: $(BUILD)/grt.odb flow/route.tcl $(BACKEND)
 
 $(BUILD)/route.spef: $(BUILD)/route.odb
 
-$(BUILD)/postroute.odb: $(BUILD)/route.odb flow/postroute.tcl $(BACKEND)
+$(BUILD)/postroute.odb: $(BUILD)/route.odb flow/postroute.tcl flow/slew_repair.tcl $(BACKEND)
 	$(TIMED) $(BACKEND_OPENROAD) flow/postroute.tcl > $(BUILD)/postroute.log 2>&1 || (tail -20 $(BUILD)/postroute.log; false)
 
-# Slew and capacitance misses left on the rerouted database, buffered and
-# routed again net by net
-$(BUILD)/fix.odb: $(BUILD)/postroute.odb flow/fix.tcl $(BACKEND)
-	$(TIMED) $(BACKEND_OPENROAD) flow/fix.tcl > $(BUILD)/fix.log 2>&1 || (tail -20 $(BUILD)/fix.log; false)
-
-$(BUILD)/fix.spef: $(BUILD)/fix.odb
-
-# The slew repair stage has not yet finished a trial, so finishing reads
-# the post-route database unless FINISH_FROM=fix. FINISH_FROM=route leaves
-# out all repair on extracted parasitics.
+# FINISH_FROM=route leaves out all repair on extracted parasitics.
 export FINISH_FROM ?= postroute
 $(BUILD)/final.odb: $(BUILD)/$(FINISH_FROM).odb flow/finish.tcl $(BACKEND)
 	$(TIMED) $(BACKEND_OPENROAD) flow/finish.tcl > $(BUILD)/finish.log 2>&1 || (tail -20 $(BUILD)/finish.log; false)

@@ -1,6 +1,7 @@
 # Falun-QTX timing repair on the routed database
 set ::clock_tree_built 1
 source flow/scenes.tcl
+source flow/slew_repair.tcl
 load_stage route
 flow_constraints
 set block [ord::get_db_block]
@@ -64,7 +65,9 @@ while {$found} {
         set output [$iterm getNet]
       }
     }
-    if {$output eq "NULL" || [llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0} continue
+    if {$output eq "NULL" || [llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0
+        || [on_port_net $inst]} continue
+    puts "postroute: $master [$inst getName] drives nothing and is removed"
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $output
     incr unloaded
@@ -73,46 +76,18 @@ while {$found} {
 }
 puts "postroute: $unloaded buffers without loads removed"
 
-# Drivers of slew and capacitance misses
-# Global route's repair keeps 20% of margin, but r11's extraction still put
-# about 20 load pins over the slew limit, at the far end of 70 to 80 um nets
-# from x1 and x2 gates. Each such driver takes the largest size of its own
-# cell, which changes no net, so the estimate stays on extracted wires.
-set violators $reports/postroute_electrical_before.txt
-report_check_types -max_slew -max_capacitance -violators > $violators
-set upsized 0
-set drivers {}
-set in [open $violators]
-while {[gets $in line] >= 0} {
-  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} continue
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  if {$net eq "NULL"} continue
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend drivers [$iterm getInst]
-    }
-  }
-}
-close $in
-foreach inst [lsort -unique $drivers] {
-  set master [[$inst getMaster] getName]
-  if {![regexp {^(.*x)([0-9]+)(f?)(_ASAP7_75t_[A-Z]+)$} $master -> stem size fast suffix]} continue
-  set best ""
-  foreach larger {2 3 4 5 6 8 10 12 16} {
-    if {$larger <= $size} continue
-    set name $stem$larger$fast$suffix
-    if {[[ord::get_db] findMaster $name] ne "NULL"} {
-      set best $name
-    }
-  }
-  if {$best ne ""} {
-    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$best] 0]
-    incr upsized
-  }
-}
-puts "postroute: $upsized drivers of slew or capacitance misses upsized"
+# Slew and capacitance misses
+# Drivers are upsized where a size clears the net, and the nets that still
+# miss get buffers (flow/slew_repair.tcl). In r14 upsizing alone left 6 pins
+# at SS on nets whose driver was already at its largest size. The buffers
+# are placed with the other new cells below and routed with the whole block.
+set violators [find_violators $reports/postroute_electrical_before.txt]
+puts "postroute: [llength $violators] pins over the slew or capacitance limit"
+set upsized [size_slew_drivers $violators $reports]
+set remaining [find_violators $reports/postroute_electrical_sized.txt]
+set slew_nets [dict size [violations_by_net $remaining]]
+set slew_buffers [buffer_slew_nets $remaining]
+puts "postroute: $upsized drivers of slew or capacitance misses upsized, $slew_buffers buffers on $slew_nets nets"
 
 # SETUP_PASSES=0 skips setup repair, for a trial of the later stages.
 # The reroute below changes every wire: in r11 this stage's estimate was

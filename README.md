@@ -58,7 +58,7 @@ Closed at this commit:
 
 Open, by class:
 
-- Slew: 6 pins at SS on nets that need a buffer, which post-route repair does not add. A repair stage on the routed database (`make fix`, flow/fix.tcl) is written: on r14's post-route database it found the 6 pins, upsized two drivers, put one buffer each on three nets of 140 to 153 um and removed the unloaded buffer, but its detailed route stopped with DRT-1231, and the restart in the same session ended its first pass with 27,682 violations (43 at 30% of the first attempt), so the trial was stopped. It has no result and is left out of `make signoff`.
+- Slew: 6 pins at SS in r14 on nets that need a buffer. Post-route repair now buffers such nets ahead of its reroute of the whole block (flow/slew_repair.tcl): on r14's route database it upsized 24 drivers and put 11 buffers on the 4 nets of 140 to 153 um that sizing could not clear. The separate repair stage on the post-route database that was tried on r14 is removed, because its own detailed route stopped with DRT-1231. No full run has built this yet.
 - Routing and DRC: one M1 minimum-area stub, left when finishing removed an unloaded buffer after routing. The removal now runs in post-route repair before its reroute, and finishing refuses such a buffer; no full run has built this.
 - Own check: `port_skew` reads 63.1 ps at SS on the first flop of chain 6, 0.6 ps over, where sign-off's clock check reads 59.3 ps and passes.
 - The late change: on r14 its place step ran (3,446 cells added, 3,211 freed gates reused, 4,195 removed), and its route step was still in the incremental global route after an hour, with 12,654 nets to route. It has no routed database, ECO sign-off or equivalence result, and `make signoff` has not yet run as one command through both halves. Release 1.0 has not been made.
@@ -79,7 +79,6 @@ The test command is `make ci`. It runs the reference model's tests, `signoff run
 | `make ci-flow` | All of the above from synthesis |
 | `make congestion` | Global-route congestion estimate on the placed design |
 | `make scan cts grt route postroute finish gds` | Scan stitching, clock tree, global and detailed routing, repair on extracted parasitics, finishing and GDS. `FINISH_FROM=route` finishes without the repair stage |
-| `make fix` | Trial stage, not in `make signoff`: buffers and upsizes the drivers of slew and capacitance misses left on the post-route database and routes those nets again (`FINISH_FROM=fix` finishes from it). Its first trial on r14's post-route database was stopped in detailed routing |
 | `make bumps` | Sign-off power sources at the bump sites (committed as signoff/qtx.bumps.toml) |
 | `make picture`, `make picture_final` | Small PNGs of the placed and of the routed design |
 | `make backend_checks` | Port-register skew, SLVT share and scan flush on the final database, each also on a spoiled copy |
@@ -113,8 +112,7 @@ The test command is `make ci`. It runs the reference model's tests, `signoff run
 | The SRAM models have typical timing views only | Paths through the macros are estimates at SS and FF |
 | The ECO's new flops are plain flops outside the scan chains | Scan does not reach the late change's registers |
 | The late change's IR and timing on a routed database are unknown | Its route step had not finished on r14 after an hour in the incremental global route; with a trial patch on r08 new loads on one select net cost 69 ps of setup |
-| Recovery from DRT-1231 restarts the detailed route in the same session (flow/eco.tcl, flow/fix.tcl) | In the slew repair trial on r14 the restart ended its first pass with 27,682 violations against 43 before the error; a restart in a fresh session is untried |
-| Post-route repair's search for slew misses skips report lines it cannot parse, without a message | A wrapped pin name would be missed; no such case was seen |
+| Recovery from DRT-1231 restarts the detailed route in the same session (flow/eco.tcl) | In a slew repair trial on r14 the same restart ended its first pass with 27,682 violations against 43 before the error; a restart in a fresh session is untried |
 | The ECO reuses dead frozen gates of the same cell for new logic | Sign-off's count of kept cells counts a reused gate as kept although its function changed (3,211 on r14) |
 | The ECO finds changed cones by random simulation of both netlists | A change that shows only on rare values is missed there, and only sign-off's equivalence check finds it |
 | The pin order inside each edge's region follows the placement | It changed between r08 and r11, so the chip team must take it from the released layout |
