@@ -865,7 +865,16 @@ staging select's AND2x2 gates to the rotator, which global-route repair
 left at x2. Post-route repair now gives each driver of a slew or
 capacitance miss the largest size of its own cell before its setup repair.
 On r11's final database that took the pins at SS from 21 to 1 in a timing
-session on the same wires. The worst setup path after the tree loses about
+session on the same wires. In r14 the route stage's extraction had 35 pins at SS and
+upsizing left 6, on nets of 140 to 153 um from gates already at their
+largest size to a single load across a staging bank. Post-route repair
+now keeps the smallest size that clears a net and buffers the nets that no
+size clears. The BUFx4f buffers go on the straight line from the driver
+to the failing load, no more than 60 um apart and only where the line lies
+in a row, so a net that crosses a bank gets one at each of its edges. On
+r14's route database that took 24 drivers up one or more sizes and put 11
+buffers on 4 nets. Since the stage routes every net again afterwards, the
+new nets are routed like any other. The worst setup path after the tree loses about
 70 ps to skew and derate: in r11 the launch clock's late arrival at
 ``stage.return_low_upper_reg`` is 546 ps and the capture clock's early
 arrival at the beat register 478 ps, on a mean insertion of 496 ps at SS,
