@@ -349,6 +349,59 @@ close $in
 # ungated flop of its own chain that is nearest the scan pin and within
 # 15 ps of the mean at SS. As in the stitch, the last flop must not take its
 # data straight from an input port.
+#
+# A flop is also passed over when a net between its region buffer and its
+# clock pin has a macro or the notch across both L-shaped routes from driver
+# to load. The estimate runs such a net straight over the macro, but the
+# router can find M6 full there and go round the end. In r14 the input net
+# of clkbuf_leaf_55_clk_region_2_0 crossed staging bank 0 and was routed
+# round it (163 um), and both ends of chain 6 went from 14 ps late here to
+# 63 ps late on the final database. Of the 739 region leaves in r14, none
+# without such a net came out more than 20 ps later against the mean than
+# estimated here, while 13 of the 32 with one did.
+proc crosses_obstacle {x1 y1 x2 y2} {
+  global obstacles
+  foreach box $obstacles {
+    set left [$box xMin]
+    set right [$box xMax]
+    set bottom [$box yMin]
+    set top [$box yMax]
+    set across_x [expr {min($x1, $x2) < $right && max($x1, $x2) > $left}]
+    set across_y [expr {min($y1, $y2) < $top && max($y1, $y2) > $bottom}]
+    set first [expr {($across_x && $y1 > $bottom && $y1 < $top) || ($across_y && $x2 > $left && $x2 < $right)}]
+    set second [expr {($across_y && $x1 > $left && $x1 < $right) || ($across_x && $y2 > $bottom && $y2 < $top)}]
+    if {$first && $second} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc over_macro {flop} {
+  set load [$flop findITerm CLK]
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver NULL
+    foreach iterm [[$load getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} break
+    lassign [$driver getAvgXY] found x1 y1
+    lassign [$load getAvgXY] found x2 y2
+    if {[crosses_obstacle $x1 $y1 $x2 $y2]} {
+      return 1
+    }
+    set cell [$driver getInst]
+    if {[string match clkbuf_region_* [$cell getName]]} {
+      return 0
+    }
+    set load [$cell findITerm A]
+    if {$load eq "NULL"} break
+  }
+  error "cts: the clock path of [$flop getName] does not reach its region buffer"
+}
+
 proc from_port {flop} {
   set net [[$flop findITerm D] getNet]
   for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
@@ -370,18 +423,23 @@ proc from_port {flop} {
 }
 
 proc chain_end {chain port avoid guard} {
-  global block arrival mean subtree_of end_window
+  global block arrival mean subtree_of end_window passed_over
   set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
   set distance 1e18
+  set crossing 0
   foreach flop $chain {
     set name [$flop getName]
     if {$flop eq $avoid || ![dict exists $subtree_of $name]} continue
     if {![string match clkbuf_region_* [dict get $subtree_of $name]]} continue
     if {abs([dict get $arrival $name] - $mean) > $end_window} continue
     if {$guard && [from_port $flop]} continue
+    if {[over_macro $flop]} {
+      incr crossing
+      continue
+    }
     lassign [$flop getLocation] flop_x flop_y
     set d [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
     if {$d < $distance} {
@@ -389,13 +447,15 @@ proc chain_end {chain port avoid guard} {
       set best $flop
     }
   }
+  dict set passed_over $port $crossing
   if {$best eq ""} {
-    error "cts: no ungated flop near the mean arrival for $port"
+    error "cts: no ungated flop near the mean arrival for $port ($crossing passed over for a clock net across a macro)"
   }
   return $best
 }
 
 set end_window 15.0
+set passed_over [dict create]
 set arrival [dict create]
 foreach pin [all_registers -edge_triggered -clock_pins] {
   dict set arrival [[[sta::sta_to_db_pin $pin] getInst] getName] [get_property $pin arrival_max_rise]
@@ -558,9 +618,10 @@ foreach chain $chains {
       error "cts: chain $k is broken at [[lindex $order $i] getName]"
     }
   }
-  puts [format "cts: chain %d from %s (%+.1f ps) to %s (%+.1f ps)" $k \
+  puts [format "cts: chain %d from %s (%+.1f ps) to %s (%+.1f ps), %d and %d candidates passed over for a clock net across a macro" $k \
     [$first getName] [expr {[dict get $arrival [$first getName]] - $mean}] \
-    [$last getName] [expr {[dict get $arrival [$last getName]] - $mean}]]
+    [$last getName] [expr {[dict get $arrival [$last getName]] - $mean}] \
+    [dict get $passed_over "scan_in\[$k\]"] [dict get $passed_over "scan_out\[$k\]"]]
 
   puts $out "chain $k [llength $order]"
   foreach flop $order {
