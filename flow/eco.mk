@@ -33,8 +33,16 @@ export ECO_THREADS ?= 8
 $(ECO)/placed.odb: $(BUILD)/final.odb $(ECO)/edits.txt flow/eco.tcl $(BACKEND)
 	ECO_STEP=place $(TIMED) $(BACKEND_OPENROAD) flow/eco.tcl > $(ECO)/place.log 2>&1 || (tail -20 $(ECO)/place.log; false)
 
+# A run stopped by DRT-1231 has named more nets to route, and the step runs
+# again in a new session with them, up to four runs in all.
 $(ECO)/final.odb: $(ECO)/placed.odb
-	ECO_STEP=route $(TIMED) $(BACKEND_OPENROAD) flow/eco.tcl > $(ECO)/route.log 2>&1 || (tail -20 $(ECO)/route.log; false)
+	rm -f $(ECO)/reroute_nets.txt
+	for run in 1 2 3 4; do \
+	  ECO_STEP=route $(TIMED) $(BACKEND_OPENROAD) flow/eco.tcl > $(ECO)/route.log 2>&1 && exit 0; \
+	  grep -q "^eco: restart after DRT-1231" $(ECO)/route.log || { tail -20 $(ECO)/route.log; exit 1; }; \
+	  mv $(ECO)/route.log $(ECO)/route_$$run.log; \
+	done; \
+	tail -20 $(ECO)/route_4.log; exit 1
 
 $(ECO)/final.def $(ECO)/final.v: $(ECO)/final.odb
 

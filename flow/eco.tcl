@@ -448,12 +448,20 @@ if {$step eq "place"} {
   set block [ord::get_db_block]
   set db [ord::get_db]
 
+  # The incremental global router takes its blockages from the wires as they
+  # stand when it starts, and a wire destroyed after that still counts as a
+  # blockage. The old wires of the nets to route therefore go first.
+  proc remove_wires {block names} {
+    foreach name $names {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+
   proc renew_net {block name} {
     set old [$block findNet $name]
-    set wire [$old getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
     set iterms [$old getITerms]
     if {[llength [$old getBTerms]] > 0} {
       set iterm [lindex $iterms 0]
@@ -489,26 +497,71 @@ if {$step eq "place"} {
     }
   }
 
-  global_route -start_incremental
+  # Layer adjustments
+  # The route stage's adjustments (M2 50% down to M7 10%) are kept in the
+  # database, and the router applies them to the tracks that the frozen
+  # wires leave free, so those tracks are derated twice. On r14's ECO
+  # placement the incremental route then stayed in maze routing for over an
+  # hour. The wires are real blockages, so the adjustments are cleared for
+  # this step.
+  set_global_routing_layer_adjustment M2-M7 0
+
+  # Global route of the changed nets
+  # Unchanged nets that stopped an earlier run with DRT-1231 are listed in
+  # reroute_nets.txt and lose their wires here too. Overflow is allowed
+  # through to the detailed route, because the router would otherwise rip up
+  # the frozen wires in the overflowing cells and route their nets again.
   set changed [split [string trim [read [open $eco/changed_nets.txt]]] "\n"]
-  foreach name $changed {
+  set rerouted {}
+  if {[file exists $eco/reroute_nets.txt]} {
+    set rerouted [split [string trim [read [open $eco/reroute_nets.txt]]] "\n"]
+  }
+  set routed [concat $changed $rerouted]
+
+  # Scan-enable nets
+  # Every scan-enable net is routed again with the changed nets. In each
+  # ECO detailed route so far (r07, and twice on r14's placement) the router
+  # stopped with DRT-1231 on the SE pin of a frozen scan flop whose
+  # scan-enable net had kept its wires, and it reached that pin once the
+  # wires were gone.
+  set listed [dict create]
+  foreach name $routed {
+    dict set listed $name 1
+  }
+  set scan_enable 0
+  foreach inst [$block getInsts] {
+    set iterm [$inst findITerm SE]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set name [[$iterm getNet] getName]
+    if {[dict exists $listed $name]} continue
+    dict set listed $name 1
+    lappend routed $name
+    incr scan_enable
+  }
+
+  remove_wires $block $routed
+  set start [clock seconds]
+  global_route -start_incremental
+  foreach name $routed {
     renew_net $block $name
   }
-  puts "eco: [llength $changed] nets to route"
-  global_route -end_incremental -congestion_report_file $eco/reports/eco_congestion.rpt
-  check_guides $block $changed
+  puts "eco: [llength $routed] nets to route, $scan_enable more scan-enable nets and [llength $rerouted] named by DRT-1231"
+  global_route -end_incremental -allow_congestion -verbose -congestion_report_file $eco/reports/eco_congestion.rpt
+  puts "eco: global route took [expr {[clock seconds] - $start}] s"
+  check_guides $block $routed
 
   # Detailed route
   # On a routed block the router can stop with DRT-1231 (a pin without
-  # access point) on nets that were not changed. Their wires are then
-  # destroyed as well, they are routed globally again and the detailed route
-  # starts over. The error carries only its code, so the pins come from the
-  # router's own lines. Each attempt is a whole detailed route, so the step
-  # stops after the fourth.
+  # access point) on nets that were not changed. Their names are then added
+  # to reroute_nets.txt and the step stops, so that make runs it again in a
+  # new session. A restart of the detailed route in the same session on
+  # r14's ECO placement began with the 24,846 violations of the stopped
+  # attempt and had 49,659 at 20% of its first pass. The error carries only
+  # its code, so the pins come from the router's own lines.
   set_thread_count $::env(ROUTE_THREADS)
   set route_command [list detailed_route -output_drc $eco/reports/eco_drc.rpt -drc_report_iter_step 10 -verbose 1]
-  set rerouted {}
-  for {set attempt 1} {[catch {tee -variable route_output $route_command} message]} {incr attempt} {
+  set start [clock seconds]
+  if {[catch {tee -variable route_output $route_command} message]} {
     if {$message ne "DRT-1231"} {
       error $message $::errorInfo
     }
@@ -530,7 +583,7 @@ if {$step eq "place"} {
         error "eco: DRT-1231 names $pin, which is on no net"
       }
       set name [[$object getNet] getName]
-      if {$name in $changed || $name in $rerouted} {
+      if {$name in $routed} {
         error "eco: DRT-1231 names $pin on net $name, whose wires were already destroyed"
       }
       if {$name ni $stopped} {
@@ -540,19 +593,13 @@ if {$step eq "place"} {
     if {[llength $stopped] == 0} {
       error "eco: DRT-1231 without a pin in the router's lines"
     }
-    if {$attempt == 4} {
-      error "eco: detailed route stopped with DRT-1231 four times"
-    }
-    puts "eco: DRT-1231 on attempt $attempt, wires of [llength $stopped] more nets destroyed: [join $stopped { }]"
-    global_route -start_incremental
-    foreach name $stopped {
-      renew_net $block $name
-    }
-    global_route -end_incremental -congestion_report_file $eco/reports/eco_congestion_$attempt.rpt
-    check_guides $block $stopped
-    lappend rerouted {*}$stopped
+    set out [open $eco/reroute_nets.txt a]
+    puts $out [join $stopped "\n"]
+    close $out
+    puts "eco: restart after DRT-1231, [llength $stopped] unchanged nets added to reroute_nets.txt: [join $stopped { }]"
+    error "eco: detailed route stopped with DRT-1231"
   }
-  puts "eco: detailed route done on attempt $attempt, [llength $rerouted] unchanged nets routed again"
+  puts "eco: detailed route took [expr {[clock seconds] - $start}] s"
   set_thread_count $::env(ECO_THREADS)
   check_antennas -report_file $eco/reports/eco_antennas.txt
   if {![design_is_routed -verbose]} {
