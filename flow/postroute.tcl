@@ -81,6 +81,10 @@ puts "postroute: $unloaded buffers without loads removed"
 # miss get buffers (flow/slew_repair.tcl). In r14 upsizing alone left 6 pins
 # at SS on nets whose driver was already at its largest size. The buffers
 # are placed with the other new cells below and routed with the whole block.
+# The search uses a limit 10% under the library's 320 ps, because the
+# reroute moves slews. In r15 the smallest sizes that cleared 320 ps on the
+# route stage's wires left 5 pins at up to 331 ps after the reroute.
+set_max_transition 288 [current_design]
 set violators [find_violators $reports/postroute_electrical_before.txt]
 puts "postroute: [llength $violators] pins over the slew or capacitance limit"
 set upsized [size_slew_drivers $violators $reports]
@@ -88,6 +92,7 @@ set remaining [find_violators $reports/postroute_electrical_sized.txt]
 set slew_nets [dict size [violations_by_net $remaining]]
 set slew_buffers [buffer_slew_nets $remaining]
 puts "postroute: $upsized drivers of slew or capacitance misses upsized, $slew_buffers buffers on $slew_nets nets"
+set_max_transition 320 [current_design]
 
 # SETUP_PASSES=0 skips setup repair, for a trial of the later stages.
 # The reroute below changes every wire: in r11 this stage's estimate was

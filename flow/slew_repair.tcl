@@ -178,7 +178,15 @@ proc buffer_sites {rows x0 y0 x1 y1 spacing step} {
       set open [list $along $x $y]
     }
   }
-  return $sites
+
+  # A site within 10 um of the next one, as where the spacing runs out just
+  # short of a macro edge, is left out.
+  set kept {}
+  foreach site $sites next [lrange $sites 1 end] {
+    if {$next ne "" && abs([lindex $next 0] - [lindex $site 0]) + abs([lindex $next 1] - [lindex $site 1]) < 10 * $step} continue
+    lappend kept $site
+  }
+  return $kept
 }
 proc buffer_slew_nets {violators} {
   set block [ord::get_db_block]

@@ -1,4 +1,4 @@
-r15: chain-6 ends late after routing
+r16: chain-6 ends late after routing
 ====================================
 
 In r14 ``scripts/port_skew.py`` failed at SS on both ends of scan chain 6.
