@@ -984,12 +984,32 @@ and makes each changed net again inside it, with its name, pins, type and
 rule, because the global router ignores a net made before it started. A
 port net cannot be connected to a new net (OpenROAD stops with ORD-2008),
 so a changed port net keeps its net and only has one pin taken off and put
-back. The detailed router then starts from the remaining wires. The step
-stops after global routing if a net to route has no guides. When the
-detailed router stops with DRT-1231 (a pin without an access point) on a
-net that the ECO did not touch, the nets it names lose their wires too, are
-routed globally again and the detailed route starts over, up to four times.
-That recovery was tested only on a small routed block with the error forced.
+back.
+
+On r14's ECO placement, with 12,654 nets to route, that global route was
+still in maze routing after an hour. It had two causes. The route stage's
+layer adjustments are kept in the database, so the tracks that the frozen
+wires leave free were derated a second time. And the incremental router
+takes its blockages from the wires as they stand when it starts, so the
+changed nets' old wires, destroyed after the start, still blocked their own
+reroute. The step now removes those wires first and clears the adjustments
+for its own global route, which then took 72 s with no overflow. Every
+scan-enable net is routed again with the changed nets, because each ECO
+detailed route so far stopped with DRT-1231 on the SE pin of a frozen scan
+flop whose scan-enable net had kept its wires.
+
+The detailed route is not solved. Around the frozen wires it started at
+95,641 violations and still had 53,663 in its third pass, at 26 minutes a
+pass on four threads. A trial that removed every other signal wire as well
+and routed the whole block along its guides, as post-route repair does,
+ended its first pass at 90,759 violations (post-route repair's own reroute
+ends its first pass near 27,700) and was stopped in its second at 85,080.
+Both start from the same guides for the changed nets, packed by a global
+route with no layer adjustment, which is the likely cause. When the
+detailed router stops with DRT-1231, the step names the nets in
+``reroute_nets.txt`` and stops, and make runs it again in a new session, up
+to four runs, because a restart in the same session began with the stopped
+attempt's violations.
 
 We tried the stage on the r08 final database with a trial patch that is
 not kept in the repository. It adds one register in C1 of the selector,
