@@ -65,8 +65,21 @@ proc report_scenes {file {stage ""}} {
 # first flop's late arrival, which lay 73 ps later in r08. Repair with 10 ps
 # of margin before the last reroute came out 3.9 ps short there, so the flow
 # asks for 25 ps more on these ports.
+#
+# The same holds on a smaller scale for every other input. In r15 sign-off's
+# extraction clocked dma_data_q[201]_reg 10.7 ps later than the post-route
+# stage's, at the end of a clock net that detours round staging bank 0, and
+# the path from dma_data[201] missed hold at FF by 3.8 ps against +7.6 ps in
+# the stage. The flow asks for 15 ps more on these ports.
 proc flow_constraints {} {
   set_multicycle_path -setup 4 -from [get_ports scan_en]
   set_multicycle_path -hold 3 -from [get_ports scan_en]
   set_input_delay {*}[at_mean_arrival clk] -min -25 [get_ports scan_in[*]]
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {![string match scan_* [get_name $port]]} {
+      lappend inputs $port
+    }
+  }
+  set_input_delay {*}[at_mean_arrival clk] -min -15 $inputs
 }
