@@ -67,9 +67,8 @@ proc report_scenes {file {stage ""}} {
 # asks for 25 ps more on these ports.
 #
 # The same holds on a smaller scale for every other input. In r15 sign-off's
-# extraction clocked dma_data_q[201]_reg 10.7 ps later than the post-route
-# stage's, at the end of a clock net that detours round staging bank 0, and
-# the path from dma_data[201] missed hold at FF by 3.8 ps against +7.6 ps in
+# extraction clocked dma_data_q[201]_reg, on a late leaf of region 2, 10.7 ps
+# later than the post-route stage's, and the path from dma_data[201] missed hold at FF by 3.8 ps against +7.6 ps in
 # the stage. The flow asks for 15 ps more on these ports.
 proc flow_constraints {} {
   set_multicycle_path -setup 4 -from [get_ports scan_en]
