@@ -13,14 +13,14 @@ where the loss-recovery block sits. It runs on one clock, ``clk``, at
 timed in two modes, ``func`` and ``shift`` (scan shift at 10 ns). The ports
 and their protocols are specified in the interface document.
 
-The drop figures and the open items come from the full run r14 (commit
-ce97c7c) and its sign-off. The clock arrivals at the port registers come
+The drop figures and the open items come from the full run r15 (commit
+984481e) and its sign-off. The clock arrivals at the port registers come
 from the full run r11 (commit c511332). The pin order was taken from r11's
-final database, and ``make pin_order`` finds the same order in r14's. The hand-off views
-and the other figures come from the full run r08 (commit 5145959), either
-from its sign-off or from ``make handoff`` run on a copy of its final
-database, and each says so. No layout is signed off, and the open items of
-r14 are listed at the end.
+final database, and ``make pin_order`` finds the same order in r14's and
+r15's. The hand-off views and the other figures come from the full run r08
+(commit 5145959), either from its sign-off or from ``make handoff`` run on
+a copy of its final database, and each says so. No layout is signed off,
+and the open items of r15 are listed at the end.
 
 Hand-off views
 --------------
@@ -223,7 +223,7 @@ VSS    1.60% (11.2 mV)    3% (21.0 mV)    1.40% (9.8 mV)
 ====== ================== =============== ===========================
 
 Both drops are worst at the east die edge, at (486.6, 104.0) um for VDD
-and (486.6, 76.1) um for VSS (r14 sign-off, check ``ir``). Because the drops
+and (486.6, 76.1) um for VSS (r14 and r15 sign-off, check ``ir``). Because the drops
 of the levels add, the package and the chip grid may take at most the share
 left in the table.
 
@@ -285,13 +285,16 @@ drop uses the specification's macro powers and not the views'.
 Open items
 ----------
 
-The r14 layout is not signed off. These misses matter to integration:
+The r15 layout is not signed off. These misses matter to integration:
 
-- 6 pins are over the slew limit at SS, none of them a port.
-- One M1 piece under minimum area remains inside the block, at (313.5,
-  4.6) um near the south edge.
+- 5 pins are over the slew limit at SS (up to 0.331 ns against 0.32), none
+  of them a port.
+- Hold misses by 3.8 ps at FF from the input ``dma_data[201]``. The path
+  assumes the upstream register launches at the block's mean clock
+  arrival, as every port budget does, so a chip clock that reaches the DMA
+  interface 4 ps later than that would cover it.
 - The late change has no routed layout yet, so its views cannot be
   written.
 
-Setup passes at every corner in r14 (+6.07 ps at SS), and so does hold in
-both modes (+12.7 ps at SS, +12.8 ps at TT, +2.3 ps at FF).
+Setup passes at every corner in r15 (+6.12 ps at SS), and hold passes at
+SS and TT in both modes (+13.0 and +7.9 ps).
