@@ -43,6 +43,26 @@ foreach net [$block getNets] {
 # a split net whose wire goes unseen lies on a path with room for it. Setup repair is capped at 600
 # moves, since with incremental global routing a move takes about two
 # seconds at this size.
+# Old wires
+# Every signal wire goes ahead of the incremental global route, which would
+# otherwise take them all as blockages, a changed net's own wires included,
+# and route the changed nets round them. In a trial on r15 the guides of a
+# net whose driver was upsized grew from 157 to 310 um that way, and its
+# load's slew from 297 to 414 ps. Repair times the extracted parasitics,
+# which the timer keeps without the wires, so the worst slack must not move.
+set slack_with_wires [sta::worst_slack -max]
+set removed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr removed
+  }
+}
+if {[sta::worst_slack -max] != $slack_with_wires} {
+  error "postroute: the timer lost the extracted parasitics with the wires"
+}
 global_route -start_incremental
 
 # Buffers that drive nothing
@@ -125,12 +145,11 @@ foreach inst $locked {
 # Wires
 # An incremental detailed route on the old wires stopped after ten minutes
 # with DRT-1231 (a pin without an access point) on a net that repair had
-# not touched. Every signal wire is therefore removed and the router
-# connects the whole block again along its guides, which global routing has
-# updated for the nets that repair changed. The count of nets whose pins or
-# cells changed is reported for the record.
+# not touched. The router therefore connects the whole block again along
+# its guides, which global routing has updated for the nets that repair
+# changed. The count of nets whose pins or cells changed is reported for
+# the record.
 set touched 0
-set removed 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set changed [expr {![dict exists $nets_before [$net getName]]
@@ -149,16 +168,11 @@ foreach net [$block getNets] {
   if {$changed} {
     incr touched
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr removed
-  }
 }
-puts "postroute: $touched nets changed by repair, wires removed on $removed nets"
-# On a routed database the incremental global route counts the detailed
-# wires as blockages and no net as demand, and on a trial database with
-# 1,930 more slew buffers it stopped here with GRT-0116 (congestion). A
+puts "postroute: $touched nets changed by repair, wires removed ahead of repair on $removed nets"
+# With the wires gone the incremental global route sees no net as demand.
+# On a routed trial database with 1,930 more slew buffers it stopped here
+# with GRT-0116 (congestion), when the old wires still counted. A
 # whole new global route ahead of repair avoids that, but in a trial on r11
 # it took setup from -14 to -75 ps after the reroute. The router is
 # therefore allowed to finish with overflow, which it reports, and the

@@ -138,11 +138,15 @@ post-route stage and finishing of commit 472b872 (8 threads, 10 for
 routing, beside the sign-off). The search found 131 pins, 59 drivers were
 upsized and 26 buffers went on 13 nets. Hold repair put in 2,985 buffers.
 After the reroute the stage's extraction read setup +6.78 ps at SS and hold
-+5.14 ps at worst, and the input path of the sign-off miss no longer was
-among the ten worst hold paths at FF. Two slew pins were left at SS,
-``_140730_/B`` at 414 ps and ``_140799_/B`` at 358 ps, both behind drivers
-that the search had upsized on the route stage's wires (``_140730_/B`` had
-read 297 ps there).
++5.14 ps at worst. Sign-off's slack and electrical checks were run on the
+trial's final database (``signoff run signoff/qtx.toml --only
+slack,electrical``, with r15's synthesis netlist beside it). slack passes
+all 36 items, with setup +6.78 ps and hold +6.49 ps at worst, so the input
+hold miss is gone. electrical stays open on two
+slew pins, ``_140730_/B`` (414, 381 and 365 ps at SS, TT and FF) and
+``_140799_/B`` (358 and 330 ps at SS and TT), both behind drivers that the
+search had upsized on the route stage's wires (``_140730_/B`` had read
+297 ps there).
 
 The cause is the stage's global route. It starts its incremental route on
 the routed block, so every old wire, the changed nets' own included,

@@ -61,7 +61,7 @@ Closed at this commit:
 Open, by class:
 
 - Slew: 5 pins at SS in r15, up to 0.331 ns. They read under the limit on the route stage's wires and went over after post-route repair's reroute. Its search now keeps 10% of margin. A trial on r15's route database left 2 pins (414 and 358 ps) on nets whose drivers it had upsized: the stage's incremental global route counts every old wire as a blockage, the changed nets' own included, and routed those nets round them (guides of one net from 157 to 310 um). That is the next item to fix; no run has tried a fix.
-- Hold: -3.8 ps at FF from dma_data[201], on a flop of a late region-2 leaf that sign-off's extraction clocks 10.7 ps later than the post-route stage's. The flow now asks for 15 ps more hold on every data input. In the trial above the path left the ten worst hold paths at FF on the stage's extraction; sign-off has not read it.
+- Hold: -3.8 ps at FF from dma_data[201], on a flop of a late region-2 leaf that sign-off's extraction clocks 10.7 ps later than the post-route stage's. The flow now asks for 15 ps more hold on every data input. In the trial above, sign-off's slack check passes on the trial's final database (setup +6.78 ps, hold +6.49 ps at worst).
 - Own check: `port_skew` reads 64.7 ps at SS on the first flop of chain 6, 2.2 ps over, where sign-off's clock check reads 60.8 ps and passes. The flop's leaf hangs below a clock net that the router takes round staging bank 0 (runs/r16-port-skew-drift.rst). The clock tree stage now passes over such flops when it picks chain ends; a trial of that stage moved chain 6's ends to flops that read +15.2 ps on r14's final database. No full run has built it.
 - The late change: on r14 its place step ran (3,446 cells added, 3,211 freed gates reused, 4,195 removed). Its route step's global route now takes about a minute (it took over an hour), after the changed nets' old wires go before the incremental route starts and the route stage's layer adjustments are cleared for it. Its detailed route does not converge: around the frozen wires it had 53,663 violations in its third pass at 26 minutes a pass on four threads, and a reroute of the whole block along the guides still had 85,080 in its second pass, where post-route repair's reroute has about 3,200. Half the adjustments made the global route slow again (over 20 minutes, stopped). It has no routed database, ECO sign-off or equivalence result, and `make signoff` has not yet run as one command through both halves. Release 1.0 has not been made.
 
