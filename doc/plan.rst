@@ -874,7 +874,18 @@ to the failing load, no more than 60 um apart and only where the line lies
 in a row, so a net that crosses a bank gets one at each of its edges. On
 r14's route database that took 24 drivers up one or more sizes and put 11
 buffers on 4 nets. Since the stage routes every net again afterwards, the
-new nets are routed like any other. The worst setup path after the tree loses about
+new nets are routed like any other.
+
+The stage's incremental global route used to start on the routed block, so
+it took every old wire as a blockage, the changed nets' own included, and
+routed the changed nets round them. In a trial on r15's route database the
+guides of one upsized driver's net grew from 157 to 310 um over the same
+pins, and its load's slew from 297 to 414 ps. The stage now removes every
+signal wire before that route starts. The timer keeps the extracted
+parasitics without the wires, and the stage checks that its worst slack
+does not move. On r15's route database this left no slew pin at any
+corner on the stage's own extraction, against two before, with setup at
++3.74 ps at SS and hold at +0.26 ps at FF. The worst setup path after the tree loses about
 70 ps to skew and derate: in r11 the launch clock's late arrival at
 ``stage.return_low_upper_reg`` is 546 ps and the capture clock's early
 arrival at the beat register 478 ps, on a mean insertion of 496 ps at SS,

@@ -154,6 +154,24 @@ counts as a blockage, and a net whose driver was resized is routed round
 them. The guides of ``_075290_`` (driven by ``_140729_``) grew from 31
 segments of 157 um in all to 184 segments of 310 um, over the same pins.
 The same effect slowed the ECO's global route (see the plan's ECO
-section). A slew check after the reroute with a second sizing pass, or a
-global route of the changed nets that does not see their own old wires,
-is the next step, and neither has run.
+section).
+
+The post-route stage therefore now removes every signal wire before its
+incremental global route starts (commit 783e6ab). A second trial on r15's
+route database with that stage and finishing, run the same way, found the
+same 131 pins, upsized 59 drivers, put 26 buffers on 13 nets and 2,985
+hold buffers, and ended its detailed route with 0 violations. Its own
+extraction read no slew pin at any corner, setup +3.74 ps at SS and hold
++0.26 ps at FF. Sign-off's slack and electrical checks on its final
+database pass every item, with setup +3.74 ps and hold +1.26 ps at worst,
+and fail only on the pending rows of r15's misses, which nothing falls
+under there. The other checks were not run on either trial, and neither
+trial includes the new chain-end rule of the clock tree stage.
+
+============================== ============ ============ ============
+Sign-off, slack and electrical r15          Trial 1      Trial 2
+============================== ============ ============ ============
+Setup WNS at SS                +6.12 ps     +6.78 ps     +3.74 ps
+Hold WNS, worst scene          -3.8 ps (FF) +6.49 ps     +1.26 ps
+Slew pins SS / TT / FF         5 / 0 / 0    2 / 2 / 1    0 / 0 / 0
+============================== ============ ============ ============

@@ -13,3 +13,4 @@ r14,ce97c7c,final layout (make signoff-frozen),107333,15192,,6.07,0,2.3,0,1,whol
 r15,984481e,final layout (make signoff-frozen),107690,15218,,6.12,0,-3.8,0,0,whole sign-off FAIL: slack (hold -3.8 ps at FF on dma_data[201]) electrical (5 slew pins at SS to 0.331 ns) and routing and drc only on the stub's stale pending rows; M1 stub gone; 11516 hold buffers; IR 1.58/1.60%; power 109.7 mW; 4 h 20 min and 20.9 GB
 r15t,472b872,post-route and finishing on r15's route database (trial),,,,6.78,0,6.49,,0,sign-off slack passes and electrical is open (2 slew pins) on its final database: slew search at 288 ps and 15 ps more input hold; 2 slew pins at SS (414 and 358 ps) on nets the incremental global route detoured; 2985 hold buffers
 r16,495b915,clock tree stage (analysis),,,,-0.18,,2.69,,,chain 6 ends on leaf 55 under a clock net routed round staging bank 0 (+14 ps at CTS to +63 ps final); chain ends now skip flops below a clock net that crosses a macro; trial CTS gives -1.6 ps at CTS and +15.2 ps on r14's final database for the new ends
+r15t2,783e6ab,post-route and finishing on r15's route database (trial 2),,,,3.74,0,1.26,,0,sign-off slack and electrical pass every item on its final database (fail only on r15's pending rows): wires removed before the incremental global route; no slew pin at any corner; 2985 hold buffers

@@ -10,7 +10,7 @@ The outline is frozen: a box of 488.376 x 247.320 um (120,785 um2) whose L is 90
 
 ## Targets and results
 
-Figures come from the full run r15, one uninterrupted `make signoff-frozen` (the frozen half of `make signoff`) from a clean export of commit 984481e (runs/r15-full-run.rst; table runs/runs.csv, one record per run; runs/signoff.csv from its sign-off run), and from `make ci` where the table says so. Commits since then add 10% of margin to post-route slew repair, 15 ps of hold margin on the data inputs and a rule for scan chain ends in the clock tree stage, change the ECO's route step, and update the documents. No full run has built them. The late change has no routed or signed-off database yet.
+Figures come from the full run r15, one uninterrupted `make signoff-frozen` (the frozen half of `make signoff`) from a clean export of commit 984481e (runs/r15-full-run.rst; table runs/runs.csv, one record per run; runs/signoff.csv from its sign-off run), and from `make ci` where the table says so. Commits since then add 10% of margin to post-route slew repair, remove every wire before its global route, add 15 ps of hold margin on the data inputs and a rule for scan chain ends in the clock tree stage, change the ECO's route step, and update the documents. No full run has built them. The late change has no routed or signed-off database yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -60,8 +60,8 @@ Closed at this commit:
 
 Open, by class:
 
-- Slew: 5 pins at SS in r15, up to 0.331 ns. They read under the limit on the route stage's wires and went over after post-route repair's reroute. Its search now keeps 10% of margin. A trial on r15's route database left 2 pins (414 and 358 ps) on nets whose drivers it had upsized: the stage's incremental global route counts every old wire as a blockage, the changed nets' own included, and routed those nets round them (guides of one net from 157 to 310 um). That is the next item to fix; no run has tried a fix.
-- Hold: -3.8 ps at FF from dma_data[201], on a flop of a late region-2 leaf that sign-off's extraction clocks 10.7 ps later than the post-route stage's. The flow now asks for 15 ps more hold on every data input. In the trial above, sign-off's slack check passes on the trial's final database (setup +6.78 ps, hold +6.49 ps at worst).
+- Slew: 5 pins at SS in r15, up to 0.331 ns. They read under the limit on the route stage's wires and went over after post-route repair's reroute. Two fixes followed: the search keeps 10% of margin, and the stage removes every signal wire before its incremental global route, which had routed the changed nets round their own old wires (guides of one net from 157 to 310 um). With both, a trial of the post-route stage and finishing on r15's route database passes sign-off's slack and electrical checks (no slew pin; setup +3.74 ps, hold +1.26 ps; runs/r15-full-run.rst). No full run has built them.
+- Hold: -3.8 ps at FF from dma_data[201], on a flop of a late region-2 leaf that sign-off's extraction clocks 10.7 ps later than the post-route stage's. The flow now asks for 15 ps more hold on every data input. In both trials on r15's route database sign-off's slack check passes (hold +6.49 and +1.26 ps at worst).
 - Own check: `port_skew` reads 64.7 ps at SS on the first flop of chain 6, 2.2 ps over, where sign-off's clock check reads 60.8 ps and passes. The flop's leaf hangs below a clock net that the router takes round staging bank 0 (runs/r16-port-skew-drift.rst). The clock tree stage now passes over such flops when it picks chain ends; a trial of that stage moved chain 6's ends to flops that read +15.2 ps on r14's final database. No full run has built it.
 - The late change: on r14 its place step ran (3,446 cells added, 3,211 freed gates reused, 4,195 removed). Its route step's global route now takes about a minute (it took over an hour), after the changed nets' old wires go before the incremental route starts and the route stage's layer adjustments are cleared for it. Its detailed route does not converge: around the frozen wires it had 53,663 violations in its third pass at 26 minutes a pass on four threads, and a reroute of the whole block along the guides still had 85,080 in its second pass, where post-route repair's reroute has about 3,200. Half the adjustments made the global route slow again (over 20 minutes, stopped). It has no routed database, ECO sign-off or equivalence result, and `make signoff` has not yet run as one command through both halves. Release 1.0 has not been made.
 
@@ -116,7 +116,7 @@ The test command is `make ci`. It runs the reference model's tests, `signoff run
 | The ECO's new flops are plain flops outside the scan chains | Scan does not reach the late change's registers |
 | The late change's IR and timing on a routed database are unknown | Its detailed route has not converged on r14's ECO placement; with a trial patch on r08 new loads on one select net cost 69 ps of setup |
 | After DRT-1231 the ECO's route step names the nets and make runs it again in a new session (flow/eco.mk) | The loop in make has not run as such; the same steps ran by hand once, and that run got past the first pin and stopped on another SE pin |
-| Post-route repair's incremental global route counts every old wire as a blockage, the changed nets' own included | Changed nets are routed round their own old wires: in a trial on r15 one net's guides grew from 157 to 310 um and its load's slew from 297 to 414 ps |
+| Post-route repair removes every wire before its incremental global route, so that route sees no other net as demand | Changed nets get short guides and the detailed route resolves the crowding; in the trial on r15 it ended with 0 violations, and hold at FF fell to +1.26 ps at sign-off |
 | The ECO reuses dead frozen gates of the same cell for new logic | Sign-off's count of kept cells counts a reused gate as kept although its function changed (3,211 on r14) |
 | The ECO finds changed cones by random simulation of both netlists | A change that shows only on rare values is missed there, and only sign-off's equivalence check finds it |
 | The pin order inside each edge's region follows the placement | It changed between r08 and r11, so the chip team must take it from the released layout |
