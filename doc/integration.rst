@@ -144,7 +144,7 @@ Port budgets
 ------------
 
 Every port is registered next to its pins. A budget is the time that the
-outside takes of the cycle, counted from the clock edge at our registers and
+outside takes of the cycle, counted from the clock edge at the block's registers and
 not from the ``clk`` pin. The SDC ties each delay to the clock pin of the one
 register whose arrival is nearest the mean register arrival at all three
 corners (``-reference_pin``, ``pack.frame_entry[3].entry[88]_reg/CLK`` in
@@ -171,7 +171,7 @@ Every minimum delay is 0. In ``shift`` every port has 5,000 ps on both sides.
 A ready that runs back gets the same split as its data, since the
 requirements give budgets for the data alone.
 
-Our registers see the clock edge on average 297.5 ps (FF) to 473.6 ps (SS)
+The block's registers see the clock edge on average 297.5 ps (FF) to 473.6 ps (SS)
 after the ``clk`` pin, so the chip must balance its own flops against that
 arrival and not against the pin. The timing models carry
 the tree as minimum and maximum clock tree paths at ``clk``.
@@ -231,20 +231,20 @@ Abutment in the notch
 ---------------------
 
 The loss-recovery block sits in the notch, from (244.188, 123.660) um to the
-northeast corner of our box. Our floorplan has no rows there, and the notch
+northeast corner of the block's box. The floorplan has no rows there, and the notch
 holds a placement blockage and an obstruction on every routing and cut
-layer, so none of our cells or wires is placed in it. The LEF obstructs only
+layer, so none of the block's cells or wires is placed in it. The LEF obstructs only
 the L, so the notch is free on every layer. The
 macro's size in the LEF is still the whole box, because the kit declares no
 OVERLAP layer to draw the L. The chip's floorplan must therefore let the
-loss-recovery block overlap our box in the notch.
+loss-recovery block overlap the block's box in the notch.
 
 The 130 ``sent_`` pins are the only connections to the loss-recovery
 block. They are
 0.4 um long and end on the notch edges, so the neighbour's pins meet them
 there. The outside gets 450 ps of the cycle on each of them (see Port budgets).
 The records' format and the ready rule are in the interface document's sent
-records section. Our supply straps stop 1 um below the notch, and no supply
+records section. The block's supply straps stop 1 um below the notch, and no supply
 of ours enters it.
 
 Reset

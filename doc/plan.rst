@@ -68,7 +68,7 @@ port registers. Only the ready
 map and the scheduler scale with N_CONN in logic. The scheduler is about
 5,300 cells at 1,024, so 768 would save a few thousand cells while it drops
 three context, stream and retransmission banks from the 18 memories that the
-requirements list. We therefore keep N_CONN at 1,024.
+requirements list. N_CONN therefore stays at 1,024.
 
 The selector and builder run at least one packet ahead of the packer, through
 FIFOs, so the packer can start the next packet in the cycle after ``tlast``.
@@ -381,12 +381,12 @@ Floorplan
 ---------
 
 The outline is an L, since the loss-recovery block sits in the northeast
-quarter of the bounding box. We size it at 54% utilization over the L:
+quarter of the bounding box. It is sized at 54% utilization over the L:
 
 - Macros: 36,389 um2. Cells before scan: about 7,000 um2.
 - L area = (36,389 + 7,000) / 0.54, about 80,400 um2.
 - The L is three quarters of the box, so the box is about 107,200 um2,
-  which we take as 460 x 233 um. The notch is 230 x 116.5 um.
+  taken as 460 x 233 um. The notch is 230 x 116.5 um.
 
 Until RTL freeze the floorplan script sized the box again from the
 synthesized netlist, after the scan flops were swapped in and with taps at
@@ -508,7 +508,7 @@ markers in its sampled windows of r07. With eight rows the pads are 0.60 um
 tall, V7 has 11 nm at each end, and each stack blocks 11 M6 tracks instead
 of 25. The flow's own deck, run on the whole grid of the floorplan, shows
 no M6.W.2 marker with eight rows and 642 without. The stacks keep 24 cuts
-of their 61, and our own static analysis with OpenROAD's grid solver reads
+of their 61, and the flow's own static analysis with OpenROAD's grid solver reads
 the worst VDD drop about 8% higher for it (5.22% against 4.85% on the r07
 placement).
 
@@ -519,7 +519,7 @@ nearest M9 strap of the right rail lay 9.3 um from a pad's centre, outside
 the pad. The sign-off sources are five points along each strap under a pad,
 350 for VDD and 260 for VSS. The finer M8 pitch gives 1,236 stacks instead of
 642, which with eight rows block fewer M6 tracks in all than the 642 stacks
-of 20 rows in r07. On the r07 placement our own analysis read 1.96% for VDD
+of 20 rows in r07. On the r07 placement the flow's own analysis read 1.96% for VDD
 and 1.51% for VSS with this grid, against 3.64% and 5.01% with the old
 straps and eight-row stacks. On the r07 final layout the worst VDD point was
 still 3.68%, among the clock buffers that the tree builder had pushed to the
@@ -533,7 +533,7 @@ Timing budget
 -------------
 
 At SS a scan flop costs about 120 ps clock-to-output and up to 45 ps setup.
-From 1,250 ps we take 35 ps of uncertainty and those 165 ps, and the 5%
+From 1,250 ps go 35 ps of uncertainty and those 165 ps, and the 5%
 derate on the rest leaves about 1,000 ps of logic and wire per stage.
 
 C2 is the tightest stage: a 240 ps SRAM read, about 80 ps of wire from the
@@ -590,7 +590,7 @@ those reports. Sign-off holds it in ``func``, and in ``shift`` it has 10 ns.
 ``scan_en`` drives about 17,000 pins (the SE pin of every flop and the test
 enable of every clock gate) from its pin at the north edge beside the notch
 corner. Left to ``repair_design``, it became a chain of about 27 buffers in
-series and reached the last flops 1.9 ns late. We therefore build its tree
+series and reached the last flops 1.9 ns late. Its tree is therefore built
 by script after global placement. The loads are cut by recursive bisection
 into groups of 32, each driven by an LVT BUFx6f at its centre, and those
 buffers into groups of 12 under BUFx16f, which gives three levels. A leaf
@@ -619,7 +619,7 @@ Scan chains
 -----------
 
 Every flop is an SDFH cell. The chains are stitched on the placed database by
-an odb script of our own, so that each link runs to a neighbour. The flops
+an odb script of the flow's own, so that each link runs to a neighbour. The flops
 are cut into eight vertical stripes of equal count (2,078 each in the trial
 run). A chain runs down the west half of its stripe and back up the east
 half, snaking through the rows, so both of its ends lie near the north edge
@@ -659,7 +659,7 @@ buffers, which take the ungated flops. The regions are about 123 by 124 um,
 four along the lower leg and two in the arm. The x1 gates from
 synthesis are sized up to x3 first, because each drives a subtree root.
 
-We build the regions because one H-tree over the whole L put the branch
+The regions are built because one H-tree over the whole L put the branch
 points for the east part of the lower leg in the notch. The builder moved
 them out to the notch's west edge, and the wires back to the east edge made
 those flops up to 150 ps late. With a region buffer at the centre of each
@@ -669,7 +669,7 @@ The builder runs without insertion delay, so the 82 roots are plain sinks of
 one top tree and are clocked within a few picoseconds of each other. The
 subtrees under them are one to seven levels deep, and the builder does not
 balance them against each other. Once the constraints are read again with
-the tree built, we therefore take the mean clock arrival of each subtree's
+the tree built, the stage therefore takes the mean clock arrival of each subtree's
 flops at SS and put BUFx2 cells ahead of its root until it meets the latest
 subtree. A cell adds 10 to 20 ps depending on what it drives, so a second
 round corrects the first. Leaf buffers that are still early are then padded
@@ -1022,7 +1022,7 @@ detailed router stops with DRT-1231, the step names the nets in
 to four runs, because a restart in the same session began with the stopped
 attempt's violations.
 
-We tried the stage on the r08 final database with a trial patch that is
+The stage was tried on the r08 final database with a trial patch that is
 not kept in the repository. It adds one register in C1 of the selector,
 an 18-bit compare of three times the spare context bits in 64-byte units
 against the low bits of bytes sent, and lets that register skip new data in
@@ -1476,8 +1476,8 @@ Surviving mutants
 -----------------
 
 Sign-off's mutant check catches 29 of 30 mutants and 19 of 20 control
-mutants. Two survive, and no bench run kills them. We read the RTL for
-each and found no legal use of the ports in which the change shows. This
+mutants. Two survive, and no bench run kills them. The RTL was read for
+each, and it showed no legal use of the ports in which the change shows. This
 is an argument from reading, not a proof, and the bench has no test for
 either.
 

@@ -7,9 +7,9 @@ commit 97c7b2c, 8 threads.
 Global placement in r01 never finished. Its log showed that timing-driven
 global placement calls the resizer on every timing pass, and the resizer
 buffers every net of the design each time, so one pass took about six minutes.
-We dropped ``-timing_driven`` and run ``repair_design`` once after global
+``-timing_driven`` was dropped, and the stage runs ``repair_design`` once after global
 placement. With the stock phi coefficient the placer diverged at 15% overflow
-(GPL-0998), so we set ``-max_phi_coef 0.95`` as GPL-0307 suggests, and it
+(GPL-0998), so ``-max_phi_coef 0.95`` is set as GPL-0307 suggests, and it
 converged at 10% overflow.
 
 The new checks found three faults in the floorplan, which were fixed before

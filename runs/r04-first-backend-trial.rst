@@ -30,8 +30,8 @@ scan links from ungated to gated flops, and stopped with RSZ-0064 after
 Global route printed nothing after pin access for 58 minutes. This
 floorplan still had the macro grid at 5.4 um, which the congestion estimate
 of r03 later showed overflowing 471 edges, mostly on M6 over the staging
-banks, so the router was most likely stuck in its congestion rounds. We
-stopped it, since its RTL and floorplan were already replaced.
+banks, so the router was most likely stuck in its congestion rounds. It
+was stopped, since its RTL and floorplan were already replaced.
 
 What follows: the clock gates must get balanced subtrees before any further
 routing trial, and the next global route runs on the 10.8 um macro grid.

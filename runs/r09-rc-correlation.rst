@@ -5,8 +5,8 @@ Slew repair at global route works on the global route's parasitic estimate,
 and in r08 the extraction after detailed routing found long nets with much
 more wire capacitance than that estimate (25.32 against 18.47 fF on
 ``_066594_``, 104 um routed). The estimate used the kit's per-layer values,
-which were correlated on other designs. We fitted per-layer resistance and
-capacitance to this block's own extraction and put the result into
+which were correlated on other designs. Per-layer resistance and
+capacitance were fitted to this block's own extraction and the result put into
 ``flow/setup.tcl`` in place of the kit's file.
 
 What was run
@@ -74,8 +74,8 @@ over the same nets with the vias folded in gives 23.25 ohm/um and
 ``set_wire_rc -signal``. The clock keeps ``set_wire_rc -clock -layer M5``,
 which now reads 19.00 ohm/um and 0.1697 fF/um. Over the 3,214 clock nets
 the extraction gives 0.1735 fF/um, and 20.8 ohm/um of wire alone, or
-34.8 ohm/um with the vias of these short nets folded in. We did not move
-the clock value, because the tree was built and checked against the M5
+34.8 ohm/um with the vias of these short nets folded in. The clock value was
+not moved, because the tree was built and checked against the M5
 figure and the tree stage was not run again here.
 
 Agreement

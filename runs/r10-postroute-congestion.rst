@@ -8,7 +8,7 @@ against 287 in r08), the post-route repair stage resized 39 cells, inserted
 ``[ERROR GRT-0116] Global routing finished with congestion``. The same stage
 had passed on r08's own databases after 91 resized cells and 59 hold buffers.
 The probes below show how the incremental global route starts on a
-database that is already routed in detail, which we take to be the cause.
+database that is already routed in detail, which is taken to be the cause.
 The trial's own route database was not reached in this work (see the last
 section), so the cause is inferred and not yet confirmed on it.
 
@@ -54,7 +54,7 @@ as a fixed blockage that the rip-up iterations cannot move. The detailed
 router may use every track of a gcell, while the global capacity is derated
 (M2 by half), so wherever it used more tracks than the derated figure no
 room is left, and any rerouted net that must cross such a gcell overflows.
-This is our reading of the figures. We did not map the remaining capacity
+This is a reading of the figures. The remaining capacity was not mapped
 gcell by gcell.
 The grt stage's own incremental route after repair starts from the global
 routes in memory instead and passed on the trial with 3,628 new cells

@@ -2,7 +2,7 @@ r13: power grid under the notch
 ===============================
 
 The full run r11 read 3.08% of VDD drop at ``output436`` (486.945,
-119.61 um), against the 3% limit. We looked for the cause on placed
+119.61 um), against the 3% limit. The cause was looked for on placed
 databases, before the next full run, with OpenROAD's own grid analysis.
 
 Method

@@ -8,7 +8,7 @@ mean arrival of 541.0 ps, against 62.5 ps. The clock tree stage had picked
 them at +13.9 ps, inside its 15 ps window. Both hang on the same leaf
 buffer, ``clkbuf_leaf_55_clk_region_2_0``, with nine other flops.
 
-We timed that leaf on each of r14's databases at SS, with the flow's
+That leaf was timed on each of r14's databases at SS, with the flow's
 constraints and propagated clocks (``flow/scenes.tcl`` with the SS scene
 only, as the check loads it) and the parasitics that each stage itself
 uses. The leaf's input net is ``clknet_3_6__leaf_clk_region_2_0``.
@@ -94,8 +94,8 @@ It guards the port registers only. The leaves are built and balanced as
 before, so the gated staging subtrees still come out up to 96 ps late
 after routing.
 
-We first tried to pick the ends on a global route run inside the stage, and
-dropped it. A route of the netlist before repair put r14's ends of chains
+Picking the ends on a global route run inside the stage was tried first,
+and dropped. A route of the netlist before repair put r14's ends of chains
 5 and 7 some 28 ps away from their figures on r14's final database, and a
 second route of the same tree moved single leaves by about 10 ps. Pin access and routing
 also cost about 11 minutes at 4 threads.
