@@ -28,6 +28,42 @@ if {[llength $unloaded] > 0} {
   error "finish: buffers without loads: $unloaded"
 }
 
+# Slew misses after the reroute
+# The post-route stage's reroute moves slews: in r17 one load pin,
+# _078732_/A, came out at 344 ps at SS on a 110 um net from a port register,
+# which was under the stage's 288 ps search limit before the reroute. The
+# wires stay as routed here, so a driver may only take a cell with the same
+# footprint and pins, which is the same cell in SLVT. A swap stays only if
+# it clears the net and leaves the worst setup and hold slack no lower than
+# before. The stage's extraction of these wires is read for this, and
+# timing runs with scan_en free, so that both modes' paths count.
+source flow/slew_repair.tcl
+read_spef $build/$::env(FINISH_FROM).spef
+set setup_before [sta::worst_slack -max]
+set hold_before [sta::worst_slack -min]
+set violators [find_violators $reports/finish_electrical_before.txt]
+set swapped 0
+dict for {name iterms} [violations_by_net $violators] {
+  set driver [driver_of [$block findNet $name]]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> stem]} continue
+  set faster ${stem}_ASAP7_75t_SL
+  if {[[ord::get_db] findMaster $faster] eq "NULL"} continue
+  replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$faster] 0]
+  if {[llength [net_violators $name $reports/finish_slew_net.txt]] > 0
+      || [sta::worst_slack -max] < $setup_before || [sta::worst_slack -min] < $hold_before} {
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$master] 0]
+    puts "finish: [$inst getName] in SLVT does not clear $name or costs slack, kept as $master"
+    continue
+  }
+  puts "finish: [$inst getName] $master to $faster"
+  incr swapped
+}
+set remaining [find_violators $reports/finish_electrical_after.txt]
+puts "finish: [llength $violators] slew or capacitance pins, $swapped drivers swapped to SLVT, [llength $remaining] pins left"
+
 # Fillers
 # Fillers carry only the rails, so they go in after routing. Decap is left
 # out, because decap placed after routing can break spacing to the wires.
