@@ -936,8 +936,11 @@ eco         edits.txt     Cones of changed and new registers
                           (``scripts/eco_cones.py``)
 eco         placed.odb    Edits on the frozen final database, dead gates
                           swept, new cells placed and repaired
-eco         final.odb     Changed nets routed, fillers back, with
-                          final.def and final.v
+eco         grt.odb       Whole block routed again on the ECO placement
+                          (``flow/eco_global.tcl``)
+eco         route.odb,    The frozen route, post-route and finishing
+            postroute.odb stages in the ECO's folder, with final.def and
+            final.odb     final.v
 eco-gds     final.gds     Streamed by the frozen layout's rule
 eco-kept    none          Frozen cells kept in place, macros unmoved
 eco-signoff none          ``signoff run signoff/qtx_eco.toml``
@@ -969,8 +972,7 @@ turn. New flops are plain DFFHQN flops outside the scan chains, clocked from
 the leaf net of a frozen register on the same clock source. A new cell
 starts at the mean place of its placed neighbours, and detailed placement
 then legalizes the new cells with every frozen cell locked. Fillers are
-taken out for this and go back under their own names wherever no new cell
-sits, and filler placement fills the rest. Repair runs on placement
+taken out for this, and finishing places them again. Repair runs on placement
 estimates. It may size a frozen cell on a new path, which then counts as
 changed. Buffer removal is off, because in a trial it removed port buffers.
 
@@ -986,41 +988,63 @@ reused), with setup after repair at +0.9 ps on placement estimates against
 kept, although its function changed, so the kept share overstates the
 cells whose logic is untouched. Repair leaves port nets alone, and a port
 cell that it resizes gets its frozen cell back, because a changed port net
-gets no global-route guides in the route step and stays unrouted.
+got no global-route guides in the incremental route that the stage used
+first, and stayed unrouted.
 
-Repair could not run inside the incremental global route, which stopped
-with GRT-0703 as soon as a frozen cell was resized. The route step
-therefore starts the incremental global route after placement and repair
-and makes each changed net again inside it, with its name, pins, type and
-rule, because the global router ignores a net made before it started. A
-port net cannot be connected to a new net (OpenROAD stops with ORD-2008),
-so a changed port net keeps its net and only has one pin taken off and put
-back.
+The stage first routed only the changed nets, incrementally, and three
+different attempts at that did not converge in detailed routing:
 
-On r14's ECO placement, with 12,654 nets to route, that global route was
-still in maze routing after an hour. It had two causes. The route stage's
-layer adjustments are kept in the database, so the tracks that the frozen
-wires leave free were derated a second time. And the incremental router
-takes its blockages from the wires as they stand when it starts, so the
-changed nets' old wires, destroyed after the start, still blocked their own
-reroute. The step now removes those wires first and clears the adjustments
-for its own global route, which then took 72 s with no overflow. Every
-scan-enable net is routed again with the changed nets, because each ECO
-detailed route so far stopped with DRT-1231 on the SE pin of a frozen scan
-flop whose scan-enable net had kept its wires.
+- Around the frozen wires. Repair could not run inside the incremental
+  global route, which stopped with GRT-0703 as soon as a frozen cell was
+  resized, so the step made each changed net again inside an incremental
+  global route started after placement and repair. On r14's ECO placement,
+  with 12,654 nets to route, that global route was still in maze routing
+  after an hour, because the route stage's layer adjustments, kept in the
+  database, derated the tracks that the frozen wires leave free a second
+  time, and because the changed nets' old wires, destroyed after the start,
+  still blocked their own reroute. With those wires removed first and the
+  adjustments cleared, it took 72 s with no overflow, but the detailed
+  route around the frozen wires started at 95,641 violations and still had
+  53,663 in its third pass, at 26 minutes a pass on four threads.
+- Whole block along those guides. With every other signal wire removed as
+  well, the detailed route of the whole block ended its first pass at
+  90,759 violations and had 85,080 in its second, when it was stopped. The
+  route stage's own first pass ends near 27,000.
+- Whole block along guides made without the old wires. With every signal
+  wire removed before the incremental global route, as the post-route stage
+  does, the router saw only the 13,068 changed nets as demand (5.0% of the
+  capacity) and routed them as if the block were empty. On r15's ECO
+  placement the detailed route ended its first pass at 87,555 violations
+  and had 83,251 at a fifth of its second, when it was stopped. In the
+  post-route stage the same method works because it changes a few thousand
+  short nets; here the changed nets are a tenth of the block.
 
-The detailed route is not solved. Around the frozen wires it started at
-95,641 violations and still had 53,663 in its third pass, at 26 minutes a
-pass on four threads. A trial that removed every other signal wire as well
-and routed the whole block along its guides, as post-route repair does,
-ended its first pass at 90,759 violations (post-route repair's own reroute
-ends its first pass near 27,700) and was stopped in its second at 85,080.
-Both start from the same guides for the changed nets, packed by a global
-route with no layer adjustment, which is the likely cause. When the
-detailed router stops with DRT-1231, the step names the nets in
-``reroute_nets.txt`` and stops, and make runs it again in a new session, up
-to four runs, because a restart in the same session began with the stopped
-attempt's violations.
+The stage therefore routes the whole block again: every signal wire goes,
+``flow/eco_global.tcl`` runs the route stage's global route with its layer
+adjustments on the ECO placement, and the frozen route, post-route and
+finishing stages then run on it in the ECO's folder with the frozen
+design's settings. Only wires change by this. The frozen cells that the
+ECO leaves alone keep their places, and post-route repair may size a
+frozen cell, as the place step's repair may. This is an ECO of placement
+and logic with a new route, not a metal-only one, and its timing comes
+from the same post-route repair as the frozen design's.
+
+This route is not solved either. On r15's ECO placement the whole-block
+global route did not converge: with the route stage's layer adjustments it
+still overflowed after 25 of its 50 rounds (stopped after 40 minutes), and
+a probe of two rounds left 4,833 overflowing edges, 2,505 of them in the
+20 um square at (120, 140) um and most of the rest in the squares around
+it. 1,231 new cells sit in that square, which holds 324 um2 of cells in
+400 um2. The new cones start at the mean place of their neighbours, and
+the neighbours of many of them are the same selector registers and context
+bank pins, so they meet there, while the 4,195 dead gates that they replace
+were spread over the selector (470 of them in the square at (100, 120) um).
+One site of padding on each side of every new cell cut the overflow only to
+4,323 and cost 11 ps of setup. Global placement of the new cells alone, with
+every frozen cell locked, spread them to a density of 0.6 (0.8 and 0.9
+gave the same), but setup repair then ended at -665 ps against -71 ps. The
+next attempt is to start each new cell at the place of a dead gate of its
+own cone, so that the new logic takes the room of the old.
 
 The stage was tried on the r08 final database with a trial patch that is
 not kept in the repository. It adds one register in C1 of the selector,

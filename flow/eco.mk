@@ -33,16 +33,20 @@ export ECO_THREADS ?= 8
 $(ECO)/placed.odb: $(BUILD)/final.odb $(ECO)/edits.txt flow/eco.tcl $(BACKEND)
 	ECO_STEP=place $(TIMED) $(BACKEND_OPENROAD) flow/eco.tcl > $(ECO)/place.log 2>&1 || (tail -20 $(ECO)/place.log; false)
 
-# A run stopped by DRT-1231 has named more nets to route, and the step runs
-# again in a new session with them, up to four runs in all.
-$(ECO)/final.odb: $(ECO)/placed.odb
-	rm -f $(ECO)/reroute_nets.txt
-	for run in 1 2 3 4; do \
-	  ECO_STEP=route $(TIMED) $(BACKEND_OPENROAD) flow/eco.tcl > $(ECO)/route.log 2>&1 && exit 0; \
-	  grep -q "^eco: restart after DRT-1231" $(ECO)/route.log || { tail -20 $(ECO)/route.log; exit 1; }; \
-	  mv $(ECO)/route.log $(ECO)/route_$$run.log; \
-	done; \
-	tail -20 $(ECO)/route_4.log; exit 1
+# The whole block is routed again on the ECO placement (flow/eco_global.tcl),
+# and the frozen route, post-route and finishing stages then run on it in
+# the ECO's folder, with the same settings as for the frozen design.
+$(ECO)/grt.odb: $(ECO)/placed.odb flow/eco_global.tcl $(BACKEND)
+	BUILD=$(ECO) $(TIMED) $(BACKEND_OPENROAD) flow/eco_global.tcl > $(ECO)/grt.log 2>&1 || (tail -20 $(ECO)/grt.log; false)
+
+$(ECO)/route.odb: $(ECO)/grt.odb flow/route.tcl $(BACKEND)
+	BUILD=$(ECO) ROUTE_STEP=detailed $(TIMED) $(BACKEND_OPENROAD) flow/route.tcl > $(ECO)/route.log 2>&1 || (tail -20 $(ECO)/route.log; false)
+
+$(ECO)/postroute.odb: $(ECO)/route.odb flow/postroute.tcl flow/slew_repair.tcl $(BACKEND)
+	BUILD=$(ECO) $(TIMED) $(BACKEND_OPENROAD) flow/postroute.tcl > $(ECO)/postroute.log 2>&1 || (tail -20 $(ECO)/postroute.log; false)
+
+$(ECO)/final.odb: $(ECO)/postroute.odb flow/finish.tcl $(BACKEND)
+	BUILD=$(ECO) FINISH_FROM=postroute $(TIMED) $(BACKEND_OPENROAD) flow/finish.tcl > $(ECO)/finish.log 2>&1 || (tail -20 $(ECO)/finish.log; false)
 
 $(ECO)/final.def $(ECO)/final.v: $(ECO)/final.odb
 

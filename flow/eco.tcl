@@ -1,7 +1,7 @@
 # Falun-QTX late change on the frozen final database
 # ECO_STEP=place applies the edits of scripts/eco_cones.py, places and
-# repairs them and writes eco/placed.odb; ECO_STEP=route routes the changed
-# nets, puts the fillers back and writes eco/final.odb.
+# repairs them and writes eco/placed.odb. flow/eco_global.tcl routes it, and
+# the frozen route, post-route and finishing stages take it from there.
 set ::clock_tree_built 1
 source flow/scenes.tcl
 set_thread_count $::env(ECO_THREADS)
@@ -26,15 +26,12 @@ if {$step eq "place"} {
   set block [ord::get_db_block]
   set db [ord::get_db]
 
-  # Frozen cells, nets and fillers as they stand
+  # Frozen cells and nets as they stand; fillers are left out, and
+  # finishing places them again.
   set cells_before [dict create]
-  set fillers_before {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] eq "CORE_SPACER"} {
-      lappend fillers_before [list [$inst getName] [$master getName] {*}[$inst getLocation] [$inst getOrient]]
-      continue
-    }
+    if {[$master getType] eq "CORE_SPACER"} continue
     dict set cells_before [$inst getName] [list [$inst getLocation] [$inst getOrient] [$master getName]]
   }
   set nets_before [dict create]
@@ -428,244 +425,7 @@ if {$step eq "place"} {
     puts $out [list $name {*}$place]
   }
   close $out
-  set out [open $eco/frozen_fillers.txt w]
-  foreach filler $fillers_before {
-    puts $out $filler
-  }
-  close $out
-
-} elseif {$step eq "route"} {
-  # Wires
-  # Repair inside an incremental global route stopped with GRT-0703 once it
-  # sized a frozen cell, and a net made before the router starts is unknown
-  # to it. So every changed net is made again inside the incremental route,
-  # under its own name, with its pins, type and rule. A port net is only
-  # taken off one pin and back on, because connecting a port to a new net
-  # stops OpenROAD (ORD-2008). The global router gives such a net no guides,
-  # which is why the place step keeps repair away from port nets.
-  load_stage eco/placed
-  flow_constraints
-  set block [ord::get_db_block]
-  set db [ord::get_db]
-
-  # The incremental global router takes its blockages from the wires as they
-  # stand when it starts, and a wire destroyed after that still counts as a
-  # blockage. The old wires of the nets to route therefore go first.
-  proc remove_wires {block names} {
-    foreach name $names {
-      set wire [[$block findNet $name] getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-  }
-
-  proc renew_net {block name} {
-    set old [$block findNet $name]
-    set iterms [$old getITerms]
-    if {[llength [$old getBTerms]] > 0} {
-      set iterm [lindex $iterms 0]
-      $iterm disconnect
-      $iterm connect $old
-      return
-    }
-    set type [$old getSigType]
-    set rule [$old getNonDefaultRule]
-    odb::dbNet_destroy $old
-    set net [odb::dbNet_create $block $name]
-    $net setSigType $type
-    if {$rule ne "NULL"} {
-      $net setNonDefaultRule $rule
-    }
-    foreach iterm $iterms {
-      $iterm connect $net
-    }
-  }
-
-  # A net of two pins or more without guides would only show up as unrouted
-  # after the whole detailed route, so the step stops here instead.
-  proc check_guides {block names} {
-    set missing {}
-    foreach name $names {
-      set net [$block findNet $name]
-      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
-        lappend missing $name
-      }
-    }
-    if {[llength $missing] > 0} {
-      error "eco: [llength $missing] nets to route have no global route guides: [lrange $missing 0 19]"
-    }
-  }
-
-  # Layer adjustments
-  # The route stage's adjustments (M2 50% down to M7 10%) are kept in the
-  # database, and the router applies them to the tracks that the frozen
-  # wires leave free, so those tracks are derated twice. On r14's ECO
-  # placement the incremental route then stayed in maze routing for over an
-  # hour. The wires are real blockages, so the adjustments are cleared for
-  # this step.
-  set_global_routing_layer_adjustment M2-M7 0
-
-  # Global route of the changed nets
-  # Unchanged nets that stopped an earlier run with DRT-1231 are listed in
-  # reroute_nets.txt and lose their wires here too. Overflow is allowed
-  # through to the detailed route, because the router would otherwise rip up
-  # the frozen wires in the overflowing cells and route their nets again.
-  set changed [split [string trim [read [open $eco/changed_nets.txt]]] "\n"]
-  set rerouted {}
-  if {[file exists $eco/reroute_nets.txt]} {
-    set rerouted [split [string trim [read [open $eco/reroute_nets.txt]]] "\n"]
-  }
-  set routed [concat $changed $rerouted]
-
-  # Scan-enable nets
-  # Every scan-enable net is routed again with the changed nets. In each
-  # ECO detailed route so far (r07, and twice on r14's placement) the router
-  # stopped with DRT-1231 on the SE pin of a frozen scan flop whose
-  # scan-enable net had kept its wires, and it reached that pin once the
-  # wires were gone.
-  set listed [dict create]
-  foreach name $routed {
-    dict set listed $name 1
-  }
-  set scan_enable 0
-  foreach inst [$block getInsts] {
-    set iterm [$inst findITerm SE]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-    set name [[$iterm getNet] getName]
-    if {[dict exists $listed $name]} continue
-    dict set listed $name 1
-    lappend routed $name
-    incr scan_enable
-  }
-
-  remove_wires $block $routed
-  set start [clock seconds]
-  global_route -start_incremental
-  foreach name $routed {
-    renew_net $block $name
-  }
-  puts "eco: [llength $routed] nets to route, $scan_enable more scan-enable nets and [llength $rerouted] named by DRT-1231"
-  global_route -end_incremental -allow_congestion -verbose -congestion_report_file $eco/reports/eco_congestion.rpt
-  puts "eco: global route took [expr {[clock seconds] - $start}] s"
-  check_guides $block $routed
-
-  # Detailed route
-  # On a routed block the router can stop with DRT-1231 (a pin without
-  # access point) on nets that were not changed. Their names are then added
-  # to reroute_nets.txt and the step stops, so that make runs it again in a
-  # new session. A restart of the detailed route in the same session on
-  # r14's ECO placement began with the 24,846 violations of the stopped
-  # attempt and had 49,659 at 20% of its first pass. The error carries only
-  # its code, so the pins come from the router's own lines.
-  set_thread_count $::env(ROUTE_THREADS)
-  set route_command [list detailed_route -output_drc $eco/reports/eco_drc.rpt -drc_report_iter_step 10 -verbose 1]
-  set start [clock seconds]
-  if {[catch {tee -variable route_output $route_command} message]} {
-    if {$message ne "DRT-1231"} {
-      error $message $::errorInfo
-    }
-    set stopped {}
-    foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_output] {
-      set slash [string last / $pin]
-      set owner [string range $pin 0 [expr {$slash - 1}]]
-      set term [string range $pin [expr {$slash + 1}] end]
-      if {$owner eq "PIN"} {
-        set object [$block findBTerm $term]
-      } else {
-        set inst [$block findInst $owner]
-        if {$inst eq "NULL"} {
-          set inst [$block findInst [string map {[ \\[ ] \\]} $owner]]
-        }
-        set object [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $term]}]
-      }
-      if {$object eq "NULL" || [$object getNet] eq "NULL"} {
-        error "eco: DRT-1231 names $pin, which is on no net"
-      }
-      set name [[$object getNet] getName]
-      if {$name in $routed} {
-        error "eco: DRT-1231 names $pin on net $name, whose wires were already destroyed"
-      }
-      if {$name ni $stopped} {
-        lappend stopped $name
-      }
-    }
-    if {[llength $stopped] == 0} {
-      error "eco: DRT-1231 without a pin in the router's lines"
-    }
-    set out [open $eco/reroute_nets.txt a]
-    puts $out [join $stopped "\n"]
-    close $out
-    puts "eco: restart after DRT-1231, [llength $stopped] unchanged nets added to reroute_nets.txt: [join $stopped { }]"
-    error "eco: detailed route stopped with DRT-1231"
-  }
-  puts "eco: detailed route took [expr {[clock seconds] - $start}] s"
-  set_thread_count $::env(ECO_THREADS)
-  check_antennas -report_file $eco/reports/eco_antennas.txt
-  if {![design_is_routed -verbose]} {
-    error "eco: the design has unrouted nets"
-  }
-
-  # Fillers
-  # Frozen fillers go back where no new cell sits, under their own names,
-  # and the placer fills what is left.
-  set cells_before [dict create]
-  foreach line [split [string trim [read [open $eco/frozen_cells.txt]]] "\n"] {
-    dict set cells_before [lindex $line 0] [lrange $line 1 end]
-  }
-  set rows [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells_before $name]
-        && [dict get $cells_before $name] eq [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} continue
-    set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
-  }
-  set restored 0
-  set fillers_before [split [string trim [read [open $eco/frozen_fillers.txt]]] "\n"]
-  foreach filler $fillers_before {
-    lassign $filler name master_name x y orient
-    set master [$db findMaster $master_name]
-    set right [expr {$x + [$master getWidth]}]
-    set free 1
-    if {[dict exists $rows $y]} {
-      foreach span [dict get $rows $y] {
-        if {[lindex $span 0] < $right && [lindex $span 1] > $x} {
-          set free 0
-          break
-        }
-      }
-    }
-    if {!$free} continue
-    set inst [odb::dbInst_create $block $master $name]
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    incr restored
-  }
-  puts "eco: [llength $fillers_before] frozen fillers, $restored restored"
-  set filler_masters {}
-  foreach vt {L R SL} {
-    lappend filler_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-  }
-  filler_placement -prefix ECO_FILLER_ $filler_masters
-  check_placement -verbose
-  global_connect
-
-  report_design_area
-  write_db $eco/final.odb
-  write_def $eco/final.def
-  write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $filler_masters] $eco/final.v
-
-  # Final timing with extracted parasitics
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $eco/final.spef
-  read_spef $eco/final.spef
-  report_scenes $eco/reports/eco_slack.txt
-  report_checks -path_delay max -scenes ss -group_path_count 10 > $eco/reports/eco_setup_paths.txt
-  report_checks -path_delay min -scenes ff -group_path_count 10 > $eco/reports/eco_hold_paths.txt
 
 } else {
-  error "eco: ECO_STEP must be place or route, not $step"
+  error "eco: ECO_STEP must be place, not $step"
 }
