@@ -15,8 +15,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
 # M8 and M9 take the widest straps the deck allows, with the 1.0 um that
 # wide shapes need between them and some room. M8 runs at 12.5 um because
-# the eight-row stacks below limit the supply to the SRAM pins. At 25 um our
-# own static analysis left 0.04% below the 3% limit there.
+# the eight-row stacks below limit the supply to the SRAM pins. At 25 um the
+# flow's own static analysis left 0.04% below the 3% limit there.
 # The offset keeps a VDD strap below the notch. At 5.0 um the last one
 # (120.78 to 122.78 um) crossed the notch's keep-out at 122.66 um and was
 # dropped east of the notch corner, so the rows under the notch got VDD only

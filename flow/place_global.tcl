@@ -16,7 +16,7 @@ global_placement -density 0.60 -pad_left 1 -pad_right 1 -max_phi_coef 0.95
 # Scan enable tree
 # Left to repair_design, the 16,700 SE and clock gate enable pins got a chain
 # of about 27 buffers in series, 1.9 ns too slow for the functional clock.
-# We build a placement-aware tree of our own instead: at most 32 loads to a
+# A placement-aware tree of the flow's own is built instead: at most 32 loads to a
 # leaf buffer, in a group at most 40 um wide (half perimeter), and 12 to each
 # buffer above it.
 source flow/fanout_tree.tcl

@@ -192,8 +192,8 @@ def decode_varint(data, position):
 def stream_frame_length(stream_id, offset, limit, room):
     """Payload bytes of a STREAM frame in room bytes, or 0 when header and one byte do not fit.
 
-    The length field takes two bytes only when the payload reaches 64, so we try the two-byte
-    field first and fall back to one byte, which keeps every varint in its shortest form.
+    The length field takes two bytes only when the payload reaches 64, so the two-byte
+    field is tried first, with one byte as the fallback, which keeps every varint in its shortest form.
     """
     available = room - 1 - varint_size(stream_id) - varint_size(offset)
     if available < 2 or limit < 1:

@@ -15,7 +15,7 @@ def main():
     if missing:
         sys.exit(f"cells_by_unit: no stat for {', '.join(missing)}")
 
-    # Hierarchical counts include macros, which we list apart
+    # Hierarchical counts include macros, which are listed apart
     print(f"{'unit':<12} {'cells':>8} {'area_um2':>10} {'macros':>7}")
     for unit in UNITS:
         body = modules[unit]
