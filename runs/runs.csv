@@ -14,3 +14,6 @@ r15,984481e,final layout (make signoff-frozen),107690,15218,,6.12,0,-3.8,0,0,who
 r15t,472b872,post-route and finishing on r15's route database (trial),,,,6.78,0,6.49,,0,sign-off slack passes and electrical is open (2 slew pins) on its final database: slew search at 288 ps and 15 ps more input hold; 2 slew pins at SS (414 and 358 ps) on nets the incremental global route detoured; 2985 hold buffers
 r16,495b915,clock tree stage (analysis),,,,-0.18,,2.69,,,chain 6 ends on leaf 55 under a clock net routed round staging bank 0 (+14 ps at CTS to +63 ps final); chain ends now skip flops below a clock net that crosses a macro; trial CTS gives -1.6 ps at CTS and +15.2 ps on r14's final database for the new ends
 r15t2,783e6ab,post-route and finishing on r15's route database (trial 2),,,,3.74,0,1.26,,0,sign-off slack and electrical pass every item on its final database (fail only on r15's pending rows): wires removed before the incremental global route; no slew pin at any corner; 2985 hold buffers
+r17,b4222c1,final layout (make signoff-frozen),109422,15346,,2.35,0,2.25,0,0,whole sign-off FAIL: electrical open on 1 slew pin (_078732_/A 0.344 ns at SS) and slack only on r15's stale pending hold rows; every timing item passes; own port_skew passes (43.0 ps at SS); 13284 hold buffers; 4 h 8 min and 20.6 GB
+r18,bde8bc3,finishing and sign-off on r17's post-route database,109422,15346,,2.35,0,2.25,0,0,SIGNOFF PASS for qtx (28 checks) with the pending list empty: finishing swapped the one slew driver to SLVT (same footprint); hold +2.25 ps at FF; IR 1.58/1.60%; power 109.8 mW; own checks pass
+r19,15e50f8,ECO placement and route trials on r15's final database,,,,-71.2,,10.0,4833,,placement-estimate setup after ECO repair; incremental routes of the changed nets do not converge (87555 violations after the first detailed pass); whole-block global route overflows (4833 edges after two rounds) where 1231 new cells meet in one 20 um square; padding 4323; global placement of new cells -664.6 ps
