@@ -13,14 +13,16 @@ where the loss-recovery block sits. It runs on one clock, ``clk``, at
 timed in two modes, ``func`` and ``shift`` (scan shift at 10 ns). The ports
 and their protocols are specified in the interface document.
 
-The drop figures and the open items come from the full run r15 (commit
-984481e) and its sign-off. The clock arrivals at the port registers come
-from the full run r11 (commit c511332). The pin order was taken from r11's
-final database, and ``make pin_order`` finds the same order in r14's and
-r15's. The hand-off views and the other figures come from the full run r08
-(commit 5145959), either from its sign-off or from ``make handoff`` run on
-a copy of its final database, and each says so. No layout is signed off,
-and the open items of r15 are listed at the end.
+The timing, drop and clock figures come from the sign-off of run r18
+(finishing of commit bde8bc3 on the post-route database of the full run
+r17, commit b4222c1), which ends in SIGNOFF PASS for ``qtx`` in ``func``
+and ``shift``. The pin order was taken from r11's final database, and
+``make pin_order`` finds the same order in r14's, r15's and r18's. The
+hand-off views and the model clock tree paths come from the full run r08
+(commit 5145959), from ``make handoff`` run on a copy of its final
+database, and each says so; views of r18's database were being written
+when this was last updated. The late change has no routed layout, and the
+open items are listed at the end.
 
 Hand-off views
 --------------
@@ -171,7 +173,7 @@ Every minimum delay is 0. In ``shift`` every port has 5,000 ps on both sides.
 A ready that runs back gets the same split as its data, since the
 requirements give budgets for the data alone.
 
-The block's registers see the clock edge on average 297.5 ps (FF) to 473.6 ps (SS)
+The block's registers see the clock edge on average 324.1 ps (FF) to 506.8 ps (SS)
 after the ``clk`` pin, so the chip must balance its own flops against that
 arrival and not against the pin. The timing models carry
 the tree as minimum and maximum clock tree paths at ``clk``.
@@ -182,14 +184,14 @@ Corner Mean         Worst port   Worst port register     Model clock
        arrival (ps) from the                             rise (ps)
                     mean (ps)
 ====== ============ ============ ======================= ===============
-SS     496.3        29.4         ``desc_ready_reg``      338.6 to 550.9
-TT     379.4        20.0         ``dma_addr_q[6]_reg``   259.7 to 443.9
-FF     314.1        17.0         ``dma_addr_q[6]_reg``   214.7 to 384.3
+SS     506.8        40.5         ``desc_ready_reg``      338.6 to 550.9
+TT     389.6        30.9         ``dma_addr_q[6]_reg``   259.7 to 443.9
+FF     324.1        26.9         ``dma_addr_q[6]_reg``   214.7 to 384.3
 ====== ============ ============ ======================= ===============
 
-The arrivals and distances come from the r11 sign-off (check ``clocks``, 924
+The arrivals and distances come from the r18 sign-off (check ``clocks``, 924
 port registers, limit 62.5 ps), and the clock tree paths from the models of
-``make handoff`` on the r08 database, which were not written again for r11.
+``make handoff`` on the r08 database, which were not written again since.
 
 Power
 -----
@@ -223,7 +225,7 @@ VSS    1.60% (11.2 mV)    3% (21.0 mV)    1.40% (9.8 mV)
 ====== ================== =============== ===========================
 
 Both drops are worst at the east die edge, at (486.6, 104.0) um for VDD
-and (486.6, 76.1) um for VSS (r14 and r15 sign-off, check ``ir``). Because the drops
+and (486.6, 76.1) um for VSS (r14, r15 and r18 sign-off, check ``ir``). Because the drops
 of the levels add, the package and the chip grid may take at most the share
 left in the table.
 
@@ -285,16 +287,16 @@ drop uses the specification's macro powers and not the views'.
 Open items
 ----------
 
-The r15 layout is not signed off. These misses matter to integration:
+The r18 layout of the frozen design signs off. For integration:
 
-- 5 pins are over the slew limit at SS (up to 0.331 ns against 0.32), none
-  of them a port.
-- Hold misses by 3.8 ps at FF from the input ``dma_data[201]``. The path
-  assumes the upstream register launches at the block's mean clock
-  arrival, as every port budget does, so a chip clock that reaches the DMA
-  interface 4 ps later than that would cover it.
+- The hold slack at FF is +2.25 ps, on an internal path from the DMA input
+  registers. Port budgets assume that the chip launches every input at the
+  block's mean clock arrival; a chip clock that reaches an upstream
+  register earlier than that takes from the inputs' hold margin; the
+  flow's repair asks for 15 ps more hold on each data input than that.
 - The late change has no routed layout yet, so its views cannot be
   written.
+- The hand-off views in this document's figures are of the r08 database.
 
-Setup passes at every corner in r15 (+6.12 ps at SS), and hold passes at
-SS and TT in both modes (+13.0 and +7.9 ps).
+Setup passes at every corner in r18 (+2.35 ps at SS), and hold at every
+corner in both modes (+19.3, +18.3 and +2.25 ps at SS, TT and FF).
