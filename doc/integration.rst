@@ -18,10 +18,10 @@ The timing, drop and clock figures come from the sign-off of run r18
 r17, commit b4222c1), which ends in SIGNOFF PASS for ``qtx`` in ``func``
 and ``shift``. The pin order was taken from r11's final database, and
 ``make pin_order`` finds the same order in r14's, r15's and r18's. The
-hand-off views and the model clock tree paths come from the full run r08
-(commit 5145959), from ``make handoff`` run on a copy of its final
-database, and each says so; views of r18's database were being written
-when this was last updated. The late change has no routed layout, and the
+model clock tree paths come from ``make handoff`` on r18's database. The
+other figures of the hand-off views come from the full run r08 (commit
+5145959), from ``make handoff`` run on a copy of its final database, and
+each says so. The late change has no routed layout, and the
 open items are listed at the end.
 
 Hand-off views
@@ -184,14 +184,14 @@ Corner Mean         Worst port   Worst port register     Model clock
        arrival (ps) from the                             rise (ps)
                     mean (ps)
 ====== ============ ============ ======================= ===============
-SS     506.8        40.5         ``desc_ready_reg``      338.6 to 550.9
-TT     389.6        30.9         ``dma_addr_q[6]_reg``   259.7 to 443.9
-FF     324.1        26.9         ``dma_addr_q[6]_reg``   214.7 to 384.3
+SS     506.8        40.5         ``desc_ready_reg``      289.3 to 597.3
+TT     389.6        30.9         ``dma_addr_q[6]_reg``   238.1 to 490.2
+FF     324.1        26.9         ``dma_addr_q[6]_reg``   209.0 to 428.1
 ====== ============ ============ ======================= ===============
 
 The arrivals and distances come from the r18 sign-off (check ``clocks``, 924
 port registers, limit 62.5 ps), and the clock tree paths from the models of
-``make handoff`` on the r08 database, which were not written again since.
+``make handoff`` on the r18 database, one corner a session.
 
 Power
 -----
@@ -296,7 +296,8 @@ The r18 layout of the frozen design signs off. For integration:
   flow's repair asks for 15 ps more hold on each data input than that.
 - The late change has no routed layout yet, so its views cannot be
   written.
-- The hand-off views in this document's figures are of the r08 database.
+- Figures of the hand-off views other than the clock tree paths are of
+  the r08 database.
 
 Setup passes at every corner in r18 (+2.35 ps at SS), and hold at every
 corner in both modes (+19.3, +18.3 and +2.25 ps at SS, TT and FF).
