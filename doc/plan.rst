@@ -885,7 +885,13 @@ signal wire before that route starts. The timer keeps the extracted
 parasitics without the wires, and the stage checks that its worst slack
 does not move. On r15's route database this left no slew pin at any
 corner on the stage's own extraction, against two before, with setup at
-+3.74 ps at SS and hold at +0.26 ps at FF. The worst setup path after the tree loses about
++3.74 ps at SS and hold at +0.26 ps at FF. In the full run r17 the
+reroute still took one load pin from under the 288 ps search limit to
+344 ps, on a 110 um net from a port register. Wires may not move in
+finishing, so finishing swaps the driver of such a miss to the same cell in
+SLVT, which has the same footprint and pins, and keeps the swap only if it
+clears the net and costs no setup or hold. In r18 that cleared the pin
+(0.308 ns at sign-off), and sign-off passed. The worst setup path after the tree loses about
 70 ps to skew and derate: in r11 the launch clock's late arrival at
 ``stage.return_low_upper_reg`` is 546 ps and the capture clock's early
 arrival at the beat register 478 ps, on a mean insertion of 496 ps at SS,
