@@ -1048,9 +1048,12 @@ were spread over the selector (470 of them in the square at (100, 120) um).
 One site of padding on each side of every new cell cut the overflow only to
 4,323 and cost 11 ps of setup. Global placement of the new cells alone, with
 every frozen cell locked, spread them to a density of 0.6 (0.8 and 0.9
-gave the same), but setup repair then ended at -665 ps against -71 ps. The
-next attempt is to start each new cell at the place of a dead gate of its
-own cone, so that the new logic takes the room of the old.
+gave the same), but setup repair then ended at -665 ps against -71 ps. Starting
+each new cell at the nearest free dead gate within 30 um left 3,299
+overflowing edges and setup at -167.5 ps. The crowding and the setup miss
+of the context write (-71.2 ps after repair, on the packet close adder
+behind the new outcome selection) are one problem, and the next attempt
+changes the patch to form the packet's byte sum a cycle earlier.
 
 The stage was tried on the r08 final database with a trial patch that is
 not kept in the repository. It adds one register in C1 of the selector,

@@ -81,10 +81,22 @@ so they meet in one place. The dead gates that they replace were spread
 over the selector: 470 of them in the square at (100, 120) um, 283 at
 (160, 120) um, 236 at (40, 200) um.
 
+Starting places at the dead gates
+---------------------------------
+A fourth placement trial started each new cell at the nearest dead gate
+within 30 um of its mean place that no other new cell had taken (2,293 of
+the 3,446 found one). The two-round probe then left 3,299 overflowing edges
+(793 in the square at (120, 140) um, which still held 927 new cells, and
+703 in the square at (100, 160) um), but setup after repair fell to
+-167.5 ps on placement estimates, with 358 failing endpoints, and 733
+frozen cells changed. It was not kept.
+
 Next
 ----
-Start each new cell at the place of a dead gate of its own cone, so that
-the new logic takes the room of the old, and judge it by the same two-round
-probe before any detailed route. The setup miss on the close adder needs a
-change in the patch (the sum of packet bytes and overhead can be formed a
-cycle earlier), which reopens the review of the selector change.
+No placement trial has brought the overflow near zero without a large
+setup loss, so the crowding and the setup miss are one problem: the new
+cones of the context write are many and their paths are long. The next
+attempt changes the patch so that the sum of packet bytes and overhead is
+formed a cycle earlier, which takes the new outcome selection off the
+close adder's path, and with it reopens the review of the selector change;
+then the placement is judged again by the two-round probe.

@@ -17,3 +17,4 @@ r15t2,783e6ab,post-route and finishing on r15's route database (trial 2),,,,3.74
 r17,b4222c1,final layout (make signoff-frozen),109422,15346,,2.35,0,2.25,0,0,whole sign-off FAIL: electrical open on 1 slew pin (_078732_/A 0.344 ns at SS) and slack only on r15's stale pending hold rows; every timing item passes; own port_skew passes (43.0 ps at SS); 13284 hold buffers; 4 h 8 min and 20.6 GB
 r18,bde8bc3,finishing and sign-off on r17's post-route database,109422,15346,,2.35,0,2.25,0,0,SIGNOFF PASS for qtx (28 checks) with the pending list empty: finishing swapped the one slew driver to SLVT (same footprint); hold +2.25 ps at FF; IR 1.58/1.60%; power 109.8 mW; own checks pass
 r19,15e50f8,ECO placement and route trials on r15's final database,,,,-71.2,,10.0,4833,,placement-estimate setup after ECO repair; incremental routes of the changed nets do not converge (87555 violations after the first detailed pass); whole-block global route overflows (4833 edges after two rounds) where 1231 new cells meet in one 20 um square; padding 4323; global placement of new cells -664.6 ps
+r19d,81ab005,ECO placement trial on r15's final database: new cells start at dead gates,,,,-167.5,,10.0,3299,,2293 new cells started at the nearest free dead gate within 30 um; overflow 3299 edges after two rounds (4833 before) but setup after repair -167.5 ps; not kept
