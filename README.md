@@ -115,7 +115,7 @@ The test command is `make ci`. It runs the reference model's tests, `signoff run
 | The SRAM models have typical timing views only | Paths through the macros are estimates at SS and FF |
 | The ECO's new flops are plain flops outside the scan chains | Scan does not reach the late change's registers |
 | The late change's IR and timing on a routed database are unknown | It has not been routed; on r15's final database its setup after repair on placement estimates is -71.2 ps, on the packet close adder into the context write, which needs a change in the patch |
-| The ECO starts each new cell at the mean place of its neighbours | Many new cones share neighbours, and on r15's final database 1,231 new cells met in one 20 um square (81% of it covered), where the whole-block global route overflows (run record r19) |
+| The ECO starts each new cell at the mean place of its neighbours | Many new cones share neighbours, and on r15's final database 1,231 new cells met in one 20 um square (81% of it covered), where the whole-block global route overflows (run record r19); starting them at dead gates cut the overflow from 4,833 to 3,299 edges but took setup from -71.2 to -167.5 ps |
 | Post-route repair removes every wire before its incremental global route, so that route sees no other net as demand | Changed nets get short guides and the detailed route resolves the crowding; in r17 it ended with 0 violations, but one load pin went from under 288 ps to 344 ps |
 | Finishing clears a slew miss that the reroute leaves only by the driver's SLVT cell, since wires may not move there | A miss that the SLVT cell does not clear stays a miss for sign-off to report; in r18 the one pin came to 0.308 ns |
 | The ECO reuses dead frozen gates of the same cell for new logic | Sign-off's count of kept cells counts a reused gate as kept although its function changed (3,211 on r14) |
