@@ -942,8 +942,10 @@ eco         edits.txt     Cones of changed and new registers
                           (``scripts/eco_cones.py``)
 eco         placed.odb    Edits on the frozen final database, dead gates
                           swept, new cells placed and repaired
-eco         grt.odb       Whole block routed again on the ECO placement
+eco         unrouted.odb  The ECO placement without its wires
                           (``flow/eco_global.tcl``)
+eco         grt.odb       Whole block routed again by the frozen global
+                          route stage, with its repair
 eco         route.odb,    The frozen route, post-route and finishing
             postroute.odb stages in the ECO's folder, with final.def and
             final.odb     final.v
@@ -971,6 +973,24 @@ of the ECO's final netlist against the patched synthesis is the proof. An
 output port, a clock pin or a clock gate whose cone changes, and a new cell
 that is not a plain flop, stop the script, since the stage cannot rewire
 those.
+
+A changed point does not always need its cone. The script follows the
+point back through the buffers that the frozen flow added, in the frozen
+final netlist, to the gate that drives it. If that gate drives nothing but
+points that change alike (often the same write data bit of the four macros
+of a bank), its value matches the frozen synthesis, and new nets on its
+inputs can make the patched value, the gate stays and only those inputs are
+rewired. The script first tries one input: for each, the patterns on which
+the gate follows that input fix what the new net must carry, the others
+must already give the patched value, and of the nets in the point's patched
+cone that fit, the one that needs the fewest copied gates is taken. Failing
+that, if the patched netlist drives the point with a gate of the same
+function, each input whose value differs takes that gate's input net. The
+frozen gate then keeps its place, its output wires and the buffers behind
+it, and only the cones behind the new input nets are copied. On r18's
+final database this served 1,886 of the 2,564 changed points with 2,136
+rewired inputs on 1,172 frozen gates; the copied gates fell from 6,631 to
+4,649 and the dead gates from 4,213 to 1,449 (run record r21).
 
 ``flow/eco.tcl`` applies the edits to the frozen final database. A gate
 whose output loses its last load is removed, and so are its drivers in
@@ -1025,17 +1045,20 @@ different attempts at that did not converge in detailed routing:
   post-route stage the same method works because it changes a few thousand
   short nets; here the changed nets are a tenth of the block.
 
-The stage therefore routes the whole block again: every signal wire goes,
-``flow/eco_global.tcl`` runs the route stage's global route with its layer
-adjustments on the ECO placement, and the frozen route, post-route and
-finishing stages then run on it in the ECO's folder with the frozen
-design's settings. Only wires change by this. The frozen cells that the
+The stage therefore routes the whole block again: ``flow/eco_global.tcl``
+removes every signal wire from the ECO placement, and the frozen global
+route stage (``flow/route.tcl`` with ``ROUTE_FROM=unrouted``), with its
+layer adjustments and its repair on global-route parasitics, and the frozen
+detailed route, post-route and finishing stages then run on it in the
+ECO's folder with the frozen design's settings. A global route without that
+repair left setup at -482.8 ps, hold at -103.9 ps and slew at 829 ps at SS
+on r18's ECO placement (run record r21). Only wires change by this. The frozen cells that the
 ECO leaves alone keep their places, and post-route repair may size a
 frozen cell, as the place step's repair may. This is an ECO of placement
 and logic with a new route, not a metal-only one, and its timing comes
 from the same post-route repair as the frozen design's.
 
-This route is not solved either. On r15's ECO placement the whole-block
+On r15's ECO placement, before the gate-input rewiring, the whole-block
 global route did not converge: with the route stage's layer adjustments it
 still overflowed after 25 of its 50 rounds (stopped after 40 minutes), and
 a probe of two rounds left 4,833 overflowing edges, 2,505 of them in the
@@ -1052,8 +1075,17 @@ gave the same), but setup repair then ended at -665 ps against -71 ps. Starting
 each new cell at the nearest free dead gate within 30 um left 3,299
 overflowing edges and setup at -167.5 ps. The crowding and the setup miss
 of the context write (-71.2 ps after repair, on the packet close adder
-behind the new outcome selection) are one problem, and the next attempt
-changes the patch to form the packet's byte sum a cycle earlier.
+behind the new outcome selection) were one problem. Rewiring frozen gate
+inputs instead of copying whole cones (above) solved both on r18's
+database: the two-round probe fell from 4,874 to 1,097 overflowing edges,
+the full global route converged with none in 15 extra rounds, and setup
+after the place step's repair rose from -78.4 to -24.3 ps. Spreading the
+new cells to 0.60 density in 10 um squares did not lower the probe's
+overflow (1,133 edges) and cost 29 ps, and letting copied gates take over
+frozen output nets with their buffer trees cost 26 ps; neither is kept
+(run record r21). The patch change that would form the packet's byte sum a
+cycle earlier is not made; the ECO's post-route timing decides whether it
+is needed.
 
 The stage was tried on the r08 final database with a trial patch that is
 not kept in the repository. It adds one register in C1 of the selector,

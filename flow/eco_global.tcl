@@ -1,19 +1,21 @@
-# Falun-QTX late change: global route of the ECO placement
+# Falun-QTX late change: the ECO placement without wires
 # Run with BUILD set to the ECO's folder. Reads placed.odb from the ECO's
-# place step and writes grt.odb, which the frozen route, post-route and
-# finishing stages then take in the same folder.
+# place step and writes unrouted.odb, which the frozen global route stage
+# (flow/route.tcl, ROUTE_STEP=global, ROUTE_FROM=unrouted) then takes, with
+# its layer adjustments and its repair on global-route parasitics, followed
+# by the frozen detailed route, post-route and finishing stages in the same
+# folder.
 #
-# Every signal wire goes, and the whole block is routed again by the same
-# global route as the frozen route stage. Three incremental routes of the
-# changed nets did not converge in detailed routing (the plan's ECO section
-# has their figures): around the frozen wires, and along incremental guides
-# that saw the frozen wires as blockages or saw no other net at all. Only
-# the wires change; every frozen cell that the ECO left alone keeps its
-# place, and sign-off's frozen check and eco-kept count them.
+# Every signal wire goes, and the whole block is routed again. Three
+# incremental routes of the changed nets did not converge in detailed
+# routing (the plan's ECO section has their figures): around the frozen
+# wires, and along incremental guides that saw the frozen wires as
+# blockages or saw no other net at all. Only the wires change here; every
+# frozen cell that the ECO left alone keeps its place, and sign-off's frozen
+# check and eco-kept count them.
 set ::clock_tree_built 1
 source flow/scenes.tcl
 load_stage placed
-flow_constraints
 set block [ord::get_db_block]
 
 set removed 0
@@ -26,18 +28,4 @@ foreach net [$block getNets] {
   }
 }
 puts "eco_global: wires of $removed nets removed"
-
-# The route stage's layer capacity, for the reasons given there
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.3
-set_global_routing_layer_adjustment M4-M5 0.15
-set_global_routing_layer_adjustment M6-M7 0.1
-
-# Any overflow stops the step here, before detailed routing is tried.
-pin_access
-global_route -congestion_iterations 50 -congestion_report_file $reports/grt_congestion.rpt -verbose
-
-estimate_parasitics -global_routing
-report_scenes $reports/grt_slack.txt grt
-report_design_area
-write_db $build/grt.odb
+write_db $build/unrouted.odb

@@ -1,10 +1,16 @@
 # Falun-QTX routing: ROUTE_STEP=global writes grt.odb, ROUTE_STEP=detailed writes route.odb
+# The global step reads cts.odb, or the stage that ROUTE_FROM names (the
+# ECO's unrouted placement).
 set ::clock_tree_built 1
 source flow/scenes.tcl
 set step $::env(ROUTE_STEP)
 
 if {$step eq "global"} {
-  load_stage cts
+  if {[info exists ::env(ROUTE_FROM)]} {
+    load_stage $::env(ROUTE_FROM)
+  } else {
+    load_stage cts
+  }
   flow_constraints
   set block [ord::get_db_block]
 

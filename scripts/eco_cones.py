@@ -254,6 +254,63 @@ class Design:
         return self.supports[target]
 
 
+class Layout:
+    """Drivers and loads of the frozen final netlist, to follow nets through
+    the buffers that the frozen flow added."""
+
+    def __init__(self, netlist, library):
+        self.netlist = netlist
+        self.library = library
+        self.driver = {}
+        self.loads = defaultdict(list)
+        self.pin_net = {}
+        for name, (master, pins) in netlist.cells.items():
+            cell = library.get(master)
+            if cell is None:
+                continue
+            for pin, nets in pins.items():
+                for bit, net in pin_bits(pin, nets):
+                    self.pin_net[(name, bit)] = net
+                    if pin in cell["outputs"]:
+                        self.driver[net] = (name, bit)
+                    else:
+                        self.loads[net].append((name, bit))
+
+    def is_buffer(self, name):
+        cell = self.library.get(self.netlist.cells[name][0])
+        return (cell is not None and not cell["sequential"] and len(cell["inputs"]) == 1
+                and list(cell["outputs"].values()) == [cell["inputs"][0]])
+
+    def source(self, net):
+        """The gate or register output that drives a net through buffers."""
+        seen = 0
+        while net in self.driver:
+            name, pin = self.driver[net]
+            if not self.is_buffer(name) or seen > 64:
+                return (name, pin), net
+            net = self.netlist.cells[name][1][self.library[self.netlist.cells[name][0]]["inputs"][0]][0]
+            seen += 1
+        return None, net
+
+    def terminals(self, net):
+        """Loads of a net past any buffers; an output port counts as one."""
+        out = []
+        stack = [net]
+        outputs = set(self.netlist.outputs)
+        while stack:
+            current = stack.pop()
+            if current in outputs:
+                out.append(("port", current))
+            for name, pin in self.loads.get(current, []):
+                if self.is_buffer(name):
+                    master = self.netlist.cells[name][0]
+                    output = next(iter(self.library[master]["outputs"]))
+                    stack.append(self.netlist.cells[name][1][output][0])
+                else:
+                    out.append((name, pin))
+        return out
+
+
 def register_net(name):
     return "eco_net_" + re.sub(r"[\[\]]", "_", name)
 
@@ -359,6 +416,34 @@ def main():
         name, pin = frozen.driver[net]
         return reference("pin", name, pin)
 
+    def frozen_match(net):
+        """A frozen net of the layout with the same structure or value."""
+        patched.evaluate(net)
+        if patched.netlist.cells[patched.driver[net][0]][0].startswith("TIE"):
+            return None, None
+        match = by_shape.get(patched.shapes[net])
+        if match is not None:
+            return "structure", match
+        if rich(patched.values[net]):
+            for candidate in by_value.get(patched.values[net], []):
+                if frozen.support(candidate) == patched.support(net):
+                    return "value", candidate
+        return None, None
+
+    def copy_cost(target, limit):
+        """Cells that provide() would copy for a net, counted up to a limit."""
+        seen = set()
+        stack = [target]
+        while stack and len(seen) <= limit:
+            net = stack.pop()
+            if net in seen or net in copied or net in patched.leaf_of or net not in patched.driver:
+                continue
+            if frozen_match(net)[1] is not None:
+                continue
+            seen.add(net)
+            stack.extend(source for _, source in patched.inputs_of(net))
+        return len(seen)
+
     def provide(target):
         """Edits that give the patched net `target` in the database; returns its edit name."""
         stack = [target]
@@ -378,22 +463,10 @@ def main():
                     copied[net] = register_net(name) if name in new_leaves else reference("pin", name, pin)
                 stack.pop()
                 continue
-            patched.evaluate(net)
             master = patched.netlist.cells[patched.driver[net][0]][0]
-            tie = master.startswith("TIE")
-            match = None if tie else by_shape.get(patched.shapes[net])
+            how, match = frozen_match(net)
             if match is not None:
-                stats["taken by structure"] += 1
-                copied[net] = frozen_net(match)
-                stack.pop()
-                continue
-            if not tie and rich(patched.values[net]):
-                for candidate in by_value.get(patched.values[net], []):
-                    if frozen.support(candidate) == patched.support(net):
-                        match = candidate
-                        break
-            if match is not None:
-                stats["taken by value"] += 1
+                stats["taken by " + how] += 1
                 copied[net] = frozen_net(match)
                 stack.pop()
                 continue
@@ -439,13 +512,121 @@ def main():
         edits.append("conn %s CLK %s" % (name, reference("pin", source, "CLK")))
         stats["registers added"] += 1
 
+    # One input of the frozen gate in front of a changed compare point
+    # If the layout's gate that drives a changed point (through buffers only)
+    # drives nothing else, and giving one of its inputs a patched net makes
+    # the point's patched value, only that input is rewired. The gate keeps
+    # its place and the other wires, and no cone is copied above the net.
+    layout = Layout(Netlist(args.layout), library)
+    mask = (1 << WIDTH) - 1
+    synth_output = {where: net for net, where in frozen.driver.items()}
+
+    def layout_value(net):
+        source, root = layout.source(net)
+        if source is None:
+            return frozen.evaluate(root) if root in frozen.leaf_of else None
+        synth_net = synth_output.get(source)
+        return None if synth_net is None else frozen.evaluate(synth_net)
+
+    def cone_nets(net, limit=400):
+        found = []
+        seen = {net}
+        queue = [net]
+        while queue and len(found) < limit:
+            current = queue.pop(0)
+            found.append(current)
+            if current in patched.driver and current not in patched.leaf_of:
+                for _, source in patched.inputs_of(current):
+                    if source not in seen and source not in ("1'b0", "1'b1"):
+                        seen.add(source)
+                        queue.append(source)
+        return found[1:] + found[:1]
+
+    def input_rewire(name, pin, net):
+        point_net = layout.pin_net.get((name, pin))
+        if point_net is None:
+            return None
+        source, _ = layout.source(point_net)
+        if source is None:
+            return None
+        gate, gate_pin = source
+        cell = library[layout.netlist.cells[gate][0]]
+        if cell["sequential"] or gate in rewired_gates:
+            return None
+        # The gate may feed several points, such as the same write data bit
+        # of the four macros of a bank, if each of them changes alike.
+        target = patched.evaluate(net)
+        points = layout.terminals(layout.pin_net[(gate, gate_pin)])
+        for point in points:
+            if point not in changed_nets or patched.evaluate(changed_nets[point]) != target:
+                return None
+        inputs = [(p, layout.pin_net[(gate, p)]) for p in cell["inputs"] if (gate, p) in layout.pin_net]
+        values = [layout_value(n) for _, n in inputs]
+        if None in values or len(inputs) != len(cell["inputs"]):
+            return None
+        function = compile_function(cell["outputs"][gate_pin], [p for p, _ in inputs])
+        if function(mask, 0, *values) & mask != frozen.evaluate(frozen_sinks[(name, pin)]):
+            return None
+        candidates = cone_nets(net)
+        best = None
+        for index, (input_pin, _) in enumerate(inputs):
+            high = function(mask, 0, *(values[:index] + [mask] + values[index + 1:])) & mask
+            low = function(mask, 0, *(values[:index] + [0] + values[index + 1:])) & mask
+            sensitive = high ^ low
+            if (low ^ target) & ~sensitive & mask or bin(sensitive).count("1") < 32:
+                continue
+            need = ~(high ^ target) & sensitive & mask
+            if need == 0 or need == sensitive:
+                continue
+            for candidate in candidates:
+                if patched.evaluate(candidate) & sensitive == need:
+                    cost = copy_cost(candidate, best[0] - 1 if best else 1000)
+                    if best is None or cost < best[0]:
+                        best = (cost, gate, input_pin, candidate, points)
+        if best is not None:
+            return gate, [(best[2], best[3])], points
+        # Otherwise, if the patched point is driven by a gate of the same
+        # function, each input of the frozen gate whose value differs takes
+        # the patched gate's input net.
+        if net not in patched.driver or net in patched.leaf_of:
+            return None
+        twin, twin_pin = patched.driver[net]
+        twin_master, twin_pins = patched.netlist.cells[twin]
+        twin_cell = library[twin_master]
+        if (twin_cell["inputs"] != cell["inputs"] or twin_pin != gate_pin
+                or twin_cell["outputs"].get(twin_pin) != cell["outputs"][gate_pin]):
+            return None
+        rewires = []
+        for (input_pin, _), value in zip(inputs, values):
+            source = twin_pins[input_pin][0]
+            if patched.evaluate(source) != value:
+                rewires.append((input_pin, source))
+        return (gate, rewires, points) if rewires else None
+
+    changed_nets = {(name, pin): net for name, pin, net, _ in changed if name not in new_leaves}
+    rewired_gates = set()
+    served = set()
     for name, pin, net, reason in changed:
-        driver = provide(net)
         if name in new_leaves:
-            edits.append("conn %s %s %s" % (name, pin, driver))
-        else:
-            edits.append("rewire %s %s %s" % (name, pin, driver))
-            stats["compare points rewired"] += 1
+            edits.append("conn %s %s %s" % (name, pin, provide(net)))
+            continue
+        if (name, pin) in served:
+            continue
+        found = input_rewire(name, pin, net)
+        if found is not None:
+            gate, rewires, points = found
+            for input_pin, source in rewires:
+                edits.append("rewire %s %s %s" % (gate, input_pin, provide(source)))
+            rewired_gates.add(gate)
+            served.update(points)
+            stats["gates with inputs rewired"] += 1
+            stats["gate inputs rewired"] += len(rewires)
+            stats["points served by rewired gate inputs"] += len(points)
+            continue
+        driver = provide(net)
+        edits.append("rewire %s %s %s" % (name, pin, driver))
+        stats["compare points rewired"] += 1
+
 
     with open(args.out, "w") as out:
         out.write("# ECO edits written by scripts/eco_cones.py from %s and %s\n" % (args.frozen, args.patched))
@@ -456,7 +637,7 @@ def main():
         print("eco_cones: changed %s/%s (%s)" % (name, pin, reason))
     for name in gone_leaves:
         print("eco_cones: frozen register %s has no patched counterpart and stays" % name)
-    for key in ("registers added", "compare points rewired", "cells copied", "taken by structure", "taken by value"):
+    for key in ("registers added", "gates with inputs rewired", "gate inputs rewired", "points served by rewired gate inputs", "compare points rewired", "cells copied", "taken by structure", "taken by value"):
         print("eco_cones: %s %d" % (key, stats[key]))
     print("eco_cones: %d frozen nets referenced" % len(references))
 

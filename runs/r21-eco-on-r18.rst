@@ -1,0 +1,88 @@
+r21: the late change on r18's signed-off database
+=================================================
+The late change was placed on the final database of r18 (r17's stages to
+post-route with r18's finishing, the signed-off frozen layout), and four
+placements were judged by the two-round global-route probe of run record
+r19. One of them was routed through every ECO stage. The runs used the
+patches in ``eco/`` of commit 57d483e, r18's final database, synthesis
+netlist and final netlist linked into folders of their own, and 3 or 4
+threads a stage beside the full run r20; a release run uses 8 (10 for
+detailed routing), so its figures will differ in detail.
+
+Placements
+----------
+``make build/qtx/eco/placed.odb`` with the frozen inputs held old. Setup is
+the place step's own figure after its repair, at SS on placement
+estimates. The probe removes every signal wire and runs two rounds of the
+route stage's global route with congestion allowed; r17's route stage
+ended at 1,447,199 um with no overflow.
+
+==================================== ========== ========== ========== ==========
+Figure                               A: as r19  B: gate    C: B, and  D: B, and
+                                                inputs     outputs    spread
+                                                rewired    taken over
+==================================== ========== ========== ========== ==========
+Changed points served by a frozen    0          1,886      1,886      1,886
+gate that stays
+Changed points served by a frozen    0          0          265        0
+gate's net taken over
+Compare points rewired               2,564      678        413        678
+Cells copied by scripts/eco_cones.py 6,631      4,649      4,649      4,649
+New cells placed                     3,441      2,728      2,731      2,728
+Dead gates reused                    3,216      1,947      1,944      1,947
+Dead gates removed                   4,213      1,449      1,202      1,449
+Cells added by repair                1,967      886        670        887
+Frozen cells changed by repair       562        445        530        424
+Setup after repair (ps)              -78.4      -24.3      -50.8      -53.6
+Failing endpoints after repair       157        26         47         44
+Probe: overflowing edges             4,874      1,097      1,180      1,133
+Probe: wire length (um)              1,566,069  1,525,209  not read   not read
+Place step time (4 or 3 threads)     610 s      453 s      513 s      not read
+==================================== ========== ========== ========== ==========
+
+- A is the stage as committed at 57d483e. On r18's database it gives the
+  figures r19 gave on r15's: the worst path after repair ends at
+  ``select.context_bank[1]`` write data bit 71.
+- B keeps the frozen gate in front of a changed point and rewires its
+  inputs where that gate, followed through its buffers, drives only points
+  that change alike (the plan's ECO section gives the rule). Most of the
+  context, stream and retransmission write data bits are of that kind: the
+  four macros of a bank share one driver, which now stays with its buffer
+  tree. The worst path after repair (-20.8 ps on the probe's own timing
+  report) runs from ``select.c3_outcome[1]_reg`` through a copied OR chain
+  to ``select.context_bank[1]`` write data bit 133, where the copied top gate
+  drives the four macros through five new buffers.
+- C also lets a copied gate take over the frozen gate's output net, with
+  its buffers, where the inputs could not be rewired. 130 nets were taken
+  over. Setup after repair fell to -50.8 ps: the kept trees carry the
+  frozen hold buffers and slow fan-out buffers (``_124587_`` to
+  ``_124592_``, each driving 10 loads) into the new logic. Not kept.
+- D moves each new cell of B whose 10 um square is above 0.60 of its row
+  area (the frozen global placement's density) to the nearest square with
+  room within 40 um, worst slack first; 1,327 of 2,728 cells moved. The
+  square at (120, 140) um fell from 375 to 188 overflowing edges, but its
+  neighbours took the rest, and setup lost 29 ps. Not kept.
+
+B's hot square is the same as r19's: 1,042 new cells, 312 um2 of cells in
+400 um2, 375 of the 1,097 edges. Its cells are the new allowance adders and
+registers and the copied cones of the context hold and command registers.
+Overflow is mostly on M6 (686 edges) and M4 (237).
+
+Global route of B
+-----------------
+With the ECO's global route of 57d483e (every wire removed, the route
+stage's layer adjustments, 50 rounds, no repair), B's placement routed with
+no overflow after 15 extra rounds: 1,623,109 um, 12.3% more than r17's
+route stage, in 9 min of global route and 14 min 46 s for the step. On
+global-route parasitics without repair, setup read -482.8 ps, hold
+-103.9 ps and the worst slew 829 ps at SS. The frozen global route stage
+repairs on its own parasitics after the route, and the ECO's step did not,
+so the ECO now runs the frozen stage itself (``flow/route.tcl`` with
+``ROUTE_FROM=unrouted``) on its placement without wires.
+
+The frozen global route stage on B: no overflow (the same route); before
+repair setup -216.7 ps with 691 failing endpoints; ``repair_design`` found
+411 slew and 6 capacitance violations and added 801 buffers on 387 nets;
+setup repair ended at +0.055 ps with 124 buffers added and 385 cells
+resized; hold repair started from 363 failing endpoints (worst -75.3 ps, on
+scan input ``select.context_hold[233]_reg/SI``).
