@@ -135,15 +135,13 @@ reset-x-bad:
 	! scripts/reset_x.sh build/reset_x/bad build/reset_x/rtl
 
 # Whole sign-off from a clean build: the frozen design, every stage to GDS
-# and every signoff check in both modes, then the late change as an ECO on
+# and every signoff check in both modes, and the late change as an ECO on
 # its final database, each recorded in runs/signoff.csv and followed by the
-# project's own checks. A failing check does not stop the others, only the
-# target's status.
+# project's own checks. The ECO's stages start as soon as the frozen final
+# database exists, beside the frozen sign-off, which takes an hour. A
+# failing check does not stop the others, only the target's status.
 signoff:
-	status=0; \
-	$(MAKE) signoff-frozen || status=1; \
-	$(MAKE) signoff-eco || status=1; \
-	exit $$status
+	$(MAKE) -j 2 -k signoff-frozen signoff-eco
 
 signoff-frozen: gds bumps
 	cmp $(BUILD)/bumps.toml signoff/qtx.bumps.toml
