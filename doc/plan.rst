@@ -995,7 +995,12 @@ rewired inputs on 1,172 frozen gates; the copied gates fell from 6,631 to
 ``flow/eco.tcl`` applies the edits to the frozen final database. A gate
 whose output loses its last load is removed, and so are its drivers in
 turn. New flops are plain DFFHQN flops outside the scan chains, clocked from
-the leaf net of a frozen register on the same clock source. A new cell
+the leaf net of a frozen register on the same clock source. Once the new
+cells are legal, each new flop moves to the leaf net of the nearest frozen
+register below the same clock gate or port: the register that the script
+picks from the netlist can sit far from where the flop lands, and one trial
+flop on r18's database had 110 ps of clock wire and a clock slew of 333 ps
+at SS (run record r21). A new cell
 starts at the mean place of its placed neighbours, and detailed placement
 then legalizes the new cells with every frozen cell locked. Fillers are
 taken out for this, and finishing places them again. Repair runs on placement

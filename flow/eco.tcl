@@ -338,6 +338,75 @@ if {$step eq "place"} {
   detailed_placement
   unlock $locked
 
+  # Clock leaves of new flops
+  # scripts/eco_cones.py gives a new flop the clock net of a frozen register
+  # under the same clock gate, which may end far from where the flop is
+  # placed: a trial flop sat 110 ps of wire from its leaf buffer, with a
+  # clock slew of 333 ps at SS. Each new flop now takes the leaf net of the
+  # nearest frozen register below the same clock gate or port.
+  proc clock_root {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} {
+        return "net:[$net getName]"
+      }
+      if {![string match BUF* [[$driver getMaster] getName]]} {
+        return "cell:[$driver getName]"
+      }
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} {
+          set net [$iterm getNet]
+        }
+      }
+    }
+    error "eco: no clock root behind [$net getName]"
+  }
+  set new_names [dict create]
+  foreach inst $new_cells {
+    dict set new_names [$inst getName] 1
+  }
+  set roots [dict create]
+  set leaves [dict create]
+  foreach inst [$block getInsts] {
+    if {[dict exists $new_names [$inst getName]] || ![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} continue
+    if {![dict exists $roots [$net getName]]} {
+      dict set roots [$net getName] [clock_root $net]
+    }
+    lassign [$inst getLocation] x y
+    dict lappend leaves [dict get $roots [$net getName]] [list $net $x $y]
+  }
+  set reconnected 0
+  foreach inst $new_cells {
+    if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
+    set iterm [$inst findITerm CLK]
+    set root [clock_root [$iterm getNet]]
+    lassign [$inst getLocation] x y
+    set best ""
+    foreach leaf [dict get $leaves $root] {
+      lassign $leaf net leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best ne [$iterm getNet]} {
+      dict set touched [[$iterm getNet] getName] 1
+      $iterm disconnect
+      $iterm connect $best
+      dict set touched [$best getName] 1
+      incr reconnected
+    }
+  }
+  puts "eco: $reconnected new flops moved to the clock leaf of their nearest register"
+
   # Repair
   # The frozen layout met its own repair, so on placement estimates only the
   # new paths fail. Repair may still size a frozen cell on such a path, and
