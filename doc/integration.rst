@@ -16,7 +16,9 @@ and their protocols are specified in the interface document.
 The timing, drop and clock figures come from the sign-off of run r18
 (finishing of commit bde8bc3 on the post-route database of the full run
 r17, commit b4222c1), which ends in SIGNOFF PASS for ``qtx`` in ``func``
-and ``shift``. The pin order was taken from r11's final database, and
+and ``shift``. The full run r20 (one ``make signoff-frozen`` from a clean
+export of commit 57d483e) rebuilt the same final netlist and DEF byte for
+byte and signed them off again with the same figures. The pin order was taken from r11's final database, and
 ``make pin_order`` finds the same order in r14's, r15's and r18's. The
 model clock tree paths come from ``make handoff`` on r18's database. The
 other figures of the hand-off views come from the full run r08 (commit
@@ -294,8 +296,8 @@ The r18 layout of the frozen design signs off. For integration:
   block's mean clock arrival; a chip clock that reaches an upstream
   register earlier than that takes from the inputs' hold margin; the
   flow's repair asks for 15 ps more hold on each data input than that.
-- The late change has no routed layout yet, so its views cannot be
-  written.
+- The late change has no signed-off layout yet, so its views are not
+  given here; its routing trials are in run record r21.
 - Figures of the hand-off views other than the clock tree paths are of
   the r08 database.
 

@@ -86,3 +86,27 @@ repair setup -216.7 ps with 691 failing endpoints; ``repair_design`` found
 setup repair ended at +0.055 ps with 124 buffers added and 385 cells
 resized; hold repair started from 363 failing endpoints (worst -75.3 ps, on
 scan input ``select.context_hold[233]_reg/SI``).
+
+After the incremental route of the repaired nets and legalization, the
+stage's own report (sign-off's ``func`` constraints on global-route
+parasitics) read setup -438.8 ps and hold -116.0 ps at SS, against
+-46.9 ps and -5.2 ps at the same point of r17. The worst setup path drives
+the context bank's write data through ``_124857_``, a dead gate reused by a
+copied cell, whose net read 57.7 fF and 428 ps of slew; the guides stored
+for that net after the stage did not reach one of its two loads. Hold
+repair had stopped at -51.0 ps on ``select.packet_taken[9]_reg``, a new
+flop whose clock pin read 333 ps of slew and 110 ps of wire from its leaf
+buffer: the frozen register whose clock leaf it took sat far from it. Each
+new flop now takes the leaf of the nearest frozen register below the same
+clock gate (the plan's ECO section).
+
+Detailed route of B, on 4 threads: 44,523 violations after the first pass
+(r17's route stage: 27,514), in 28 min 45 s. The run was stopped in its
+second pass so that B with the clock-leaf rule (E below) could take its
+threads.
+
+E: B with the clock-leaf rule
+-----------------------------
+26 new flops moved to the leaf of their nearest register. Setup after the
+place step's repair -25.4 ps with 27 failing endpoints, 882 cells added by
+repair and 489 frozen cells changed.

@@ -4,46 +4,46 @@ Falun-QTX is the QUIC transmit frame scheduler and packetizer of one port of a 2
 
 ![Routed layout](runs/layout_final.png)
 
-Routed layout of the full run r17 with r18's finishing: the arm along the north edge holds the context and control banks, the south row of the lower leg the stream and retransmission banks, and the four staging banks sit under the notch (northeast, blocked).
+Routed layout of the full run r20 (identical to r17 with r18's finishing): the arm along the north edge holds the context and control banks, the south row of the lower leg the stream and retransmission banks, and the four staging banks sit under the notch (northeast, blocked).
 
 The outline is frozen: a box of 488.376 x 247.320 um (120,785 um2) whose L is 90,589 um2, with the notch of 244.188 x 123.660 um in the northeast. The RTL is frozen too, with one change since the freeze (the staging select, for the worst setup path), which the plan's RTL freeze section gives with its reason and the design review with its cases.
 
 ## Targets and results
 
-Figures come from the full run r17 (`make signoff-frozen` from a clean export of commit b4222c1; run record r17) with finishing, GDS and sign-off run again on its post-route database with the finishing script of commit bde8bc3 (run record r18; runs/signoff.csv is that sign-off's record, runs/runs.csv has one row per run), and from `make ci` where the table says so. Later commits change the ECO's route step, comments and documents only. The late change has no routed or signed-off database.
+Figures come from the full run r20: one `make signoff-frozen` from a clean export of commit 57d483e, with sign-off recorded by `--record` (run record r20; runs/signoff.csv is that record, runs/runs.csv has one row per run), and from `make ci` where the table says so. Its final netlist and DEF are byte for byte those of r17's stages with r18's finishing, so the figures of runs r17 and r18 are the same. Later commits change the ECO's scripts, the `make signoff` target and documents only; the frozen stages read the same scripts (the route stage gained an input, `ROUTE_FROM`, that only the ECO sets). The late change has no signed-off database; its trials are in run record r21.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, func | WNS 0 at 1.25 ns | +2.35 ps, no endpoint below zero; +196.3 ps at TT, +283.5 ps at FF | r18, sign-off |
-| Hold, func and shift | no violation at SS, TT, FF | +19.3 ps at SS, +18.3 ps at TT, +2.25 ps at FF | r18, sign-off |
-| Setup in shift | no violation | +3,979 ps at SS | r18, sign-off |
-| Cells | at most 96,000 after synthesis (plan 48,000, an early estimate; see the plan's size section) | 83,637 after synthesis; 109,422 in the final netlist, with 13,284 hold buffers, 864 clock delay cells and 33 slew buffers | r17, r18 |
-| Die and L area | die at most 120,785.2 um2 | die 120,785 um2 (488.376 x 247.320 um), L 90,589 um2 | r18, sign-off |
+| Setup at SS 0.63 V 100 C, func | WNS 0 at 1.25 ns | +2.35 ps, no endpoint below zero; +196.3 ps at TT, +283.5 ps at FF | r20, sign-off |
+| Hold, func and shift | no violation at SS, TT, FF | +19.3 ps at SS, +18.3 ps at TT, +2.25 ps at FF | r20, sign-off |
+| Setup in shift | no violation | +3,979 ps at SS | r20, sign-off |
+| Cells | at most 96,000 after synthesis (plan 48,000, an early estimate; see the plan's size section) | 83,637 after synthesis; 109,422 in the final netlist, with 13,284 hold buffers, 864 clock delay cells and 33 slew buffers | r20 |
+| Die and L area | die at most 120,785.2 um2 | die 120,785 um2 (488.376 x 247.320 um), L 90,589 um2 | r20, sign-off |
 | L utilization | 54% at the floorplan | 55.2% after legal placement in r08 (`make check_floorplan`) | `make ci` at 5145959 |
-| Global-route overflow | none | 0 edges | r17 |
-| Routing | no marker, open or short | 0 router violations, 0 opens of 111,560 nets, 0 shorts | r18, sign-off |
-| DRC | no marker | 0 markers in 245 of 1,225 windows | r18, sign-off |
-| LVS | every pin on its net | passes | r18, sign-off |
-| Static IR drop per rail | at most 3% | VDD 1.58% (11.1 mV), VSS 1.60% (11.2 mV) | r18, sign-off |
-| Power on the workload | reported | 109.8 mW at TT | r18, sign-off |
-| Clock skew at port registers | 62.5 ps from the mean | 40.5 / 30.9 / 26.9 ps at SS / TT / FF | r18, sign-off |
-| Clock slew at TT | at most 60 ps | 46.3 ps | r18, sign-off |
-| Slew and capacitance | Liberty and SDC limits | 0 pins at any corner (worst slew 0.308 ns at SS) | r18, sign-off |
-| SLVT share | at most 28% | 15.28% of 109,422 cells; the all-SLVT copy fails | r18, `make slvt_share slvt_share_bad` |
-| Scan flush on the final netlist | every chain shifts | 8 chains in 2,318 shift cycles; the copy with chain 3 cut fails | r18, `make scan_flush scan_flush_bad` |
-| Port-register skew, own script | 62.5 ps | 43.0 / 32.5 / 28.4 ps at SS / TT / FF; the spoiled copy fails | r18, `make port_skew port_skew_bad` |
-| Throughput (`bench_cycles_per_packet`) | at most 38 | 38 | r18, sign-off |
-| Bench, gate-level runs, coverage, mutants | every run passes, 90% lines and branches, 85% / 70% mutants | 14 of 14 items, 22 of 22 gate-level runs, 99.92% lines and 99.62% branches, 96.7% and 95% of mutants | r18, sign-off |
-| Equivalence of final and synthesized netlist | proved | passes | r18, sign-off |
-| Final netlist against the RTL | proved | passes; 53 of 55,203 compare points rest on 20,000 random cycles, not on a proof | r18, sign-off |
-| Reset to known outputs (four-state run) | no control output unknown | passes; the copy that holds `desc_ready` fails | r17, `make reset-x reset-x-bad` |
-| Credit loop | at most 5 cycles | selector assertion holds in all 11 runs with `--assert`; the copy with the bound cut fails | r17, `make bench-assert bench-assert-bad` |
+| Global-route overflow | none | 0 edges | r20 |
+| Routing | no marker, open or short | 0 router violations, 0 opens of 111,560 nets, 0 shorts | r20, sign-off |
+| DRC | no marker | 0 markers in 245 of 1,225 windows | r20, sign-off |
+| LVS | every pin on its net | passes | r20, sign-off |
+| Static IR drop per rail | at most 3% | VDD 1.58% (11.1 mV), VSS 1.60% (11.2 mV) | r20, sign-off |
+| Power on the workload | reported | 109.8 mW at TT | r20, sign-off |
+| Clock skew at port registers | 62.5 ps from the mean | 40.5 / 30.9 / 26.9 ps at SS / TT / FF | r20, sign-off |
+| Clock slew at TT | at most 60 ps | 46.3 ps | r20, sign-off |
+| Slew and capacitance | Liberty and SDC limits | 0 pins at any corner (worst slew 0.308 ns at SS) | r20, sign-off |
+| SLVT share | at most 28% | 15.28% of 109,422 cells; the all-SLVT copy fails | r20, `make slvt_share slvt_share_bad` |
+| Scan flush on the final netlist | every chain shifts | 8 chains in 2,318 shift cycles; the copy with chain 3 cut fails | r20, `make scan_flush scan_flush_bad` |
+| Port-register skew, own script | 62.5 ps | 43.0 / 32.5 / 28.4 ps at SS / TT / FF; the spoiled copy fails | r20, `make port_skew port_skew_bad` |
+| Throughput (`bench_cycles_per_packet`) | at most 38 | 38 | r20, sign-off |
+| Bench, gate-level runs, coverage, mutants | every run passes, 90% lines and branches, 85% / 70% mutants | 14 of 14 items, 22 of 22 gate-level runs, 99.92% lines and 99.62% branches, 96.7% and 95% of mutants | r20, sign-off |
+| Equivalence of final and synthesized netlist | proved | passes | r20, sign-off |
+| Final netlist against the RTL | proved | passes; 53 of 55,203 compare points rest on 20,000 random cycles, not on a proof | r20, sign-off |
+| Reset to known outputs (four-state run) | no control output unknown | passes; the copy that holds `desc_ready` fails | r20, `make reset-x reset-x-bad` |
+| Credit loop | at most 5 cycles | selector assertion holds in all 11 runs with `--assert`; the copy with the bound cut fails | r20, `make bench-assert bench-assert-bad` |
 | Late change: bench, coverage, mutants | as the frozen design | 15 of 15 items, 99.92% lines, 99.64% branches, 96.7% and 95% of mutants, 38 cycles a packet | `signoff run signoff/qtx_eco.toml --only bench,coverage,mutants` at 37a7d50 |
-| `make signoff-frozen` | one run from a clean export | 4 h 8 min, 20.6 GB peak (r17) | r17 |
+| `make signoff-frozen` | one run from a clean export | 4 h 7 min 52 s, 20.5 GB peak, status 0, SIGNOFF PASS | r20 |
 
 ## Status
 
-The frozen design `qtx` is signed off: sign-off on r17's post-route database with r18's finishing ends in SIGNOFF PASS in `func` and `shift`, with all 28 checks passing and signoff/pending empty, and every own check passes on that database. It is not yet one uninterrupted `make signoff-frozen`: r17 ran as one from a clean export and failed only on one slew pin and on stale pending rows, and r18 then ran finishing, GDS and sign-off again with the fix for that pin. The late change is not routed, and `make signoff` has not run as one command through both halves. Release 1.0 has not been made.
+The frozen design `qtx` is signed off: one uninterrupted `make signoff-frozen` from a clean export of commit 57d483e (run r20) ends in SIGNOFF PASS in `func` and `shift`, with all 28 checks passing, signoff/pending empty, the sign-off recorded with `--record`, and every own check passing; make ended with status 0. The late change is placed and routed on r18's final database (the same layout) in trials, but has no signed-off database, and `make signoff` has not run as one command through both halves. Release 1.0 has not been made.
 
 Closed at this commit:
 
@@ -55,14 +55,14 @@ Closed at this commit:
 - Routing, DRC and LVS: no marker, open or short.
 - Port-register skew in the own script and in sign-off: the clock tree stage passes over chain ends below a clock net that crosses a macro or the notch.
 - IR drop at 1.58% and 1.60%; wire parasitics fitted to the extraction (run record r09).
-- The hand-off views (`make handoff`) and the integration notes (doc/integration.rst).
+- One uninterrupted `make signoff-frozen` from a clean checkout, recorded (r20, 4 h 7 min 52 s).
+- The hand-off views (`make handoff`) and the integration notes (doc/integration.rst), on r18's database, which r20 rebuilt byte for byte.
 - The late change as patches with its bench, model and review (`make eco-rtl eco-bench eco-bench-frozen eco-model`); its bench, coverage and mutants pass in its own sign-off configuration.
 
 Open:
 
 - The route stage's own extraction, before post-route repair, still has 43 slew or capacitance pins at SS (5 at TT, 2 at FF) in r17; the specification's closure asks for none there. Post-route repair clears them.
 - The late change as an ECO. Its place step runs (on r15's final database: 3,446 cells added, 3,211 dead gates reused, 4,195 removed, setup -71.2 ps after repair on placement estimates, on the selector's packet close adder into the context write). Three incremental routes of the changed nets did not converge in detailed routing, and the whole-block global route that replaces them overflows where 1,231 new cells meet in one 20 um square (run record r19). It has no routed database, ECO sign-off, equivalence or kept-cell result.
-- Hand-off views and integration notes on the signed-off database: doc/integration.rst still gives the figures and pin order of earlier layouts, and `make pin_order` has not been run on r18's database.
 - `make signoff` as one command through both halves, and release 1.0.
 
 ## Use
