@@ -110,3 +110,55 @@ E: B with the clock-leaf rule
 26 new flops moved to the leaf of their nearest register. Setup after the
 place step's repair -25.4 ps with 27 failing endpoints, 882 cells added by
 repair and 489 frozen cells changed.
+
+E was then taken through the ECO's stages with 6 threads a stage and 7
+for detailed routing, beside the end of r20.
+
+======================================== ===================================
+Stage of E                               Result
+======================================== ===================================
+Wires removed (``unrouted.odb``)         32 s
+Frozen global route stage                1,953 s; no overflow after 14
+                                         extra rounds, 1,622,345 um;
+                                         ``repair_design`` 741 buffers on
+                                         360 nets (380 slew, 7
+                                         capacitance); setup repair to
+                                         +0.216 ps with 127 buffers and 393
+                                         cells resized; hold repair from
+                                         335 endpoints to -17.3 ps (scan
+                                         input of
+                                         ``select.context_hold[233]_reg``)
+Stage report after the incremental       setup -310.2 ps, hold -63.1 ps at
+route of the repaired nets               SS (r17: -46.9 and -5.2 ps)
+Detailed route, violations after each    42,203; 17,163; 17,311; 12,302;
+pass                                     10,943 (r17's route stage:
+                                         27,514; 3,259; 2,170; 70; 6)
+======================================== ===================================
+
+The detailed route was still running, in its sixth pass, when this record
+was written, and was stopped there; E has no post-route, final or
+signed-off database.
+
+Findings
+--------
+- The stage report's -310.2 ps after the global route stage does not come
+  from stale guides: a check of every signal net of the stage's database
+  found no pin outside its net's guides (103,807 nets of r20's global
+  route stage and 111,758 of E's, each 0). Its worst path runs from
+  ``select.c3_outcome[1]_reg`` through ``eco_124689``, a buffer copied from
+  the patched synthesis that drives 10 loads and 46.5 fF at 382 ps of
+  slew, and ``_135036_`` (28.0 fF, 449 ps) to the context bank's write
+  data. The stage's ``repair_design`` had reported those classes fixed, so
+  the loads grew after it, in setup or hold repair or in the incremental
+  route of the repaired nets. Not yet traced.
+- The detailed route converges far more slowly than the frozen route
+  stage's although the global route has no overflow. Where its violations
+  lie has not been read yet (the router writes its marker report every
+  tenth pass).
+
+Next
+----
+Read the detailed route's markers and the congestion around the square at
+(120, 140) um, trace the loads behind the -310.2 ps, and judge the next
+placement at global route and the first detailed passes before a full
+ECO run.

@@ -62,7 +62,7 @@ Closed at this commit:
 Open:
 
 - The route stage's own extraction, before post-route repair, still has 43 slew or capacitance pins at SS (5 at TT, 2 at FF) in r17; the specification's closure asks for none there. Post-route repair clears them.
-- The late change as an ECO. Its place step runs (on r15's final database: 3,446 cells added, 3,211 dead gates reused, 4,195 removed, setup -71.2 ps after repair on placement estimates, on the selector's packet close adder into the context write). Three incremental routes of the changed nets did not converge in detailed routing, and the whole-block global route that replaces them overflows where 1,231 new cells meet in one 20 um square (run record r19). It has no routed database, ECO sign-off, equivalence or kept-cell result.
+- The late change as an ECO. On r18's final database (the signed-off layout) its place step now keeps the frozen gate in front of 1,886 of the 2,564 changed points and rewires only its inputs, which took the copied gates from 6,631 to 4,649 and the dead gates from 4,213 to 1,449; setup after the step's repair is -25.4 ps on placement estimates, and the whole-block global route converges with no overflow (run record r21). The detailed route of that placement had 12,302 violations after its fourth pass (r17's route stage: 70) when this commit was made, and was not finished; the ECO has no post-route, final or signed-off database, equivalence or kept-cell result.
 - `make signoff` as one command through both halves, and release 1.0.
 
 ## Use
@@ -87,10 +87,10 @@ The test command is `make ci`. It runs the reference model's tests, `signoff run
 | `make handoff` | Hand-off views of the final layout in build/qtx/handoff/qtx: GDS, abstract LEF, netlist, a timing model and SPEF for SS, TT and FF, the SDC of each mode and the pin order. `HANDOFF_LEVEL` and `HANDOFF_FROM` select another level's layout |
 | `make pin_order`, `make pin_order_bad` | The pin order of the final layout against doc/pin_order.rst, and the script failing on a copy without the `pkt_tkeep` pins |
 | `make eco-rtl`, `make eco-model`, `make eco-bench`, `make eco-bench-frozen` | The late change's patches applied to a copy in build/eco/src, its model tests, its bench with assertions, and its bench failing on the frozen RTL |
-| `make eco-synth`, `make eco`, `make eco-gds` | The late change as an ECO on the frozen final database: synthesis of the patched copy (`make eco-rtl`), its changed cones as edits, placement with frozen cells locked and repair, a global route of the whole block (flow/eco_global.tcl), the frozen route, post-route and finishing stages, and GDS, in `build/qtx/eco` |
+| `make eco-synth`, `make eco`, `make eco-gds` | The late change as an ECO on the frozen final database: synthesis of the patched copy (`make eco-rtl`), its changed cones as edits (rewired inputs of frozen gates where that serves, copied cones elsewhere), placement with frozen cells locked and repair, every wire removed (flow/eco_global.tcl), the frozen global route stage with its repair, the frozen detailed route, post-route and finishing stages, and GDS, in `build/qtx/eco` |
 | `make eco-kept`, `make eco-kept-bad` | At least 95% of the frozen standard cells keep their place and orientation and every macro stays, and the same check failing on a copy with a tenth of the cells and one macro moved |
 | `make eco-signoff` | `signoff run signoff/qtx_eco.toml` on the ECO's GDS |
-| `make signoff` | `make signoff-frozen`, then `make signoff-eco`. A failing check stops none of the others, only the target's status |
+| `make signoff` | `make signoff-frozen` and `make signoff-eco` under `make -j 2 -k`, so the ECO's stages run beside the frozen sign-off. A failing check stops none of the others, only the target's status |
 | `make signoff-frozen` | The frozen design to GDS, `signoff run signoff/qtx.toml` recorded, then the own checks (`make backend_checks reset-x reset-x-bad bench-assert bench-assert-bad bench-offset-bad`) |
 | `make signoff-eco` | The ECO to GDS, `signoff run signoff/qtx_eco.toml` recorded beside the frozen figures, then `make eco-kept eco-kept-bad eco-bench-frozen` |
 
@@ -114,11 +114,11 @@ The test command is `make ci`. It runs the reference model's tests, `signoff run
 | Sign-off proves the final netlist against the RTL except 53 of 55,203 compare points | Those rest on 20,000 random cycles, not on a proof |
 | The SRAM models have typical timing views only | Paths through the macros are estimates at SS and FF |
 | The ECO's new flops are plain flops outside the scan chains | Scan does not reach the late change's registers |
-| The late change's IR and timing on a routed database are unknown | It has not been routed; on r15's final database its setup after repair on placement estimates is -71.2 ps, on the packet close adder into the context write, which needs a change in the patch |
-| The ECO starts each new cell at the mean place of its neighbours | Many new cones share neighbours, and on r15's final database 1,231 new cells met in one 20 um square (81% of it covered), where the whole-block global route overflows (run record r19); starting them at dead gates cut the overflow from 4,833 to 3,299 edges but took setup from -71.2 to -167.5 ps |
+| The late change's IR and timing on a routed database are unknown | Its detailed route had not converged when last run (12,302 violations after four passes on r18's database, run record r21); on global-route parasitics after the route stage's repair it read -310.2 ps setup and -63.1 ps hold at SS, on copied buffers and reused gates driving 28 to 47 fF with 380 to 450 ps of slew, although that repair had reported +0.2 ps |
+| The ECO starts each new cell at the mean place of its neighbours | The new allowance logic meets in one 20 um square (1,042 new cells, 78% of it covered) where most of the remaining two-round overflow lies; spreading to 0.60 density did not lower it (run record r21) |
 | Post-route repair removes every wire before its incremental global route, so that route sees no other net as demand | Changed nets get short guides and the detailed route resolves the crowding; in r17 it ended with 0 violations, but one load pin went from under 288 ps to 344 ps |
 | Finishing clears a slew miss that the reroute leaves only by the driver's SLVT cell, since wires may not move there | A miss that the SLVT cell does not clear stays a miss for sign-off to report; in r18 the one pin came to 0.308 ns |
-| The ECO reuses dead frozen gates of the same cell for new logic | Sign-off's count of kept cells counts a reused gate as kept although its function changed (3,211 on r14) |
+| The ECO reuses dead frozen gates of the same cell for new logic | Sign-off's count of kept cells counts a reused gate as kept although its function changed (1,947 on r18's database); a frozen gate with rewired inputs also counts as kept |
 | The ECO finds changed cones by random simulation of both netlists | A change that shows only on rare values is missed there, and only sign-off's equivalence check finds it |
 | The pin order inside each edge's region follows the placement | It changed between r08 and r11, so the chip team must take it from the released layout |
 | CONN_INIT on a connection with queued work does not return that work | Written as a rule for the host in the interface |
