@@ -1090,8 +1090,8 @@ overflow (1,133 edges) and cost 29 ps, and letting copied gates take over
 frozen output nets with their buffer trees cost 26 ps; neither is kept
 (run record r21). The detailed route of that placement is not solved
 yet: after the frozen global route stage and its repair it had 42,203,
-17,163, 17,311 and 12,302 violations after its first four passes, against
-27,514, 3,259, 2,170 and 70 in r17's route stage. The patch change that would form the packet's byte sum a
+17,163, 17,311, 12,302, 10,943 and 10,264 violations after its first six
+passes, against 27,514, 3,259, 2,170, 70, 6 and 6 in r17's route stage. The patch change that would form the packet's byte sum a
 cycle earlier is not made; the ECO's post-route timing decides whether it
 is needed.
 

@@ -131,11 +131,12 @@ Frozen global route stage                1,953 s; no overflow after 14
 Stage report after the incremental       setup -310.2 ps, hold -63.1 ps at
 route of the repaired nets               SS (r17: -46.9 and -5.2 ps)
 Detailed route, violations after each    42,203; 17,163; 17,311; 12,302;
-pass                                     10,943 (r17's route stage:
-                                         27,514; 3,259; 2,170; 70; 6)
+pass                                     10,943; 10,264 (r17's route
+                                         stage: 27,514; 3,259; 2,170; 70;
+                                         6; 6)
 ======================================== ===================================
 
-The detailed route was still running, in its sixth pass, when this record
+The detailed route was still running, in its seventh pass, when this record
 was written, and was stopped there; E has no post-route, final or
 signed-off database.
 

@@ -19,4 +19,4 @@ r18,bde8bc3,finishing and sign-off on r17's post-route database,109422,15346,,2.
 r19,15e50f8,ECO placement and route trials on r15's final database,,,,-71.2,,10.0,4833,,placement-estimate setup after ECO repair; incremental routes of the changed nets do not converge (87555 violations after the first detailed pass); whole-block global route overflows (4833 edges after two rounds) where 1231 new cells meet in one 20 um square; padding 4323; global placement of new cells -664.6 ps
 r19d,81ab005,ECO placement trial on r15's final database: new cells start at dead gates,,,,-167.5,,10.0,3299,,2293 new cells started at the nearest free dead gate within 30 um; overflow 3299 edges after two rounds (4833 before) but setup after repair -167.5 ps; not kept
 r20,57d483e,final layout (one make signoff-frozen from a clean export),109422,15346,,2.35,0,2.25,0,0,SIGNOFF PASS for qtx (28 checks) recorded with --record; final netlist and DEF equal to r18; every own check passes; make status 0; 4 h 7 min 52 s and 20.5 GB
-r21,421a99c,ECO trials on r18's final database: gate-input rewiring and the frozen global route stage,,,,-25.4,,-17.3,0,,place-step setup after repair on placement estimates (B -24.3 E -25.4; as 57d483e -78.4); two-round probe 1097 edges (4874 before); full global route converges with 0 overflow; stage report after repair -310.2 setup -63.1 hold; detailed route 42203/17163/17311/12302/10943 violations after five passes then stopped; no final database
+r21,421a99c,ECO trials on r18's final database: gate-input rewiring and the frozen global route stage,,,,-25.4,,-17.3,0,,place-step setup after repair on placement estimates (B -24.3 E -25.4; as 57d483e -78.4); two-round probe 1097 edges (4874 before); full global route converges with 0 overflow; stage report after repair -310.2 setup -63.1 hold; detailed route 42203/17163/17311/12302/10943/10264 violations after six passes then stopped; no final database

@@ -62,7 +62,7 @@ Closed at this commit:
 Open:
 
 - The route stage's own extraction, before post-route repair, still has 43 slew or capacitance pins at SS (5 at TT, 2 at FF) in r17; the specification's closure asks for none there. Post-route repair clears them.
-- The late change as an ECO. On r18's final database (the signed-off layout) its place step now keeps the frozen gate in front of 1,886 of the 2,564 changed points and rewires only its inputs, which took the copied gates from 6,631 to 4,649 and the dead gates from 4,213 to 1,449; setup after the step's repair is -25.4 ps on placement estimates, and the whole-block global route converges with no overflow (run record r21). The detailed route of that placement had 12,302 violations after its fourth pass (r17's route stage: 70) when this commit was made, and was not finished; the ECO has no post-route, final or signed-off database, equivalence or kept-cell result.
+- The late change as an ECO. On r18's final database (the signed-off layout) its place step now keeps the frozen gate in front of 1,886 of the 2,564 changed points and rewires only its inputs, which took the copied gates from 6,631 to 4,649 and the dead gates from 4,213 to 1,449; setup after the step's repair is -25.4 ps on placement estimates, and the whole-block global route converges with no overflow (run record r21). The detailed route of that placement had 10,264 violations after its sixth pass (r17's route stage: 6) when this commit was made, and was not finished; the ECO has no post-route, final or signed-off database, equivalence or kept-cell result.
 - `make signoff` as one command through both halves, and release 1.0.
 
 ## Use
@@ -114,7 +114,7 @@ The test command is `make ci`. It runs the reference model's tests, `signoff run
 | Sign-off proves the final netlist against the RTL except 53 of 55,203 compare points | Those rest on 20,000 random cycles, not on a proof |
 | The SRAM models have typical timing views only | Paths through the macros are estimates at SS and FF |
 | The ECO's new flops are plain flops outside the scan chains | Scan does not reach the late change's registers |
-| The late change's IR and timing on a routed database are unknown | Its detailed route had not converged when last run (12,302 violations after four passes on r18's database, run record r21); on global-route parasitics after the route stage's repair it read -310.2 ps setup and -63.1 ps hold at SS, on copied buffers and reused gates driving 28 to 47 fF with 380 to 450 ps of slew, although that repair had reported +0.2 ps |
+| The late change's IR and timing on a routed database are unknown | Its detailed route had not converged when last run (10,264 violations after six passes on r18's database, run record r21); on global-route parasitics after the route stage's repair it read -310.2 ps setup and -63.1 ps hold at SS, on copied buffers and reused gates driving 28 to 47 fF with 380 to 450 ps of slew, although that repair had reported +0.2 ps |
 | The ECO starts each new cell at the mean place of its neighbours | The new allowance logic meets in one 20 um square (1,042 new cells, 78% of it covered) where most of the remaining two-round overflow lies; spreading to 0.60 density did not lower it (run record r21) |
 | Post-route repair removes every wire before its incremental global route, so that route sees no other net as demand | Changed nets get short guides and the detailed route resolves the crowding; in r17 it ended with 0 violations, but one load pin went from under 288 ps to 344 ps |
 | Finishing clears a slew miss that the reroute leaves only by the driver's SLVT cell, since wires may not move there | A miss that the SLVT cell does not clear stays a miss for sign-off to report; in r18 the one pin came to 0.308 ns |
