@@ -1124,9 +1124,19 @@ its first pass, and 59,674, 29,028 and 29,452 after three passes when the
 frozen cells were left free, against 39,159, 11,904 and 12,118 for r22's
 spread placement with every clock net routed again. The spread placement
 with the clock routes kept also started at 59,235, so the clock routes,
-not the placement, raise the count (run record r23). Why they do is not
-known yet; the next step is to locate the first pass's violations, as r22
-did for the spread placement.
+not the placement, raise the count (run record r23). The second pass's
+violation report places the rise on data nets inside x 90 to 170 and y 110
+to 180 um (23,078 markers against 8,252 with the clock nets routed again),
+mostly shorts and end-of-line markers on M2 and M3. With the clock wires in
+the database, the global route gives the selector's data about a quarter
+fewer guide boxes on M4 to M6 in that area, and routing again only the 178
+clock nets that cross the crowded squares did not change that (67,783
+violations after the first pass). With every clock net routed again and the
+frozen cells held, the first pass ended at 40,748, but the global route
+detoured the new nets round the area and the stage's report read setup
+-1,019 ps (run record r24). The area needs less demand, either from the
+change or by moving frozen cells out of it, within the 5% of frozen cells
+that the specification lets move.
 
 Two ways of easing the detailed route failed in the global route:
 derating M2 to M4 where the 30 um area round a square holds more signal
@@ -1137,6 +1147,23 @@ change that computes the write data's sums before the C3 outcome selects
 them was proved equivalent to the current patch with Yosys's equivalence
 check, but is not kept: with the budget, setup after the place step's
 repair was -140.7 ps with it and -146.9 ps without it (run record r23).
+
+The ECO's later stages and sign-off ran once, on a database whose detailed
+routes in the route and post-route stages were stopped after three passes
+(a trial setting, not in the flow). Post-route, finishing and GDS ran to the
+end, the kept-cell check passed at 98.56% with every macro in place, and
+the post-route stage's extraction read setup -124.47 ps at SS and hold
++6.47 ps at FF. Sign-off then failed equivalence: 315 of 16,970 registers'
+next states and 507 of 3,526 macro inputs of the ECO's final netlist differ
+from the patched synthesis netlist, and every gate-level run of the final
+netlist fails while those of the synthesis netlist pass. The random
+patterns of ``scripts/eco_cones.py`` missed 105 of those points as changed,
+and the edits that serve 717 others, reused frozen nets and rewired frozen
+gate inputs chosen because their values agreed on the patterns, are wrong
+where the patterns did not reach (run record r24). The script must prove
+each such choice, or the edited netlist as a whole, before the place step
+uses it; until it does, no routed result of the ECO stands for the patched
+design.
 
 The stage was tried on the r08 final database with a trial patch that is
 not kept in the repository. It adds one register in C1 of the selector,

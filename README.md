@@ -10,7 +10,7 @@ The outline is frozen: a box of 488.376 x 247.320 um (120,785 um2) whose L is 90
 
 ## Targets and results
 
-Figures come from the full run r20: one `make signoff-frozen` from a clean export of commit 57d483e, with sign-off recorded by `--record` (run record r20; runs/signoff.csv is that record, runs/runs.csv has one row per run), and from `make ci` where the table says so. Its final netlist and DEF are byte for byte those of r17's stages with r18's finishing, so the figures of runs r17 and r18 are the same. Later commits change the ECO's scripts, the `make signoff` target and documents only; the frozen stages read the same scripts (the route stage gained an input, `ROUTE_FROM`, that only the ECO sets). The late change has no signed-off database; its trials are in run records r21 to r23.
+Figures come from the full run r20: one `make signoff-frozen` from a clean export of commit 57d483e, with sign-off recorded by `--record` (run record r20; runs/signoff.csv is that record, runs/runs.csv has one row per run), and from `make ci` where the table says so. Its final netlist and DEF are byte for byte those of r17's stages with r18's finishing, so the figures of runs r17 and r18 are the same. Later commits change the ECO's scripts, the `make signoff` target and documents only; the frozen stages read the same scripts (the route stage gained an input, `ROUTE_FROM`, that only the ECO sets). The late change has no signed-off database; its trials are in run records r21 to r24.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -43,7 +43,7 @@ Figures come from the full run r20: one `make signoff-frozen` from a clean expor
 
 ## Status
 
-The frozen design `qtx` is signed off: one uninterrupted `make signoff-frozen` from a clean export of commit 57d483e (run r20) ends in SIGNOFF PASS in `func` and `shift`, with all 28 checks passing, signoff/pending empty, the sign-off recorded with `--record`, and every own check passing; make ended with status 0. The late change is placed and routed on r18's final database (the same layout) in trials, but has no signed-off database, and `make signoff` has not run as one command through both halves. Release 1.0 has not been made.
+The frozen design `qtx` is signed off: one uninterrupted `make signoff-frozen` from a clean export of commit 57d483e (run r20) ends in SIGNOFF PASS in `func` and `shift`, with all 28 checks passing, signoff/pending empty, the sign-off recorded with `--record`, and every own check passing; make ended with status 0. The late change is placed and routed on r18's final database (the same layout) in trials. Its one sign-off run, on a route stopped after three passes, fails equivalence because the ECO's netlist is not the patched design (run record r24); it has no signed-off database, and `make signoff` has not run as one command through both halves. Release 1.0 has not been made.
 
 Closed at this commit:
 
@@ -62,7 +62,8 @@ Closed at this commit:
 Open:
 
 - The route stage's own extraction, before post-route repair, still has 43 slew or capacitance pins at SS (5 at TT, 2 at FF) in r17; the specification's closure asks for none there. Post-route repair clears them.
-- The late change as an ECO. On r18's final database (the signed-off layout) its place step keeps the frozen gate in front of 1,886 of the 2,564 changed points and rewires only its inputs (run record r21), and spreads new cells so that no 10 um square holds more than 1,600 signal pins (run record r22). The ECO now keeps the frozen clock routes and holds the frozen cells while the global route stage legalizes its repair cells; that stage's own report then reads setup -6.7 ps and hold +3.0 ps, with 698 hold buffers and 98.63% of the frozen cells in place (r20's route stage: setup -46.9 ps at the same point; run record r23). Its detailed route has not converged, and with the clock routes kept it starts worse: 59,674, 29,028 and 29,452 violations after three passes, against 39,159, 11,904 and 12,118 with every clock net routed again (r17's route stage: 27,514, 3,259 and 2,170). The ECO has no post-route, final or signed-off database, equivalence or IR result. The remaining steps are in the plan's ECO section.
+- The late change as an ECO. On r18's final database (the signed-off layout) its place step keeps the frozen gate in front of 1,886 of the 2,564 changed points and rewires only its inputs (run record r21), and spreads new cells so that no 10 um square holds more than 1,600 signal pins (run record r22). The ECO now keeps the frozen clock routes and holds the frozen cells while the global route stage legalizes its repair cells; that stage's own report then reads setup -6.7 ps and hold +3.0 ps, with 698 hold buffers and 98.63% of the frozen cells in place (r20's route stage: setup -46.9 ps at the same point; run record r23). Its detailed route has not converged, and with the clock routes kept it starts worse: 59,674, 29,028 and 29,452 violations after three passes, against 39,159, 11,904 and 12,118 with every clock net routed again (r17's route stage: 27,514, 3,259 and 2,170). The rise is on data nets in the selector's area, where the global route keeps the data off M4 to M6 while the clock wires are in place; routing every clock net again starts at 40,748 but detours the new nets (setup -1,019 ps in the stage's report; run record r24).
+- The ECO's netlist is not the patched design. One ECO database with its detailed routes stopped after three passes went through post-route, finishing, GDS and a full sign-off run (run record r24): the kept-cell check passes at 98.56% with every macro in place, but equivalence fails on 315 of 16,970 registers and 507 of 3,526 macro inputs, and every gate-level run of the final netlist fails. `scripts/eco_cones.py` decides changed points, reused nets and rewired gate inputs by 2,048 random patterns; 105 of the failing points were not seen as changed, and the edits serving 717 others are wrong where the patterns did not reach. It needs a proof of those choices before any routing result of the ECO counts. The remaining steps are in the plan's ECO section.
 - `make signoff` as one command through both halves, and release 1.0.
 
 ## Use
@@ -114,13 +115,13 @@ The test command is `make ci`. It runs the reference model's tests, `signoff run
 | Sign-off proves the final netlist against the RTL except 53 of 55,203 compare points | Those rest on 20,000 random cycles, not on a proof |
 | The SRAM models have typical timing views only | Paths through the macros are estimates at SS and FF |
 | The ECO's new flops are plain flops outside the scan chains | Scan does not reach the late change's registers |
-| The late change's IR and timing on a routed database are unknown | Its detailed route has not converged: 10,264 violations after six passes without spreading (run record r21), 12,118 after three with the pin limit (run record r22), 29,452 after three with the frozen clock routes kept (run record r23) |
+| The late change's IR and timing on a routed database are unknown | Its detailed route has not converged: 10,264 violations after six passes without spreading (run record r21), 12,118 after three with the pin limit (run record r22), 29,452 after three with the frozen clock routes kept (run record r23). On a route stopped after three passes the post-route stage read setup -124.47 ps at SS and hold +6.47 ps at FF (run record r24) |
 | The ECO starts each new cell at the mean place of its neighbours and then spreads it by signal pins per 10 um square | Without spreading one square held 2,990 signal pins; with the 1,600-pin limit the router's violations still gather in the same region (73.4% of them), and setup loses 30 to 75 ps on placement estimates (run record r22). Derating the global route there, or a budget over 30 um areas, left the global route with overflow after 50 rounds (run record r23) |
 | The ECO keeps the wires of unchanged clock nets through its global route stage | The stage's estimate gives those nets no wire parasitics, so its repair times the clock tree without wire delay (the clock port net reads 2.25 fF against 28.6 fF in r20); only the route stage's extraction sees them. Repair that resizes a cell on a clock net makes the net route again (644 nets in run record r23) |
 | The synthesis script's delay target (`abc -D 1250`) does not reach ABC | The ABC script that it names has no delay placeholder, so netlists with other targets came out identical; ABC maps for delay on each module's longest path and for area elsewhere (run record r23) |
 | Post-route repair removes every wire before its incremental global route, so that route sees no other net as demand | Changed nets get short guides and the detailed route resolves the crowding; in r17 it ended with 0 violations, but one load pin went from under 288 ps to 344 ps |
 | Finishing clears a slew miss that the reroute leaves only by the driver's SLVT cell, since wires may not move there | A miss that the SLVT cell does not clear stays a miss for sign-off to report; in r18 the one pin came to 0.308 ns |
 | The ECO reuses dead frozen gates of the same cell for new logic | Sign-off's count of kept cells counts a reused gate as kept although its function changed (1,947 on r18's database); a frozen gate with rewired inputs also counts as kept |
-| The ECO finds changed cones by random simulation of both netlists | A change that shows only on rare values is missed there, and only sign-off's equivalence check finds it |
+| The ECO finds changed cones by random simulation of both netlists | This has happened: in run record r24 sign-off's equivalence check failed on 822 points of the ECO's final netlist, 105 of them missed as changed and 717 served by edits chosen because values agreed on the 2,048 patterns |
 | The pin order inside each edge's region follows the placement | It changed between r08 and r11, so the chip team must take it from the released layout |
 | CONN_INIT on a connection with queued work does not return that work | Written as a rule for the host in the interface |
