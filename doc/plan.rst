@@ -964,12 +964,18 @@ output, macro output and input port in both. A register, clock gate or
 macro input is a changed compare point when its value differs, when its
 cone reads a new register, or when its value follows leaves that the frozen
 cone did not read. The cone behind each changed point is copied, down to
-nets that the frozen netlist already has, either with the same structure or
-with the same value over the same leaves. Only nets with at least 32 ones
-and 32 zeros in the patterns are matched by value, because a nearly
-constant net, such as a wide equality compare, could hide a rare
-difference. Random patterns prove nothing, and sign-off's equivalence check
-of the ECO's final netlist against the patched synthesis is the proof. An
+nets that the frozen netlist already has with the same structure. Random
+patterns prove nothing, and sign-off's equivalence check of the ECO's
+netlist against the patched synthesis is the proof. That check refuted 822
+points of run record r24's ECO database: 105 that the patterns had not seen
+change, and 717 served by frozen nets whose values agreed with the patched
+ones on all patterns, or by rewired frozen gate inputs chosen the same way.
+The script therefore no longer matches nets by value, and the points that
+the check refuted (``eco/refuted_points.txt``, which ``make eco-refuted``
+extends from the last ECO sign-off run) are taken as changed and get their
+patched cones copied, never a rewired frozen gate. With both, the place
+step's database passes the equivalence check (run record r24); it copies
+8,989 cells where the value matches had copied 4,626. An
 output port, a clock pin or a clock gate whose cone changes, and a new cell
 that is not a plain flop, stop the script, since the stage cannot rewire
 those.
@@ -1160,10 +1166,13 @@ netlist fails while those of the synthesis netlist pass. The random
 patterns of ``scripts/eco_cones.py`` missed 105 of those points as changed,
 and the edits that serve 717 others, reused frozen nets and rewired frozen
 gate inputs chosen because their values agreed on the patterns, are wrong
-where the patterns did not reach (run record r24). The script must prove
-each such choice, or the edited netlist as a whole, before the place step
-uses it; until it does, no routed result of the ECO stands for the patched
-design.
+where the patterns did not reach (run record r24). With the refuted points
+copied whole and no net taken by value (above), the place step's database
+passes the equivalence check, and its repair ends at setup -110.2 ps on
+placement estimates (P3: -84.9 ps). The choices that serve the other
+points still rest on the patterns and on that check, which a later change
+of the patch must run again. No routed ECO database has been made from
+these edits yet.
 
 The stage was tried on the r08 final database with a trial patch that is
 not kept in the repository. It adds one register in C1 of the selector,

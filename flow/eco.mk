@@ -1,6 +1,6 @@
 # Falun-QTX late change as an ECO on the frozen final database
 
-.PHONY: eco-synth eco eco-gds eco-kept eco-kept-bad eco-signoff signoff-eco
+.PHONY: eco-synth eco eco-gds eco-kept eco-kept-bad eco-signoff signoff-eco eco-refuted
 
 ECO := $(BUILD)/eco
 ECO_DESIGN := build/eco/design.json
@@ -23,9 +23,11 @@ $(ECO)/synth.v: $(ECO_DESIGN) flow/synth.tcl $(BUILD)/lib/.unpacked
 	BUILD=$(ECO) RTL_FILES="$(ECO_RTL)" $(TIMED) yosys -q -c flow/synth.tcl -l $(ECO)/synth.log > /dev/null
 
 # Netlist difference: the cones of changed and new registers, as edits
-$(ECO)/edits.txt: $(BUILD)/synth.v $(BUILD)/final.v $(ECO)/synth.v scripts/eco_cones.py
+# Compare points that an earlier sign-off run's equivalence check refuted
+# are copied whole (eco/refuted_points.txt; run record r24).
+$(ECO)/edits.txt: $(BUILD)/synth.v $(BUILD)/final.v $(ECO)/synth.v scripts/eco_cones.py eco/refuted_points.txt
 	python3 scripts/eco_cones.py --frozen $(BUILD)/synth.v --layout $(BUILD)/final.v --patched $(ECO)/synth.v \
-	  --liberty $(BUILD)/lib --out $@ > $(ECO)/eco_cones.log || (tail -20 $(ECO)/eco_cones.log; false)
+	  --liberty $(BUILD)/lib --refuted eco/refuted_points.txt --out $@ > $(ECO)/eco_cones.log || (tail -20 $(ECO)/eco_cones.log; false)
 	tail -12 $(ECO)/eco_cones.log
 
 # Edits placed and repaired on the frozen final database, then routed
@@ -60,6 +62,15 @@ $(ECO)/final.def $(ECO)/final.v: $(ECO)/final.odb
 
 $(ECO)/final.gds: $(ECO)/final.def
 	$(call stream_gds,$(ECO))
+
+# The points that sign-off's equivalence check refuted in the last ECO
+# sign-off run, added to the committed list
+EQUIV_POINTS := build/signoff/qtx_eco/equiv/points.txt
+eco-refuted:
+	test -f $(EQUIV_POINTS)
+	{ sed -n '/^#/p' eco/refuted_points.txt; \
+	  { grep -v '^#' eco/refuted_points.txt; awk 'NF >= 3 {print $$3}' $(EQUIV_POINTS); } | sort -u; } > eco/refuted_points.new
+	mv eco/refuted_points.new eco/refuted_points.txt
 
 # At least 95% of the frozen cells keep their place, and every macro stays
 eco-kept: $(ECO)/final.odb

@@ -9,8 +9,8 @@ and a full sign-off run, with the detailed route cut short. The runs used
 r18's final database, synthesis netlist and final netlist (the layout that
 r20 rebuilt), linked into folders of their own, the flow of commit 104891a
 with the trial changes named below, 4 threads a stage and 7 or 8 for
-detailed routing, several runs side by side. None of the trial changes is
-in the repository.
+detailed routing, several runs side by side. Only the change of the
+netlist difference script (e2, at the end) is in the repository.
 
 Where the first detailed pass fails
 -----------------------------------
@@ -170,10 +170,46 @@ edits (29 s). Of the 822 points that sign-off's equivalence check names:
   a frozen net reused or a frozen gate rewired because the values agreed,
   are wrong in cases that the patterns did not reach.
 
-The script needs a proof for each such decision (or for the edited netlist
-as a whole, before placement), and the place step has not been checked on
-its own. Until then no routing result of the ECO is a result for the
-patched design.
+Sign-off's equivalence check of the place step's database (a copy of
+``signoff/qtx_eco.toml`` naming ``placed.odb``, ``--only equiv``, 88 s)
+named the same 315 registers and 507 macro inputs, so the place step and
+the later stages add no difference of their own.
+
+Edits with the refuted points copied
+------------------------------------
+The 822 points went into ``eco/refuted_points.txt``, and
+``scripts/eco_cones.py`` takes each of them as changed and serves it by
+copying its patched cone, never by rewiring a frozen gate's inputs. Two
+variants of the edits were placed with the committed place step, and the
+place step's database was checked as above:
+
+====================================== ============== ==============
+Figure                                 e1: nets still e2: nets taken
+                                       taken by value by structure
+                                                      only
+====================================== ============== ==============
+Changed compare points                 2,695          2,695
+Points served by rewired gate inputs   1,169          1,169
+Cells copied                           6,167          8,989
+Frozen nets taken by structure / value 860 / 1,067    1,130 / 0
+Equivalence of the placed database     FAIL: 1        PASS
+                                       register
+                                       (``select.
+                                       c3_outcome[2]``)
+Setup after the place step's repair    not read       -110.2 ps
+Densest 30 um area (signal pins per    1,645          1,617
+10 um square)
+Frozen cells changed by the place step 658            701
+====================================== ============== ==============
+
+e2 is what the script now does: it takes no net by value, and
+``make eco-refuted`` adds the points of the last ECO sign-off run to the
+list. Its edits are byte for byte those of the committed script with the
+committed list. The rewired gate inputs that serve the other 1,169 points
+are still chosen on the patterns; the check passes on them here, but a
+change of the patch needs the check again, and the points it refutes then
+go into the list. Setup after the place step's repair fell from -84.9 ps
+(P3) to -110.2 ps with the 4,363 more copied cells. e2 has not been routed.
 
 Conclusion
 ----------
@@ -185,7 +221,9 @@ Conclusion
   have).
 - The ECO's post-route, finishing, GDS and sign-off stages run to the end
   on its database, and the kept-cell check passes at 98.56%.
-- The ECO's netlist is not equivalent to the patched synthesis netlist
-  (315 registers, 507 macro inputs), and its gate-level runs fail. This
-  comes from the netlist difference script and is now the first open item
-  of the ECO.
+- The ECO's netlist of run S was not equivalent to the patched synthesis
+  netlist (315 registers, 507 macro inputs), and its gate-level runs
+  failed. This came from the random-pattern choices of the netlist
+  difference script. With the refuted points copied and no net taken by
+  value, the place step's database passes the equivalence check (e2), at
+  25 ps more setup miss on placement estimates. It has not been routed.

@@ -315,11 +315,6 @@ def register_net(name):
     return "eco_net_" + re.sub(r"[\[\]]", "_", name)
 
 
-def rich(value):
-    ones = bin(value).count("1")
-    return 32 <= ones <= WIDTH - 32
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--frozen", required=True)
@@ -327,6 +322,7 @@ def main():
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--layout", required=True, help="netlist of the frozen final database")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--refuted", help="compare points that sign-off's equivalence check refuted in an earlier ECO")
     args = parser.parse_args()
 
     library = read_liberty(args.liberty)
@@ -378,6 +374,28 @@ def main():
             if patched.shapes[net] != frozen.shapes[old]:
                 restructured += 1
             continue
+    # Refuted points
+    # Random patterns decide which points changed and which frozen gate input
+    # serves one, and a change that shows only on rare values escapes them.
+    # Sign-off's equivalence check of the ECO's netlist names the compare
+    # points where such a choice was wrong. A point in the list is taken as
+    # changed and gets its patched cone copied, never a rewired frozen gate.
+    # A register named without a pin stands for all its data pins.
+    refuted = set()
+    if args.refuted:
+        for line in open(args.refuted):
+            line = line.split("#")[0].strip()
+            if line:
+                refuted.add(line)
+    changed_keys = {(name, pin) for name, pin, _, _ in changed}
+    refuted_points = set()
+    for name, pin, net in patched.sinks:
+        if "%s/%s" % (name, pin) in refuted or (name in refuted and pin != "CLK"):
+            refuted_points.add((name, pin))
+            if (name, pin) not in changed_keys:
+                changed.append((name, pin, net, "refuted"))
+    print("eco_cones: %d refuted compare points, %d of them not found changed by the patterns"
+          % (len(refuted_points), sum(1 for item in changed if item[3] == "refuted")))
     print("eco_cones: %d compare points, %d changed, %d equal in value but restructured"
           % (len(patched.sinks), len(changed), restructured))
     for name, pin, _, reason in changed:
@@ -388,17 +406,16 @@ def main():
         if reason != "new register" and library[patched.netlist.cells[name][0]]["outputs"].keys() & {"GCLK"}:
             raise SystemExit("eco_cones: clock gate %s changed, which this ECO cannot rewire" % name)
 
-    # Frozen nets by structure and by value, on gates that the layout still has
+    # Frozen nets by structure, on gates that the layout still has. A net
+    # whose values only agree with a frozen net's on the patterns is not
+    # taken: run record r24 found such choices wrong.
     present = set(re.findall(r"^\s*\S+\s+\\?(\S+)\s*\(", open(args.layout).read(), re.M))
     by_shape = {}
-    by_value = defaultdict(list)
     for net in frozen.driver:
         frozen.evaluate(net)
     for net, shape in frozen.shapes.items():
         if net in frozen.driver and net not in frozen.leaf_of and frozen.driver[net][0] in present:
             by_shape.setdefault(shape, net)
-            if rich(frozen.values[net]):
-                by_value[frozen.values[net]].append(net)
 
     edits = []
     references = {}
@@ -417,17 +434,13 @@ def main():
         return reference("pin", name, pin)
 
     def frozen_match(net):
-        """A frozen net of the layout with the same structure or value."""
+        """A frozen net of the layout with the same structure."""
         patched.evaluate(net)
         if patched.netlist.cells[patched.driver[net][0]][0].startswith("TIE"):
             return None, None
         match = by_shape.get(patched.shapes[net])
         if match is not None:
             return "structure", match
-        if rich(patched.values[net]):
-            for candidate in by_value.get(patched.values[net], []):
-                if frozen.support(candidate) == patched.support(net):
-                    return "value", candidate
         return None, None
 
     def copy_cost(target, limit):
@@ -612,7 +625,7 @@ def main():
             continue
         if (name, pin) in served:
             continue
-        found = input_rewire(name, pin, net)
+        found = None if (name, pin) in refuted_points else input_rewire(name, pin, net)
         if found is not None:
             gate, rewires, points = found
             for input_pin, source in rewires:
@@ -637,7 +650,7 @@ def main():
         print("eco_cones: changed %s/%s (%s)" % (name, pin, reason))
     for name in gone_leaves:
         print("eco_cones: frozen register %s has no patched counterpart and stays" % name)
-    for key in ("registers added", "gates with inputs rewired", "gate inputs rewired", "points served by rewired gate inputs", "compare points rewired", "cells copied", "taken by structure", "taken by value"):
+    for key in ("registers added", "gates with inputs rewired", "gate inputs rewired", "points served by rewired gate inputs", "compare points rewired", "cells copied", "taken by structure"):
         print("eco_cones: %s %d" % (key, stats[key]))
     print("eco_cones: %d frozen nets referenced" % len(references))
 

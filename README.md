@@ -43,7 +43,7 @@ Figures come from the full run r20: one `make signoff-frozen` from a clean expor
 
 ## Status
 
-The frozen design `qtx` is signed off: one uninterrupted `make signoff-frozen` from a clean export of commit 57d483e (run r20) ends in SIGNOFF PASS in `func` and `shift`, with all 28 checks passing, signoff/pending empty, the sign-off recorded with `--record`, and every own check passing; make ended with status 0. The late change is placed and routed on r18's final database (the same layout) in trials. Its one sign-off run, on a route stopped after three passes, fails equivalence because the ECO's netlist is not the patched design (run record r24); it has no signed-off database, and `make signoff` has not run as one command through both halves. Release 1.0 has not been made.
+The frozen design `qtx` is signed off: one uninterrupted `make signoff-frozen` from a clean export of commit 57d483e (run r20) ends in SIGNOFF PASS in `func` and `shift`, with all 28 checks passing, signoff/pending empty, the sign-off recorded with `--record`, and every own check passing; make ended with status 0. The late change is placed and routed on r18's final database (the same layout) in trials. Its one sign-off run, on a route stopped after three passes, failed equivalence because the netlist difference script's random-pattern choices were wrong on 822 points; with the script changed since, the place step's database passes equivalence (run record r24). The ECO has no signed-off database, and `make signoff` has not run as one command through both halves. Release 1.0 has not been made.
 
 Closed at this commit:
 
@@ -63,7 +63,7 @@ Open:
 
 - The route stage's own extraction, before post-route repair, still has 43 slew or capacitance pins at SS (5 at TT, 2 at FF) in r17; the specification's closure asks for none there. Post-route repair clears them.
 - The late change as an ECO. On r18's final database (the signed-off layout) its place step keeps the frozen gate in front of 1,886 of the 2,564 changed points and rewires only its inputs (run record r21), and spreads new cells so that no 10 um square holds more than 1,600 signal pins (run record r22). The ECO now keeps the frozen clock routes and holds the frozen cells while the global route stage legalizes its repair cells; that stage's own report then reads setup -6.7 ps and hold +3.0 ps, with 698 hold buffers and 98.63% of the frozen cells in place (r20's route stage: setup -46.9 ps at the same point; run record r23). Its detailed route has not converged, and with the clock routes kept it starts worse: 59,674, 29,028 and 29,452 violations after three passes, against 39,159, 11,904 and 12,118 with every clock net routed again (r17's route stage: 27,514, 3,259 and 2,170). The rise is on data nets in the selector's area, where the global route keeps the data off M4 to M6 while the clock wires are in place; routing every clock net again starts at 40,748 but detours the new nets (setup -1,019 ps in the stage's report; run record r24).
-- The ECO's netlist is not the patched design. One ECO database with its detailed routes stopped after three passes went through post-route, finishing, GDS and a full sign-off run (run record r24): the kept-cell check passes at 98.56% with every macro in place, but equivalence fails on 315 of 16,970 registers and 507 of 3,526 macro inputs, and every gate-level run of the final netlist fails. `scripts/eco_cones.py` decides changed points, reused nets and rewired gate inputs by 2,048 random patterns; 105 of the failing points were not seen as changed, and the edits serving 717 others are wrong where the patterns did not reach. It needs a proof of those choices before any routing result of the ECO counts. The remaining steps are in the plan's ECO section.
+- One ECO database with its detailed routes stopped after three passes went through post-route, finishing, GDS and a full sign-off run (run record r24): the kept-cell check passes at 98.56% with every macro in place, but equivalence failed on 315 of 16,970 registers and 507 of 3,526 macro inputs, and every gate-level run of its final netlist failed. `scripts/eco_cones.py` had chosen those edits by 2,048 random patterns. It now takes no frozen net by value and copies the cones of the 822 points that the check refuted (`eco/refuted_points.txt`, `make eco-refuted`); the place step's database then passes the equivalence check, with setup after its repair at -110.2 ps on placement estimates (P3: -84.9 ps). That placement has not been routed. The remaining steps are in the plan's ECO section.
 - `make signoff` as one command through both halves, and release 1.0.
 
 ## Use
@@ -91,6 +91,7 @@ The test command is `make ci`. It runs the reference model's tests, `signoff run
 | `make eco-synth`, `make eco`, `make eco-gds` | The late change as an ECO on the frozen final database: synthesis of the patched copy (`make eco-rtl`), its changed cones as edits (rewired inputs of frozen gates where that serves, copied cones elsewhere), placement with frozen cells locked and repair, every data wire removed and the unchanged clock nets' frozen routes kept (flow/eco_global.tcl), the frozen global route stage with its repair and the frozen cells held (flow/eco_hold.tcl), the frozen detailed route, post-route and finishing stages, and GDS, in `build/qtx/eco` |
 | `make eco-kept`, `make eco-kept-bad` | At least 95% of the frozen standard cells keep their place and orientation and every macro stays, and the same check failing on a copy with a tenth of the cells and one macro moved |
 | `make eco-signoff` | `signoff run signoff/qtx_eco.toml` on the ECO's GDS |
+| `make eco-refuted` | Adds the compare points that the last ECO sign-off run's equivalence check refuted to `eco/refuted_points.txt` |
 | `make signoff` | `make signoff-frozen` and `make signoff-eco` under `make -j 2 -k`, so the ECO's stages run beside the frozen sign-off. A failing check stops none of the others, only the target's status |
 | `make signoff-frozen` | The frozen design to GDS, `signoff run signoff/qtx.toml` recorded, then the own checks (`make backend_checks reset-x reset-x-bad bench-assert bench-assert-bad bench-offset-bad`) |
 | `make signoff-eco` | The ECO to GDS, `signoff run signoff/qtx_eco.toml` recorded beside the frozen figures, then `make eco-kept eco-kept-bad eco-bench-frozen` |
@@ -122,6 +123,6 @@ The test command is `make ci`. It runs the reference model's tests, `signoff run
 | Post-route repair removes every wire before its incremental global route, so that route sees no other net as demand | Changed nets get short guides and the detailed route resolves the crowding; in r17 it ended with 0 violations, but one load pin went from under 288 ps to 344 ps |
 | Finishing clears a slew miss that the reroute leaves only by the driver's SLVT cell, since wires may not move there | A miss that the SLVT cell does not clear stays a miss for sign-off to report; in r18 the one pin came to 0.308 ns |
 | The ECO reuses dead frozen gates of the same cell for new logic | Sign-off's count of kept cells counts a reused gate as kept although its function changed (1,947 on r18's database); a frozen gate with rewired inputs also counts as kept |
-| The ECO finds changed cones by random simulation of both netlists | This has happened: in run record r24 sign-off's equivalence check failed on 822 points of the ECO's final netlist, 105 of them missed as changed and 717 served by edits chosen because values agreed on the 2,048 patterns |
+| The ECO finds changed cones, and the frozen gate inputs that it rewires, by random simulation of both netlists | In run record r24 sign-off's equivalence check refuted 822 points, 105 missed as changed and 717 served by choices that the patterns alone made. Those points are now copied whole (`eco/refuted_points.txt`) and no net is taken by value, and the placed database passes; a change of the patch needs an ECO sign-off run and `make eco-refuted` again before its edits can be trusted |
 | The pin order inside each edge's region follows the placement | It changed between r08 and r11, so the chip team must take it from the released layout |
 | CONN_INIT on a connection with queued work does not return that work | Written as a rule for the host in the interface |
