@@ -974,7 +974,8 @@ The script therefore no longer matches nets by value, and the points that
 the check refuted (``eco/refuted_points.txt``, which ``make eco-refuted``
 extends from the last ECO sign-off run) are taken as changed and get their
 patched cones copied, never a rewired frozen gate. With both, the place
-step's database passes the equivalence check (run record r24); it copies
+step's database passes sign-off's equivalence and RTL checks and all 24
+gate-level runs (run record r24); it copies
 8,989 cells where the value matches had copied 4,626. An
 output port, a clock pin or a clock gate whose cone changes, and a new cell
 that is not a plain flop, stop the script, since the stage cannot rewire

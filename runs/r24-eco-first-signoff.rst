@@ -171,7 +171,8 @@ edits (29 s). Of the 822 points that sign-off's equivalence check names:
   are wrong in cases that the patterns did not reach.
 
 Sign-off's equivalence check of the place step's database (a copy of
-``signoff/qtx_eco.toml`` naming ``placed.odb``, ``--only equiv``, 88 s)
+``signoff/qtx_eco.toml`` naming ``placed.odb``, outside the repository,
+``--only equiv``, 88 s)
 named the same 315 registers and 507 macro inputs, so the place step and
 the later stages add no difference of their own.
 
@@ -196,12 +197,17 @@ Equivalence of the placed database     FAIL: 1        PASS
                                        register
                                        (``select.
                                        c3_outcome[2]``)
+Placed netlist against the RTL         not run        PASS, 53 of
+                                                      55,282 points on
+                                                      random cycles
+Gate-level runs of the placed netlist  not run        24 of 24 PASS
 Setup after the place step's repair    not read       -110.2 ps
 Densest 30 um area (signal pins per    1,645          1,617
 10 um square)
 Frozen cells changed by the place step 658            701
 ====================================== ============== ==============
 
+The rtl and gatesim checks of e2 ran the same way (``--only rtl,gatesim``).
 e2 is what the script now does: it takes no net by value, and
 ``make eco-refuted`` adds the points of the last ECO sign-off run to the
 list. Its edits are byte for byte those of the committed script with the

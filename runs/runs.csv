@@ -22,4 +22,4 @@ r20,57d483e,final layout (one make signoff-frozen from a clean export),109422,15
 r21,421a99c,ECO trials on r18's final database: gate-input rewiring and the frozen global route stage,,,,-25.4,,-17.3,0,,place-step setup after repair on placement estimates (B -24.3 E -25.4; as 57d483e -78.4); two-round probe 1097 edges (4874 before); full global route converges with 0 overflow; stage report after repair -310.2 setup -63.1 hold; detailed route 42203/17163/17311/12302/10943/10264 violations after six passes then stopped; no final database
 r22,ca0863c,ECO placement density trials on r18's final database,,,,-59.8,,-131.8,0,,E (r21 placement) DR markers 84.6% in x 90-170 y 110-180 um where a 10 um square held 2990 signal pins (frozen max 1801); spreading to 1600 pins per square: place-step setup -54.3/-99.8/-84.9 (E -25.4); P2 global route stage setup -59.8 after repair and hold -131.8 on a rerouted staging clock net; P2 detailed route 39159/11904/12118 violations after three passes then stopped; no final database
 r23,a3242d5,ECO trials on r18's final database: frozen clock routes kept and frozen cells held in the global route stage,,,,-6.7,,3.0,0,,D (P3 held): global route stage report setup -6.7 hold +3.0 ps with 698 hold buffers and 98.63% of frozen cells kept; C (P3 free): -82.6/-20.6 ps and 96.04% kept; detailed route 59674/29028/29452 violations (C) then stopped; F (P2 held) 59235 after one pass (r22 P2 without the clock routes 39159); derating M2-M4 (A) or a 30 um area budget (B) left the global route with overflow after 50 rounds; no final database
-r24,104891a,"ECO trials on r18's final database: where the kept clock routes cost, and one ECO database through post-route, GDS and sign-off",,,,-124.47,,6.47,0,34771,"D's second-pass markers: 23078 on data nets in x 90-170 y 110-180 um (r22 P2: 8252); with clock wires kept the global route gives that area's data about a quarter fewer M4-M6 guide boxes; K1 (178 clock nets in crowded squares routed again) 67783 after pass 1; K0 (every clock net routed again, cells held) 40748 after pass 1 but stage report setup -1019 ps; run S (route and post-route stopped after three passes): post-route setup -124.47 ps at SS and hold +6.47 ps at FF, eco_kept 98.56% PASS, sign-off FAIL: equiv 315 registers and 507 macro inputs differ from the patched synthesis, gatesim 12 of 24 (every final-netlist run fails), lvs 403 shorts"
+r24,104891a,"ECO trials on r18's final database: where the kept clock routes cost, and one ECO database through post-route, GDS and sign-off",,,,-124.47,,6.47,0,34771,"D's second-pass markers: 23078 on data nets in x 90-170 y 110-180 um (r22 P2: 8252); with clock wires kept the global route gives that area's data about a quarter fewer M4-M6 guide boxes; K1 (178 clock nets in crowded squares routed again) 67783 after pass 1; K0 (every clock net routed again, cells held) 40748 after pass 1 but stage report setup -1019 ps; run S (route and post-route stopped after three passes): post-route setup -124.47 ps at SS and hold +6.47 ps at FF, eco_kept 98.56% PASS, sign-off FAIL: equiv 315 registers and 507 macro inputs differ from the patched synthesis, gatesim 12 of 24 (every final-netlist run fails), lvs 403 shorts; e2 (refuted points copied whole, no net taken by value; committed): placed database passes equiv and rtl, gatesim 24 of 24, place-step setup -110.2 ps"
