@@ -120,8 +120,9 @@ C3-to-write-data path of r21 to r23.
 
 Sign-off of run S
 -----------------
-The verdict lines as the run printed them, up to the time this record was
-written (the run was still going):
+The run took 5,574 s on 4 jobs and ended in SIGNOFF FAIL, with 20 checks
+passing, lock, antenna, levels and faults not applicable, and these
+verdicts:
 
 =============== ========== ================================================
 Check           Verdict    What it says
@@ -145,11 +146,34 @@ grid            PASS       7 of 7
 gatesim         FAIL       12 of 24: every run on the synthesis netlist
                            passes, every run on the final netlist fails
                            (watchdog or traffic that does not drain)
+macros          PASS       11 of 11
+mutants         PASS       2 of 2, on the patched RTL
+electrical      PASS       13 of 13
+parasitics      PASS       3 of 3
+slack           FAIL       setup -124.47 ps at SS in func, 188 of 37,506
+                           endpoints, from ``select.packet_used[0]`` to
+                           the write data of ``select.context_bank[1]``;
+                           hold +9.2 ps
+corners         PASS       11 of 11
+drc             FAIL       3,654 markers in 19 rules in 245 of 1,225
+                           windows, most of them at x 120 to 131 um
+exceptions,     PASS       all items
+clocks,
+constrained,
+sdc
+routing         FAIL       26,617 router violations, 8,537 shorts; wire
+                           length 1,440,743 um
+power, ir       ERROR      the workload fails on the final netlist, so no
+                           activity exists
+goals           PASS       3 of 3; 1,731 frozen cells not kept (limit
+                           5,615)
+record          ERROR      runs/signoff.csv has no row for ``qtx_eco``
+                           (the run was not recorded)
 =============== ========== ================================================
 
-The lvs shorts follow from the cut-short route. The equivalence,
-RTL and gate-level failures do not: the ECO's netlist is not the patched
-design.
+The lvs, routing and drc failures follow from the cut-short route, and the
+setup miss from the same crowded area. The equivalence, RTL, gate-level,
+power and IR failures do not: the ECO's netlist is not the patched design.
 
 Why the ECO's netlist differs
 -----------------------------
