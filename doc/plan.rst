@@ -1172,8 +1172,10 @@ copied whole and no net taken by value (above), the place step's database
 passes the equivalence check, and its repair ends at setup -110.2 ps on
 placement estimates (P3: -84.9 ps). The choices that serve the other
 points still rest on the patterns and on that check, which a later change
-of the patch must run again. No routed ECO database has been made from
-these edits yet.
+of the patch must run again. The global route stage on that placement was
+still overflowing after 29 extra rounds (about an hour) when it was
+stopped, against 18 for the earlier edits, so the 4,363 more copied cells
+add to the crowding that the detailed route already fails on.
 
 The stage was tried on the r08 final database with a trial patch that is
 not kept in the repository. It adds one register in C1 of the selector,

@@ -239,7 +239,11 @@ committed list. The rewired gate inputs that serve the other 1,169 points
 are still chosen on the patterns; the check passes on them here, but a
 change of the patch needs the check again, and the points it refutes then
 go into the list. Setup after the place step's repair fell from -84.9 ps
-(P3) to -110.2 ps with the 4,363 more copied cells. e2 has not been routed.
+(P3) to -110.2 ps with the 4,363 more copied cells. The committed global
+route stage (clock routes kept, frozen cells held) on e2's placement was
+still removing overflow in its 29th extra round after about an hour, where
+D's had none after 18 rounds in 15 minutes, and was stopped there. e2 has
+no global route.
 
 Conclusion
 ----------
@@ -256,4 +260,5 @@ Conclusion
   failed. This came from the random-pattern choices of the netlist
   difference script. With the refuted points copied and no net taken by
   value, the place step's database passes the equivalence check (e2), at
-  25 ps more setup miss on placement estimates. It has not been routed.
+  25 ps more setup miss on placement estimates. Its global route did not
+  converge in 29 extra rounds, so the added cells make the crowding worse.

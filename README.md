@@ -63,7 +63,7 @@ Open:
 
 - The route stage's own extraction, before post-route repair, still has 43 slew or capacitance pins at SS (5 at TT, 2 at FF) in r17; the specification's closure asks for none there. Post-route repair clears them.
 - The late change as an ECO. On r18's final database (the signed-off layout) its place step keeps the frozen gate in front of 1,886 of the 2,564 changed points and rewires only its inputs (run record r21), and spreads new cells so that no 10 um square holds more than 1,600 signal pins (run record r22). The ECO now keeps the frozen clock routes and holds the frozen cells while the global route stage legalizes its repair cells; that stage's own report then reads setup -6.7 ps and hold +3.0 ps, with 698 hold buffers and 98.63% of the frozen cells in place (r20's route stage: setup -46.9 ps at the same point; run record r23). Its detailed route has not converged, and with the clock routes kept it starts worse: 59,674, 29,028 and 29,452 violations after three passes, against 39,159, 11,904 and 12,118 with every clock net routed again (r17's route stage: 27,514, 3,259 and 2,170). The rise is on data nets in the selector's area, where the global route keeps the data off M4 to M6 while the clock wires are in place; routing every clock net again starts at 40,748 but detours the new nets (setup -1,019 ps in the stage's report; run record r24).
-- One ECO database with its detailed routes stopped after three passes went through post-route, finishing, GDS and a full sign-off run (run record r24): the kept-cell check passes at 98.56% with every macro in place, but equivalence failed on 315 of 16,970 registers and 507 of 3,526 macro inputs, and every gate-level run of its final netlist failed. `scripts/eco_cones.py` had chosen those edits by 2,048 random patterns. It now takes no frozen net by value and copies the cones of the 822 points that the check refuted (`eco/refuted_points.txt`, `make eco-refuted`); the place step's database then passes sign-off's equivalence and RTL checks and all 24 gate-level runs, with setup after its repair at -110.2 ps on placement estimates (P3: -84.9 ps). That placement has not been routed. The remaining steps are in the plan's ECO section.
+- One ECO database with its detailed routes stopped after three passes went through post-route, finishing, GDS and a full sign-off run (run record r24): the kept-cell check passes at 98.56% with every macro in place, but equivalence failed on 315 of 16,970 registers and 507 of 3,526 macro inputs, and every gate-level run of its final netlist failed. `scripts/eco_cones.py` had chosen those edits by 2,048 random patterns. It now takes no frozen net by value and copies the cones of the 822 points that the check refuted (`eco/refuted_points.txt`, `make eco-refuted`); the place step's database then passes sign-off's equivalence and RTL checks and all 24 gate-level runs, with setup after its repair at -110.2 ps on placement estimates (P3: -84.9 ps). That placement's global route was still overflowing after 29 extra rounds (about an hour) when it was stopped, against 18 rounds for the previous edits. The remaining steps are in the plan's ECO section.
 - `make signoff` as one command through both halves, and release 1.0. By the stage times measured so far such a run takes more than six hours: r20's frozen half took 4 h 8 min, and the ECO adds its place step (10 to 20 minutes), its global route stage (about 85 minutes), two whole-block detailed routes and its own sign-off run (5,574 s on 4 jobs in run record r24), of which only the sign-off runs beside the frozen half.
 
 ## Use
