@@ -966,20 +966,64 @@ cone reads a new register, or when its value follows leaves that the frozen
 cone did not read. The cone behind each changed point is copied, down to
 nets that the frozen netlist already has with the same structure. Random
 patterns prove nothing, and sign-off's equivalence check of the ECO's
-netlist against the patched synthesis is the proof. That check refuted 822
-points of run record r24's ECO database: 105 that the patterns had not seen
-change, and 717 served by frozen nets whose values agreed with the patched
-ones on all patterns, or by rewired frozen gate inputs chosen the same way.
-The script therefore no longer matches nets by value, and the points that
-the check refuted (``eco/refuted_points.txt``, which ``make eco-refuted``
-extends from the last ECO sign-off run) are taken as changed and get their
-patched cones copied, never a rewired frozen gate. With both, the place
-step's database passes sign-off's equivalence and RTL checks and all 24
-gate-level runs (run record r24); it copies
-8,989 cells where the value matches had copied 4,626. An
-output port, a clock pin or a clock gate whose cone changes, and a new cell
-that is not a plain flop, stop the script, since the stage cannot rewire
-those.
+netlist against the patched synthesis is the proof.
+
+Cut nets keep a change in front of the module port that it reaches. A net
+that keeps its name in both synthesis netlists and is driven by a gate in
+both is most often a port between two modules (the synthesis script maps
+each module apart), such as the command queue's input or a memory's write
+data. The script makes such a net a leaf of every cone behind it, on both
+sides, and a compare point of its own, provided that the layout still has
+its frozen driver and exactly its frozen loads past buffers. Each cut net
+carries its patched value on both sides, as it will once the ECO is made,
+so that the cones behind it see the values that it really takes. A changed
+cut net gets its patched cone, and its frozen loads are rewired to that.
+Without cut nets, a change of the command queue's write enable changes
+all 496 bits of its storage; with them, the change stops at 68 bits of the
+queue's input and its write enable. On the first coding of the present
+patch (without ``qtx_limit``) and without cut nets, the script found 1,017
+changed points and copied 5,021 cells. On the present coding, with cut nets
+and the cut map below, it finds 345 changed points (215 of them refuted,
+below) and 236 changed cut nets, and copies 3,420 cells, where it copied
+8,989 for run record r24's patch (run record r25).
+
+``eco/cut_map.txt`` adds cut nets that the patched RTL names at a module
+port of its own and that the frozen netlist has only as the data net of a
+compare point. The patch puts the limit on the outcome in the module
+``qtx_limit`` (see Outcome coding), so its input is the frozen data net of
+``c3_outcome``, and only the module's few gates are new in front of that
+register. Before the module and the map, the limit was part of the C2
+outcome logic, the script copied that logic whole (957 cells), and setup
+after the place step's repair read -155.8 ps at ``c3_outcome[0]`` on
+placement estimates; with them, -17.3 ps at a context bank's write data.
+The script still compares the two functions, so a map entry that names the
+wrong net becomes a changed cut net.
+
+Three safeguards follow from cut nets. A frozen gate whose inputs the
+script rewires gives a new value, so no copied cone may take its output,
+nor a cut net that it drives. A copied cone may close a loop through a
+rewired cut net when it takes a frozen net behind that net; the script
+makes the edits, searches the netlist that they give for loops, refuses
+the frozen nets found on one, and makes them again, until none is left.
+The first version without the search gave sign-off's equivalence check ten
+combinational loops (run record r25). Last, the edited netlist is simulated
+against the patched one on patterns of another seed, and a compare point
+that differs was served by a choice that the first patterns allowed; it is
+then taken as refuted and the edits are made again. On the present patch
+this refuted one point, ``select.packet_rank[0]``.
+
+Sign-off's equivalence check found 215 registers that still differed on
+the place step's first database of the present patch, most of them in the
+ingest unit's update queue, and no loop. Its counterexample for
+``ingest.spare[101]`` is a one-word update with opcode 9 in the queue entry
+that the read pointer selects, with the queue and update handshake in one
+particular state: a case that the script's random patterns did not reach.
+The compare points that the check refutes (``eco/refuted_points.txt``,
+which ``make eco-refuted`` extends from the last ECO sign-off run) are
+taken as changed and get their patched cones copied, never a rewired
+frozen gate. With those 215, the place step's database passes the check
+(run record r25). The list of run record r24's 822 points was dropped with
+the earlier patch, whose edits they refuted.
 
 A changed point does not always need its cone. The script follows the
 point back through the buffers that the frozen flow added, in the frozen
@@ -1333,7 +1377,7 @@ binds.
 In C2 the registered allowance is compared with the registered room, both
 from flops. When A is smaller, ``packet_taken`` is raised to the maximum
 size less A, so that from then on the room is exactly the allowance, and
-the decision sends nothing (outcome HOLD) if it had picked a frame. The next
+the decision sends nothing (outcome LIMIT held, below) if it had picked a frame. The next
 decision for the connection starts in C3 as usual and clamps through the
 unchanged room table, with the STREAM header of every size already taken
 off. Every frame adds its bytes to both counts, so the room and A fall
@@ -1348,9 +1392,41 @@ so the credit loop stays at five cycles and the selector assertion checks
 it in every run.
 
 The new state is 25 flops: ``packet_taken`` (11), the registered allowance
-(11), the registered limited bit, ``packet_limited`` and a fourth bit of the
-registered outcome. The two context fields reuse the spare bits that the
+(11), the registered limited bit, ``packet_limited`` and ``c3_limit`` beside
+the registered outcome. The two context fields reuse the spare bits that the
 context hold register already carries.
+
+Outcome coding
+~~~~~~~~~~~~~~
+
+The frozen outcome has three bits and seven codes, and the one free code,
+7, is OUT_LIMIT. The registered flag ``c3_limit`` tells the two kinds of
+decision that the limit makes:
+
+- Held (OUT_LIMIT, ``c3_limit`` clear): the allowance cuts a frame that the
+  decision had picked. Nothing is sent and the packet stays open.
+- Skipped (``c3_limit`` set): an ACK or control entry is passed over, and a
+  retransmission range is released, as OUT_LIMIT; a new-data slot is
+  returned as OUT_SKIP, the frozen credit skip, with two differences that
+  the flag makes: the stream stays linked when its credit is zero, and the
+  returned slot is not counted against the 16 commands of the packet.
+
+Every frozen outcome keeps its code, so the logic that decodes the outcome
+in C3, in front of the context, stream and retransmission write data and
+the command queue, is unchanged except where the limit acts. An earlier
+form of the patch widened the outcome to four bits for two new codes, and
+every bit of those write paths then read a new register, so that the ECO
+had to rebuild them (run record r25).
+
+The limit acts in a module of its own, ``qtx_limit``, on the outcome as the
+outcome register would take it in the frozen design. The outcome arrives
+late (the frozen path to ``c3_outcome[0]`` had 9.5 ps of slack on
+placement estimates of the frozen final database), so each output bit is
+formed with as little logic behind the outcome as the rule allows. The
+equations rest on outcomes that a decision never has: OUT_EXHAUSTED and
+OUT_LIMIT, and OUT_CLOSE with an empty packet. The selector asserts that
+in every bench run, and where those are left out the equations give the
+rule exactly.
 
 Skipping a connection
 ~~~~~~~~~~~~~~~~~~~~~

@@ -1,6 +1,6 @@
 Written by make eco-patches from the edited copy in build/eco/src
 diff --git a/model/qtx_model.py b/model/qtx_model.py
-index 2924a28..eebd4dd 100644
+index c1b40de..d1e93a2 100644
 --- a/model/qtx_model.py
 +++ b/model/qtx_model.py
 @@ -23,6 +23,7 @@ CONN_CREDIT = 5

@@ -33,7 +33,7 @@ index 2970e73..d4d5522 100644
    // Selector to builder, one per frame or packet close
    typedef struct packed {
 diff --git a/rtl/qtx_select.sv b/rtl/qtx_select.sv
-index e53ac23..ea9db15 100644
+index e53ac23..6d6d1c7 100644
 --- a/rtl/qtx_select.sv
 +++ b/rtl/qtx_select.sv
 @@ -46,7 +46,9 @@ module qtx_select (
@@ -55,30 +55,21 @@ index e53ac23..ea9db15 100644
  
    // Operation kinds
    localparam logic [1:0] RUN_DECISION = 2'd0;
-@@ -113,13 +116,15 @@ module qtx_select (
-   localparam logic [1:0] RUN_WALK = 2'd2;
- 
-   // Decision outcomes
--  localparam logic [2:0] OUT_END = 3'd0;
--  localparam logic [2:0] OUT_CLOSE = 3'd1;
--  localparam logic [2:0] OUT_EXHAUSTED = 3'd2;
--  localparam logic [2:0] OUT_CONTROL = 3'd3;
--  localparam logic [2:0] OUT_RETX = 3'd4;
--  localparam logic [2:0] OUT_STREAM = 3'd5;
--  localparam logic [2:0] OUT_SKIP = 3'd6;
-+  localparam logic [3:0] OUT_END = 4'd0;
-+  localparam logic [3:0] OUT_CLOSE = 4'd1;
-+  localparam logic [3:0] OUT_EXHAUSTED = 4'd2;
-+  localparam logic [3:0] OUT_CONTROL = 4'd3;
-+  localparam logic [3:0] OUT_RETX = 4'd4;
-+  localparam logic [3:0] OUT_STREAM = 4'd5;
-+  localparam logic [3:0] OUT_SKIP = 4'd6;
-+  localparam logic [3:0] OUT_HOLD = 4'd7;
-+  localparam logic [3:0] OUT_LIMIT = 4'd8;
+@@ -120,6 +123,13 @@ module qtx_select (
+   localparam logic [2:0] OUT_RETX = 3'd4;
+   localparam logic [2:0] OUT_STREAM = 3'd5;
+   localparam logic [2:0] OUT_SKIP = 3'd6;
++  // The amplification limit takes the one free code, and its skip of a
++  // stream is a skip flagged by c3_limit. With c3_limit, OUT_LIMIT skips an
++  // ACK or control entry or releases a retransmission entry; without it, the
++  // decision is held while the room is cut to the allowance. Both leave the
++  // packet open. The frozen outcomes keep their codes, so the logic that
++  // decodes them stays as it was.
++  localparam logic [2:0] OUT_LIMIT = 3'd7;
  
    // Entry memories
    localparam logic [1:0] ENTRY_NONE = 2'd0;
-@@ -210,6 +215,8 @@ module qtx_select (
+@@ -210,6 +220,8 @@ module qtx_select (
    logic packet_open;
    logic [P-1:0] packet_conn;
    logic [10:0] packet_used;
@@ -87,7 +78,7 @@ index e53ac23..ea9db15 100644
    logic [1:0] packet_rank;
    logic [4:0] packet_commands;
  
-@@ -403,7 +410,33 @@ module qtx_select (
+@@ -403,7 +415,33 @@ module qtx_select (
      end
    end
    assign context_now = c1_forward ? context_hold : context_bank_word;
@@ -122,7 +113,7 @@ index e53ac23..ea9db15 100644
  
    always_comb begin
      entry_kind = ENTRY_NONE;
-@@ -505,6 +538,8 @@ module qtx_select (
+@@ -505,6 +543,8 @@ module qtx_select (
    logic c2_reported;
    logic c2_packet_empty;
    logic c2_packet_full;
@@ -131,7 +122,7 @@ index e53ac23..ea9db15 100644
    logic context_hold_enable;
    logic context_hold_clock;
    context_t context_next;
-@@ -521,6 +556,8 @@ module qtx_select (
+@@ -521,6 +561,8 @@ module qtx_select (
      c2_reported <= context_now.exhausted;
      c2_packet_empty <= packet_used == '0;
      c2_packet_full <= packet_commands == PACKET_COMMANDS;
@@ -140,35 +131,40 @@ index e53ac23..ea9db15 100644
      room_c2 <= room_table;
      room_fits_c2 <= room_table_fits;
    end
-@@ -633,7 +670,8 @@ module qtx_select (
-   logic room_below_slot;
+@@ -634,6 +676,8 @@ module qtx_select (
    logic [10:0] stream_length;
    logic in_order;
--  logic [2:0] outcome;
-+  logic [3:0] outcome;
+   logic [2:0] outcome;
++  logic limit_skip;
 +  logic allowance_cut;
    logic [10:0] split_length;
    logic split_whole;
    logic [11:0] split_rest_length;
-@@ -760,9 +798,25 @@ module qtx_select (
-       if (outcome == OUT_CLOSE && c2_packet_empty) begin
-         outcome = OUT_END;
-       end
-+
-+      // Amplification limit. A frame that misses an empty packet can only
-+      // have missed the allowance, so the connection is skipped.
-+      if (c2_limited && c2_entry_kind != ENTRY_NONE && !c2_packet_full) begin
-+        if (packet_limited) begin
-+          outcome = OUT_LIMIT;
-+        end else if (allowance_cut && (outcome == OUT_CONTROL || outcome == OUT_RETX || outcome == OUT_STREAM)) begin
-+          outcome = OUT_HOLD;
-+        end else if (outcome == OUT_END && c2_packet_empty) begin
-+          outcome = OUT_LIMIT;
-+        end
-+      end
+@@ -763,6 +807,31 @@ module qtx_select (
      end
    end
  
++  // The amplification limit acts on the outcome as the register would take
++  // it without the limit, in a module of its own (qtx_limit below)
++  logic [2:0] outcome_kept;
++  logic [2:0] outcome_limited;
++
++  assign outcome_kept = c2_run == RUN_DECISION ? outcome : OUT_END;
++
++  qtx_limit limit (
++    .outcome(outcome_kept),
++    .deciding(c2_run == RUN_DECISION && !c2_exhausted),
++    .limited(c2_limited),
++    .entry_present(c2_entry_kind != ENTRY_NONE),
++    .stream_rank(c2_rank == RANK_STREAM),
++    .packet_full(c2_packet_full),
++    .packet_empty(c2_packet_empty),
++    .packet_limited(packet_limited),
++    .allowance_cut(allowance_cut),
++    .limited_outcome(outcome_limited),
++    .skip(limit_skip)
++  );
++
 +  // From flops alone: the room of this decision is cut to the allowance
 +  // for the rest of the packet
 +  assign allowance_cut = c2_valid && c2_run == RUN_DECISION && c2_limited && c2_allowance < c2_room;
@@ -176,35 +172,44 @@ index e53ac23..ea9db15 100644
    // Second read in C2: the tail that a new entry is linked behind, or the
    // stream that a walk inserts
    logic [1:0] second_kind;
-@@ -807,7 +861,7 @@ module qtx_select (
-     c3_stream_credit_added <= stream_sum[48] ? '1 : stream_sum[47:0];
+@@ -808,6 +877,7 @@ module qtx_select (
    end
  
--  logic [2:0] c3_outcome;
-+  logic [3:0] c3_outcome;
+   logic [2:0] c3_outcome;
++  logic c3_limit;
    logic [10:0] c3_length;
    logic [1:0] c3_header_sizes;
    logic [1:0] c3_offset_size;
-@@ -961,6 +1015,18 @@ module qtx_select (
-             advance_chain = held_stream.chain_valid;
-             unlink_stream = held_stream.credit == '0 || !held_stream.chain_valid;
+@@ -821,7 +891,8 @@ module qtx_select (
+   logic [127:0] late_word;
+ 
+   always_ff @(posedge clk) begin
+-    c3_outcome <= c2_run == RUN_DECISION ? outcome : OUT_END;
++    c3_outcome <= outcome_limited;
++    c3_limit <= limit_skip;
+     c3_length <= stream_length;
+     c3_header_sizes <= slot_id_size[frame_slot];
+     c3_offset_size <= offset_size;
+@@ -957,9 +1028,17 @@ module qtx_select (
+             unlink_stream = held_stream.credit == {37'd0, c3_length};
            end
-+          OUT_HOLD: begin
+           OUT_SKIP: begin
++            // A stream skipped for the amplification limit stays linked
++            // while it has slots
+             write_stream = 1'b1;
+             advance_chain = held_stream.chain_valid;
+-            unlink_stream = held_stream.credit == '0 || !held_stream.chain_valid;
++            unlink_stream = (held_stream.credit == '0 && !c3_limit) || !held_stream.chain_valid;
 +          end
 +          OUT_LIMIT: begin
-+            if (c3_rank == RANK_RETX) begin
++            if (c3_limit && c3_rank == RANK_RETX) begin
 +              context_next.retx_head = held_retx.next;
 +              context_next.retx_valid = context_hold.retx_head != context_hold.retx_tail;
-+            end else if (c3_rank == RANK_STREAM) begin
-+              write_stream = 1'b1;
-+              advance_chain = held_stream.chain_valid;
-+              unlink_stream = !held_stream.chain_valid;
 +            end
-+          end
+           end
            OUT_EXHAUSTED: begin
              context_next.exhausted = 1'b1;
-             c3_ends_packet = 1'b1;
-@@ -1050,7 +1116,13 @@ module qtx_select (
+@@ -1050,7 +1129,13 @@ module qtx_select (
            OP_CONN_CREDIT: begin
              context_next.credit = c3_connection_credit_added;
            end
@@ -218,7 +223,7 @@ index e53ac23..ea9db15 100644
              context_next.credit = update_word0[108:61];
              context_next.bytes_sent = '0;
              context_next.pn = update_word0[60:21];
-@@ -1151,33 +1223,65 @@ module qtx_select (
+@@ -1151,33 +1236,65 @@ module qtx_select (
        packet_open <= 1'b0;
        packet_conn <= '0;
        packet_used <= '0;
@@ -232,18 +237,19 @@ index e53ac23..ea9db15 100644
 +      end
        if (c3_decision) begin
          packet_used <= packet_used + frame_bytes;
+-        if (c3_outcome == OUT_CONTROL || c3_outcome == OUT_RETX || c3_outcome == OUT_STREAM || (c3_outcome == OUT_SKIP && held_stream.chain_valid)) begin
 +        packet_taken <= packet_taken + frame_bytes;
-         if (c3_outcome == OUT_CONTROL || c3_outcome == OUT_RETX || c3_outcome == OUT_STREAM || (c3_outcome == OUT_SKIP && held_stream.chain_valid)) begin
++        if (c3_outcome == OUT_CONTROL || c3_outcome == OUT_RETX || c3_outcome == OUT_STREAM || (c3_outcome == OUT_SKIP && held_stream.chain_valid && !c3_limit)) begin
            packet_commands <= packet_commands + 5'd1;
          end
          if (c3_outcome == OUT_CONTROL || c3_outcome == OUT_RETX || c3_outcome == OUT_STREAM) begin
            packet_rank <= c3_rank;
          end
 +        // A skipped ACK or control entry stays queued, and the walk moves on
-+        if (c3_outcome == OUT_LIMIT && (c3_rank == RANK_ACK || c3_rank == RANK_CONTROL)) begin
++        if (c3_outcome == OUT_LIMIT && c3_limit && (c3_rank == RANK_ACK || c3_rank == RANK_CONTROL)) begin
 +          packet_rank <= c3_rank + 2'd1;
 +        end
-+        if (c3_outcome == OUT_LIMIT) begin
++        if (c3_limit) begin
 +          packet_limited <= 1'b1;
 +        end
          if (c3_ends_packet) begin
@@ -281,17 +287,17 @@ index e53ac23..ea9db15 100644
 +  // amplification limit only ranges and slots, which hold staging, keep it.
 +  logic limit_stop;
 +
-+  assign limit_stop = c3_decision && (packet_limited || c3_outcome == OUT_LIMIT);
++  assign limit_stop = c3_decision && (packet_limited || c3_limit);
 +  assign sendable = context_next.retx_valid || context_next.stream_valid || (!limit_stop && (context_next.ack_valid || context_next.control_valid));
    // The write reaches the map a cycle after C3, in the same order as the
    // operations. A grant taken from the old bit finds nothing to send.
    // A connection at the last packet number stays ready until its
-@@ -1256,6 +1360,21 @@ module qtx_select (
+@@ -1256,6 +1373,17 @@ module qtx_select (
            command.slot = held_stream.chain_head;
            command.slot_return = 1'b1;
          end
 +        OUT_LIMIT: begin
-+          if (c3_rank == RANK_RETX) begin
++          if (c3_limit && c3_rank == RANK_RETX) begin
 +            command_push = 1'b1;
 +            command.kind = KIND_RELEASED;
 +            command.offset = held_retx.offset;
@@ -299,12 +305,71 @@ index e53ac23..ea9db15 100644
 +            command.slot = held_retx.slot;
 +            command.slot_return = 1'b1;
 +            command.slot_used = {1'b0, held_retx.slot_byte};
-+          end else if (c3_rank == RANK_STREAM) begin
-+            command_push = held_stream.chain_valid;
-+            command.slot = held_stream.chain_head;
-+            command.slot_return = 1'b1;
 +          end
 +        end
          OUT_CLOSE: begin
            command_push = 1'b1;
            command.kind = KIND_CLOSE;
+@@ -1464,7 +1592,62 @@ module qtx_select (
+       assert (entry_kind != late_kind)
+         else $error("link write meets an entry read");
+     end
++    if (reset_n && c2_run == RUN_DECISION && !c2_exhausted) begin
++      assert (outcome_kept != OUT_EXHAUSTED && outcome_kept != OUT_LIMIT && !(c2_packet_empty && outcome_kept == OUT_CLOSE))
++        else $error("decision outcome %0d that the amplification limit's equations leave out", outcome_kept);
++    end
+   end
+ `endif
+ 
+ endmodule
++
++// Amplification limit on a decision of the selector, in C2. A frame that
++// misses an empty packet can only have missed the allowance, so the
++// connection is skipped: a stream entry as a skip, any other entry as
++// OUT_LIMIT, both with skip set. A frame that the allowance cuts is held as
++// OUT_LIMIT without skip. The module is kept apart from the selector's
++// outcome logic, so that it reads the outcome as the one net that the
++// frozen layout has in front of the outcome register.
++//
++// The outcome arrives late, so each bit is formed with as little behind it
++// as the rule allows. The equations rest on outcomes that a decision never
++// has: OUT_EXHAUSTED, OUT_LIMIT, and OUT_CLOSE with an empty packet (the
++// selector asserts this). Where those are left out, they give the rule
++// exactly:
++//   skip when the packet is already limited, or when the outcome is OUT_END
++//   with an empty packet; hold as OUT_LIMIT when the allowance cuts an
++//   OUT_CONTROL, OUT_RETX or OUT_STREAM; otherwise the outcome stands.
++module qtx_limit (
++  input logic [2:0] outcome,
++  input logic deciding,
++  input logic limited,
++  input logic entry_present,
++  input logic stream_rank,
++  input logic packet_full,
++  input logic packet_empty,
++  input logic packet_limited,
++  input logic allowance_cut,
++  output logic [2:0] limited_outcome,
++  output logic skip
++);
++
++  logic applies;
++  logic skip_always;
++  logic skip_if_end;
++  logic hold_if_frame;
++
++  // From registers only
++  assign applies = deciding && limited && entry_present && !packet_full;
++  assign skip_always = applies && packet_limited;
++  assign skip_if_end = applies && !packet_limited && packet_empty;
++  assign hold_if_frame = applies && !packet_limited && allowance_cut;
++
++  // OUT_SKIP (110) for a stream and OUT_LIMIT (111) otherwise when skipped;
++  // OUT_LIMIT when held
++  assign limited_outcome[2] = outcome[2] || skip_always || (skip_if_end && !outcome[1]) || (hold_if_frame && outcome[1]);
++  assign limited_outcome[1] = outcome[1] || skip_always || (skip_if_end && !outcome[2]) || (hold_if_frame && outcome[2]);
++  assign limited_outcome[0] = skip_always ? !stream_rank
++                            : outcome[0] || (skip_if_end && !stream_rank && !outcome[1] && !outcome[2]) || (hold_if_frame && outcome[2] && !outcome[1]);
++  assign skip = skip_always || (skip_if_end && !outcome[1] && !outcome[2]);
++
++endmodule

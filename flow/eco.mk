@@ -25,9 +25,9 @@ $(ECO)/synth.v: $(ECO_DESIGN) flow/synth.tcl $(BUILD)/lib/.unpacked
 # Netlist difference: the cones of changed and new registers, as edits
 # Compare points that an earlier sign-off run's equivalence check refuted
 # are copied whole (eco/refuted_points.txt; run record r24).
-$(ECO)/edits.txt: $(BUILD)/synth.v $(BUILD)/final.v $(ECO)/synth.v scripts/eco_cones.py eco/refuted_points.txt
+$(ECO)/edits.txt: $(BUILD)/synth.v $(BUILD)/final.v $(ECO)/synth.v scripts/eco_cones.py eco/refuted_points.txt eco/cut_map.txt
 	python3 scripts/eco_cones.py --frozen $(BUILD)/synth.v --layout $(BUILD)/final.v --patched $(ECO)/synth.v \
-	  --liberty $(BUILD)/lib --refuted eco/refuted_points.txt --out $@ > $(ECO)/eco_cones.log || (tail -20 $(ECO)/eco_cones.log; false)
+	  --liberty $(BUILD)/lib --cut-map eco/cut_map.txt --refuted eco/refuted_points.txt --out $@ > $(ECO)/eco_cones.log || (tail -20 $(ECO)/eco_cones.log; false)
 	tail -12 $(ECO)/eco_cones.log
 
 # Edits placed and repaired on the frozen final database, then routed

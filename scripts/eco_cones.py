@@ -130,7 +130,7 @@ def pin_bits(pin, nets):
 class Design:
     """Drivers, loads, values and structure of one netlist."""
 
-    def __init__(self, netlist, library, leaf_values, tag):
+    def __init__(self, netlist, library, leaf_values, tag, seed=""):
         self.netlist = netlist
         self.library = library
         self.tag = tag
@@ -158,10 +158,18 @@ class Design:
         self.shapes = {"1'b0": ("const", 0), "1'b1": ("const", 1)}
         self.supports = {}
         self.functions = {}
+        self.cut_source = None
+        self.seed = seed
 
     def leaf_value(self, leaf):
+        # A cut net carries its patched value on both sides, as it will once
+        # the ECO is made, so that its cones see the values it really takes.
+        if leaf.startswith("cut:") and self.cut_source is not None:
+            if leaf not in self.leaf_values:
+                self.leaf_values[leaf] = self.cut_source.driven(leaf[4:])
+            return self.leaf_values[leaf]
         if leaf not in self.leaf_values:
-            generator = random.Random(leaf)
+            generator = random.Random(self.seed + leaf)
             plain = generator.getrandbits(WIDTH // 2)
             sparse = generator.getrandbits(WIDTH // 4) & generator.getrandbits(WIDTH // 4) & generator.getrandbits(WIDTH // 4)
             dense = generator.getrandbits(WIDTH // 4) | generator.getrandbits(WIDTH // 4) | generator.getrandbits(WIDTH // 4)
@@ -204,9 +212,12 @@ class Design:
             stack.pop()
         return self.values[target]
 
-    def evaluate_with(self, target, overrides):
-        """Value of a net with some leaves given other values."""
-        values = {"1'b0": 0, "1'b1": (1 << WIDTH) - 1}
+    def evaluate_with(self, target, overrides, cache=None):
+        """Value of a net with some leaves given other values. Cut nets
+        follow the leaves they read, through their patched cones."""
+        if cache is None:
+            cache = {}
+        values = cache.setdefault(self.tag, {"1'b0": 0, "1'b1": (1 << WIDTH) - 1})
         stack = [target]
         while stack:
             net = stack[-1]
@@ -214,7 +225,13 @@ class Design:
                 stack.pop()
                 continue
             if net in self.leaf_of or net not in self.driver:
-                values[net] = overrides.get(self.leaf_of.get(net), self.evaluate(net))
+                leaf = self.leaf_of.get(net)
+                if leaf in overrides:
+                    values[net] = overrides[leaf]
+                elif leaf is not None and leaf.startswith("cut:") and self.cut_source is not None:
+                    values[net] = self.cut_source.driven(leaf[4:], overrides, cache)
+                else:
+                    values[net] = self.evaluate(net)
                 stack.pop()
                 continue
             inputs = self.inputs_of(net)
@@ -229,6 +246,25 @@ class Design:
             values[net] = function(mask, 0, *[values[s] for _, s in inputs]) & mask
             stack.pop()
         return values[target]
+
+    def driven(self, net, overrides=None, cache=None):
+        """Value of a cut net from its driver, past the leaf that stands for it."""
+        name, pin = self.driver[net]
+        inputs = self.inputs_of(net)
+        if overrides is not None and cache is None:
+            cache = {}
+        values = [self.evaluate(source) if overrides is None else self.evaluate_with(source, overrides, cache)
+                  for _, source in inputs]
+        key = (self.netlist.cells[name][0], pin)
+        if key not in self.functions:
+            self.functions[key] = compile_function(self.library[key[0]]["outputs"][pin], [p for p, _ in inputs])
+        return self.functions[key]((1 << WIDTH) - 1, 0, *values) & ((1 << WIDTH) - 1)
+
+    def driven_support(self, net):
+        support = frozenset()
+        for _, source in self.inputs_of(net):
+            support = support | self.support(source)
+        return support
 
     def support(self, target):
         stack = [target]
@@ -322,6 +358,7 @@ def main():
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--layout", required=True, help="netlist of the frozen final database")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--cut-map", help="patched nets at module ports, each with the frozen compare point of the same function")
     parser.add_argument("--refuted", help="compare points that sign-off's equivalence check refuted in an earlier ECO")
     args = parser.parse_args()
 
@@ -340,6 +377,76 @@ def main():
         master = patched.netlist.cells[name][0]
         if not master.startswith("DFF"):
             raise SystemExit("eco_cones: new %s %s is not a plain flop, which this ECO cannot place" % (master, name))
+
+    # Cut nets
+    # A net that keeps its name in both synthesis netlists, driven by a gate
+    # in both, is most often a port between two modules, which ABC maps
+    # apart. Such a net is a leaf of every cone behind it, on both sides
+    # alike, and a compare point of its own. A change then stays in front of
+    # the module port that it reaches, such as the command queue's input or
+    # a memory's write data, instead of spreading to every register behind
+    # it. A changed cut net gets its patched cone, and its frozen loads are
+    # rewired to that. It is only taken where the layout has its frozen
+    # driver and exactly its frozen loads past buffers, so that rewiring
+    # those loads reaches every gate that reads it.
+    layout = Layout(Netlist(args.layout), library)
+    present = set(layout.netlist.cells)
+    frozen_loads = defaultdict(list)
+    for name, (master, pins) in frozen.netlist.cells.items():
+        for pin, nets in pins.items():
+            if pin not in library[master]["outputs"]:
+                for bit, net in pin_bits(pin, nets):
+                    frozen_loads[net].append((name, bit))
+    ports = set(frozen.netlist.inputs) | set(frozen.netlist.outputs) | set(patched.netlist.inputs) | set(patched.netlist.outputs)
+    cuts = []
+    for net in sorted(frozen.driver):
+        if (re.match(r"_\d+_$", net) or net in ports or net not in patched.driver
+                or net in frozen.leaf_of or net in patched.leaf_of):
+            continue
+        gate, pin = frozen.driver[net]
+        if (library[frozen.netlist.cells[gate][0]]["sequential"] or frozen.netlist.cells[gate][0].startswith("TIE")
+                or patched.netlist.cells[patched.driver[net][0]][0].startswith("TIE")):
+            continue
+        if gate not in present or (gate, pin) not in layout.pin_net or not frozen_loads[net]:
+            continue
+        loads = set(frozen_loads[net])
+        if set(layout.terminals(layout.pin_net[(gate, pin)])) != loads or any(load not in present for load, _ in loads):
+            continue
+        cuts.append(net)
+    cut_frozen = {net: net for net in cuts}
+
+    # Cut nets that the patched RTL names at a module port of its own, each
+    # with the frozen compare point whose data net carries the same function
+    # (eco/cut_map.txt). The check below still compares the two, and a pair
+    # that differs is a changed cut net like any other.
+    frozen_sink_nets = {(name, pin): net for name, pin, net in frozen.sinks}
+    if args.cut_map:
+        for line in open(args.cut_map):
+            line = line.split("#")[0].strip()
+            if not line:
+                continue
+            net, point = line.split()
+            name, pin = point.rsplit("/", 1)
+            old = frozen_sink_nets.get((name, pin))
+            if net not in patched.driver or net in patched.leaf_of or old is None or old in frozen.leaf_of:
+                raise SystemExit("eco_cones: cut map %s %s names no patched gate net or no frozen data net" % (net, point))
+            gate, gate_pin = frozen.driver[old]
+            if (gate not in present or (gate, gate_pin) not in layout.pin_net
+                    or set(layout.terminals(layout.pin_net[(gate, gate_pin)])) != set(frozen_loads[old])):
+                raise SystemExit("eco_cones: cut map %s: the layout does not keep the frozen net of %s" % (net, point))
+            cut_frozen[net] = old
+            if net not in cuts:
+                cuts.append(net)
+    # A cut net carries its patched value on both sides (Design.leaf_value),
+    # so a cone that reads the net on one side and its logic on the other
+    # still compares equal where nothing changed.
+    for net in cuts:
+        patched.leaf_of[net] = "cut:" + net
+        frozen.leaf_of[cut_frozen[net]] = "cut:" + net
+    for design in (frozen, patched):
+        design.cut_source = patched
+    cuts = sorted(cuts)
+    print("eco_cones: %d cut nets" % len(cuts))
 
     # Compare points
     new_leaf_names = set()
@@ -367,13 +474,58 @@ def main():
             if extra & new_leaf_names:
                 changed.append((name, pin, net, "reads a new register"))
                 continue
-            overrides = {leaf: random.Random("flip " + leaf).getrandbits(WIDTH) for leaf in extra}
-            if extra and patched.evaluate_with(net, overrides) != patched.evaluate(net):
-                changed.append((name, pin, net, "new leaves"))
-                continue
+            overrides = {leaf: random.Random("flip " + leaf).getrandbits(WIDTH) for leaf in extra if not leaf.startswith("cut:")}
+            if extra:
+                cache = {}
+                if patched.evaluate_with(net, overrides, cache) != frozen.evaluate_with(old, overrides, cache):
+                    changed.append((name, pin, net, "new leaves"))
+                    continue
             if patched.shapes[net] != frozen.shapes[old]:
                 restructured += 1
             continue
+    changed_cuts = []
+    for net in cuts:
+        old = frozen.driven(cut_frozen[net])
+        if patched.driven(net) != old:
+            changed_cuts.append((net, "value"))
+            continue
+        extra = patched.driven_support(net) - frozen.driven_support(cut_frozen[net])
+        if extra & new_leaf_names:
+            changed_cuts.append((net, "reads a new register"))
+            continue
+        overrides = {leaf: random.Random("flip " + leaf).getrandbits(WIDTH) for leaf in extra if not leaf.startswith("cut:")}
+        if extra:
+            cache = {}
+            if patched.driven(net, overrides, cache) != frozen.driven(cut_frozen[net], overrides, cache):
+                changed_cuts.append((net, "new leaves"))
+    changed_cut_nets = {net for net, _ in changed_cuts}
+    # Frozen nets that no copied cone may take: those behind a rewired
+    # frozen gate, and those found on a loop (below). A cut net among them
+    # is copied as if it had changed, and a structure match is refused.
+    behind_changed = set()
+
+    def mark_behind(nets):
+        stack = list(nets)
+        behind_changed.update(stack)
+        while stack:
+            net = stack.pop()
+            for name, _ in frozen_loads[net]:
+                master = frozen.netlist.cells[name][0]
+                if library[master]["sequential"]:
+                    continue
+                for pin, nets in frozen.netlist.cells[name][1].items():
+                    if pin in library[master]["outputs"]:
+                        for _, out in pin_bits(pin, nets):
+                            if out not in behind_changed:
+                                behind_changed.add(out)
+                                stack.append(out)
+        return changed_cut_nets | {net for net in cuts if cut_frozen[net] in behind_changed}
+
+    expanded_cut_nets = set(changed_cut_nets)
+    cut_frozen_nets = set(cut_frozen.values())
+    cut_load_pins = {load for net in changed_cut_nets for load in frozen_loads[cut_frozen[net]]}
+    print("eco_cones: %d cut nets changed" % len(changed_cuts))
+
     # Refuted points
     # Random patterns decide which points changed and which frozen gate input
     # serves one, and a change that shows only on rare values escapes them.
@@ -409,7 +561,6 @@ def main():
     # Frozen nets by structure, on gates that the layout still has. A net
     # whose values only agree with a frozen net's on the patterns is not
     # taken: run record r24 found such choices wrong.
-    present = set(re.findall(r"^\s*\S+\s+\\?(\S+)\s*\(", open(args.layout).read(), re.M))
     by_shape = {}
     for net in frozen.driver:
         frozen.evaluate(net)
@@ -439,6 +590,8 @@ def main():
         if patched.netlist.cells[patched.driver[net][0]][0].startswith("TIE"):
             return None, None
         match = by_shape.get(patched.shapes[net])
+        if match in behind_changed:
+            return None, None
         if match is not None:
             return "structure", match
         return None, None
@@ -467,9 +620,11 @@ def main():
                 continue
             if net in ("1'b0", "1'b1") or (net not in patched.driver and net not in patched.leaf_of):
                 raise SystemExit("eco_cones: cone reaches a constant or undriven net %s" % net)
-            if net in patched.leaf_of:
+            if net in patched.leaf_of and net not in expanded_cut_nets:
                 leaf = patched.leaf_of[net]
-                if leaf.startswith("port:"):
+                if leaf.startswith("cut:"):
+                    copied[net] = frozen_net(cut_frozen[net])
+                elif leaf.startswith("port:"):
                     copied[net] = reference("port", leaf[5:])
                 else:
                     name, pin = leaf.split("/")
@@ -477,7 +632,7 @@ def main():
                 stack.pop()
                 continue
             master = patched.netlist.cells[patched.driver[net][0]][0]
-            how, match = frozen_match(net)
+            how, match = frozen_match(net) if net not in expanded_cut_nets else (None, None)
             if match is not None:
                 stats["taken by " + how] += 1
                 copied[net] = frozen_net(match)
@@ -530,7 +685,6 @@ def main():
     # drives nothing else, and giving one of its inputs a patched net makes
     # the point's patched value, only that input is rewired. The gate keeps
     # its place and the other wires, and no cone is copied above the net.
-    layout = Layout(Netlist(args.layout), library)
     mask = (1 << WIDTH) - 1
     synth_output = {where: net for net, where in frozen.driver.items()}
 
@@ -566,6 +720,10 @@ def main():
         cell = library[layout.netlist.cells[gate][0]]
         if cell["sequential"] or gate in rewired_gates:
             return None
+        # A gate that drives a cut net keeps its function: other cones take
+        # that net as it is.
+        if synth_output.get(source) in cut_frozen_nets:
+            return None
         # The gate may feed several points, such as the same write data bit
         # of the four macros of a bank, if each of them changes alike.
         target = patched.evaluate(net)
@@ -583,6 +741,8 @@ def main():
         candidates = cone_nets(net)
         best = None
         for index, (input_pin, _) in enumerate(inputs):
+            if (gate, input_pin) in cut_load_pins:
+                continue
             high = function(mask, 0, *(values[:index] + [mask] + values[index + 1:])) & mask
             low = function(mask, 0, *(values[:index] + [0] + values[index + 1:])) & mask
             sensitive = high ^ low
@@ -614,32 +774,237 @@ def main():
             source = twin_pins[input_pin][0]
             if patched.evaluate(source) != value:
                 rewires.append((input_pin, source))
+        if any((gate, input_pin) in cut_load_pins for input_pin, _ in rewires):
+            return None
         return (gate, rewires, points) if rewires else None
 
     changed_nets = {(name, pin): net for name, pin, net, _ in changed if name not in new_leaves}
     rewired_gates = set()
     served = set()
-    for name, pin, net, reason in changed:
-        if name in new_leaves:
-            edits.append("conn %s %s %s" % (name, pin, provide(net)))
-            continue
-        if (name, pin) in served:
-            continue
-        found = None if (name, pin) in refuted_points else input_rewire(name, pin, net)
-        if found is not None:
-            gate, rewires, points = found
-            for input_pin, source in rewires:
-                edits.append("rewire %s %s %s" % (gate, input_pin, provide(source)))
-            rewired_gates.add(gate)
-            served.update(points)
-            stats["gates with inputs rewired"] += 1
-            stats["gate inputs rewired"] += len(rewires)
-            stats["points served by rewired gate inputs"] += len(points)
-            continue
-        driver = provide(net)
-        edits.append("rewire %s %s %s" % (name, pin, driver))
-        stats["compare points rewired"] += 1
 
+    def decide():
+        nonlocal expanded_cut_nets
+        rewired_gates.clear()
+        served.clear()
+        behind_changed.clear()
+        decisions = []
+        for name, pin, net, reason in changed:
+            if name in new_leaves:
+                decisions.append(("register", name, pin, net))
+                continue
+            if (name, pin) in served:
+                continue
+            found = None if (name, pin) in refuted_points else input_rewire(name, pin, net)
+            if found is not None:
+                gate, rewires, points = found
+                decisions.append(("gate", gate, rewires, points))
+                rewired_gates.add(gate)
+                served.update(points)
+                continue
+            decisions.append(("point", name, pin, net))
+        # A rewired frozen gate gives a new value, so no copied cone may
+        # take its output or anything behind it as a frozen net.
+        expanded_cut_nets = mark_behind([net for net, (gate, _) in frozen.driver.items() if gate in rewired_gates])
+        return decisions
+
+    def generate(decisions):
+        for decision in decisions:
+            if decision[0] == "register":
+                _, name, pin, net = decision
+                edits.append("conn %s %s %s" % (name, pin, provide(net)))
+            elif decision[0] == "gate":
+                _, gate, rewires, points = decision
+                for input_pin, source in rewires:
+                    edits.append("rewire %s %s %s" % (gate, input_pin, provide(source)))
+                stats["gates with inputs rewired"] += 1
+                stats["gate inputs rewired"] += len(rewires)
+                stats["points served by rewired gate inputs"] += len(points)
+            else:
+                _, name, pin, net = decision
+                edits.append("rewire %s %s %s" % (name, pin, provide(net)))
+                stats["compare points rewired"] += 1
+
+        for net, _ in changed_cuts:
+            driver = provide(net)
+            for name, pin in frozen_loads[cut_frozen[net]]:
+                edits.append("rewire %s %s %s" % (name, pin, driver))
+                stats["cut net loads rewired"] += 1
+
+
+    # Loops
+    # A frozen net behind a changed cut net carries the patched function
+    # once the cut net's loads are rewired, so a copied cone may take it.
+    # But the cut net's own cone must not, nor any cone that such a net
+    # feeds in turn. The edits are therefore made, the netlist that they
+    # give is searched for loops, and the frozen nets that copied cones take
+    # on a loop are refused in the next round, until none is left.
+    frozen_pin_net = {}
+    for name, (master, pins) in frozen.netlist.cells.items():
+        for pin, nets in pins.items():
+            for bit, net in pin_bits(pin, nets):
+                frozen_pin_net[(name, bit)] = net
+
+    def loop_nets(lines):
+        """Frozen nets that the edits take and that lie on a loop."""
+        refs = {}
+        rewired = {}
+        new_cells = defaultdict(dict)
+        masters = {}
+        for line in lines:
+            words = line.split()
+            if words[0] == "ref" and words[2] == "pin":
+                refs[words[1]] = frozen_pin_net.get((words[3], words[4]))
+            elif words[0] == "rewire":
+                rewired[(words[1], words[2])] = words[3]
+            elif words[0] == "conn":
+                new_cells[words[1]][words[2]] = words[3]
+            elif words[0] == "cell":
+                masters[words[1]] = words[2]
+        resolve = lambda net: refs.get(net, net)
+        fanout = defaultdict(list)
+        for name, (master, pins) in frozen.netlist.cells.items():
+            cell = library[master]
+            if cell["sequential"]:
+                continue
+            outs = [net for pin in cell["outputs"] if pin in pins for _, net in pin_bits(pin, pins[pin])]
+            for pin in cell["inputs"]:
+                if pin in pins:
+                    for bit, net in pin_bits(pin, pins[pin]):
+                        source = resolve(rewired.get((name, bit), net))
+                        fanout[source].extend(outs)
+        for name, master in masters.items():
+            pins = new_cells[name]
+            cell = library[master]
+            if cell["sequential"]:
+                continue
+            outs = [resolve(pins[pin]) for pin in cell["outputs"] if pin in pins]
+            for pin in cell["inputs"]:
+                if pin in pins:
+                    fanout[resolve(pins[pin])].extend(outs)
+        # Strongly connected nets, iteratively (Tarjan)
+        index = {}
+        low = {}
+        on_stack = set()
+        stack = []
+        found = set()
+        counter = 0
+        for root in list(fanout):
+            if root in index:
+                continue
+            work = [(root, 0)]
+            while work:
+                node, child = work.pop()
+                if child == 0:
+                    index[node] = low[node] = counter
+                    counter += 1
+                    stack.append(node)
+                    on_stack.add(node)
+                successors = fanout.get(node, [])
+                if child < len(successors):
+                    work.append((node, child + 1))
+                    nxt = successors[child]
+                    if nxt not in index:
+                        work.append((nxt, 0))
+                    elif nxt in on_stack:
+                        low[node] = min(low[node], index[nxt])
+                    continue
+                if low[node] == index[node]:
+                    component = []
+                    while True:
+                        member = stack.pop()
+                        on_stack.discard(member)
+                        component.append(member)
+                        if member == node:
+                            break
+                    if len(component) > 1 or node in fanout.get(node, []):
+                        found.update(component)
+                if work:
+                    parent = work[-1][0]
+                    low[parent] = min(low[parent], low[node])
+        taken = {net for net in refs.values() if net is not None}
+        return found & taken
+
+    # Second patterns
+    # The frozen netlist with the edits made is simulated against the
+    # patched one on patterns of another seed. A compare point that differs
+    # was served by a choice that the first patterns allowed, and is then
+    # taken as refuted: copied whole, never a rewired frozen gate.
+    def second_patterns(lines):
+        eco = Netlist.__new__(Netlist)
+        eco.widths = dict(frozen.netlist.widths)
+        eco.inputs = list(frozen.netlist.inputs)
+        eco.outputs = list(frozen.netlist.outputs)
+        eco.cells = {name: (master, {pin: list(nets) for pin, nets in pins.items()})
+                     for name, (master, pins) in frozen.netlist.cells.items()}
+        refs = {}
+
+        def set_bit(name, bit, net):
+            pins = eco.cells[name][1]
+            match = re.match(r"(\w+)\[(\d+)\]$", bit)
+            if match and len(pins.get(match.group(1), [])) > 1:
+                nets = pins[match.group(1)]
+                nets[len(nets) - 1 - int(match.group(2))] = net
+            else:
+                pins[bit] = [net]
+        for line in lines:
+            words = line.split()
+            if words[0] == "ref":
+                refs[words[1]] = frozen_pin_net[(words[3], words[4])] if words[2] == "pin" else words[3]
+            elif words[0] == "cell":
+                eco.cells[words[1]] = (words[2], {})
+            elif words[0] in ("conn", "rewire"):
+                net = refs.get(words[3], words[3])
+                if words[0] == "conn" and words[1] not in frozen.netlist.cells:
+                    eco.cells[words[1]][1][words[2]] = [net]
+                else:
+                    set_bit(words[1], words[2], net)
+        values = {}
+        check_patched = Design(patched.netlist, library, values, "patched", "second ")
+        check_eco = Design(eco, library, values, "eco", "second ")
+        eco_sinks = {(name, pin): net for name, pin, net in check_eco.sinks}
+        return [(name, pin) for name, pin, net in check_patched.sinks
+                if pin != "CLK" and check_patched.evaluate(net) != check_eco.evaluate(eco_sinks[(name, pin)])]
+
+    base_edits = list(edits)
+    base_references = dict(references)
+    base_stats = dict(stats)
+    second_refuted = []
+    for attempt in range(5):
+        decisions = decide()
+        for loop_round in range(20):
+            edits[:] = base_edits
+            references.clear()
+            references.update(base_references)
+            copied.clear()
+            stats.clear()
+            stats.update(base_stats)
+            generate(decisions)
+            on_loops = loop_nets(edits)
+            print("eco_cones: round %d of the loop search, %d frozen nets taken on loops" % (loop_round + 1, len(on_loops)))
+            if not on_loops:
+                break
+            behind_changed.update(on_loops)
+            expanded_cut_nets = changed_cut_nets | {net for net in cuts if cut_frozen[net] in behind_changed}
+        else:
+            raise SystemExit("eco_cones: the edits still close loops after 20 rounds")
+        differ = second_patterns(edits)
+        print("eco_cones: %d compare points differ on the second patterns" % len(differ))
+        if not differ:
+            break
+        again = [point for point in differ if point in refuted_points]
+        if again:
+            raise SystemExit("eco_cones: %s differs on the second patterns although copied whole" % "/".join(again[0]))
+        for name, pin in differ:
+            refuted_points.add((name, pin))
+            second_refuted.append("%s/%s" % (name, pin))
+            if (name, pin) not in changed_nets:
+                net = next(net for n, p, net in patched.sinks if (n, p) == (name, pin))
+                changed.append((name, pin, net, "second patterns"))
+                changed_nets[(name, pin)] = net
+    else:
+        raise SystemExit("eco_cones: compare points still differ on the second patterns after 5 rounds")
+    for point in second_refuted:
+        print("eco_cones: refuted by the second patterns %s" % point)
 
     with open(args.out, "w") as out:
         out.write("# ECO edits written by scripts/eco_cones.py from %s and %s\n" % (args.frozen, args.patched))
@@ -648,9 +1013,11 @@ def main():
 
     for name, pin, _, reason in changed:
         print("eco_cones: changed %s/%s (%s)" % (name, pin, reason))
+    for net, reason in changed_cuts:
+        print("eco_cones: changed cut net %s (%s)" % (net, reason))
     for name in gone_leaves:
         print("eco_cones: frozen register %s has no patched counterpart and stays" % name)
-    for key in ("registers added", "gates with inputs rewired", "gate inputs rewired", "points served by rewired gate inputs", "compare points rewired", "cells copied", "taken by structure"):
+    for key in ("registers added", "gates with inputs rewired", "gate inputs rewired", "points served by rewired gate inputs", "compare points rewired", "cut net loads rewired", "cells copied", "taken by structure"):
         print("eco_cones: %s %d" % (key, stats[key]))
     print("eco_cones: %d frozen nets referenced" % len(references))
 

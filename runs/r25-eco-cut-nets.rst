@@ -1,0 +1,113 @@
+r25: a smaller ECO, from the outcome coding and cut nets
+=======================================================
+Run record r24 left the ECO's detailed route open: the selector's area
+round (120, 140) um could not hold the new nets beside the frozen data, and
+the netlist difference that passed equivalence copied 8,989 cells. This
+record shrinks the change itself, in the patch and in
+``scripts/eco_cones.py``, and takes the smaller ECO through the place step,
+sign-off's equivalence check and the later stages. The runs used r18's
+final database, synthesis netlist and final netlist (the layout that r20
+rebuilt), linked into folders of their own, the flow of this record's
+commit, 8 threads a stage and 12 for detailed routing.
+
+Why the change was large
+------------------------
+The patch of r24 widened the C3 outcome from three bits to four, for two
+new codes. Every bit that C3 decodes from the outcome then read a new
+register: the context, stream and retransmission write data, the command
+queue's input and the open packet's state. On those 2,695 changed compare
+points the script copied 8,989 cells, since ABC maps a changed module
+afresh and few of the patched cones' nets have a frozen net of the same
+structure.
+
+The patch now keeps the frozen coding (the plan's Outcome coding section).
+OUT_LIMIT takes the free code 7, and a new flag ``c3_limit`` tells a held
+decision from a skip; a stream skipped for the limit is an OUT_SKIP with
+the flag. The limit acts in the module ``qtx_limit`` on the outcome as the
+frozen outcome register would take it. The bench and its assertions,
+coverage and mutants were run again on it (below).
+
+Steps of the netlist difference
+-------------------------------
+Each row is ``scripts/eco_cones.py`` on r18's netlists, with no refuted
+list unless said.
+
+============================================ ========= ========= ========
+Script and patch                             Changed   Changed   Cells
+                                             points    cut nets  copied
+============================================ ========= ========= ========
+r24's patch, r24's script with its 822       2,695     none      8,989
+refuted points
+Three-bit coding, r24's script               1,017     none      5,021
+Cut nets with random values of their own     519       719       9,285
+Cut nets that carry their patched values,    178       236       2,579
+``qtx_limit`` and the cut map, loop search,
+second patterns
+As above, with the 215 points that           345       236       3,420
+sign-off's equivalence check refuted
+============================================ ========= ========= ========
+
+Cut nets at first took random values of their own, independent of the
+logic in front of them. Cones that read the net on one side and its logic
+on the other then compared unequal where nothing had changed (the stream
+length's cone read ``room_c2`` bit 2 of each table entry on the frozen side
+and bit 8 on the patched side), and the copy grew. Each cut net now carries
+its patched value on both sides.
+
+Before ``qtx_limit`` and the cut map, the limit was part of the C2 outcome
+logic, which the script then copied whole (957 cells), and setup after the
+place step's repair read -155.8 ps at ``c3_outcome[0]`` (placement of the
+three-bit coding with cut nets, 2,121 cells added). The frozen path to that
+register had 9.5 ps of slack on placement estimates of the frozen final
+database. The map names the module's input as the frozen data net of
+``c3_outcome``, and the module's equations were reduced so that little
+logic stands behind the late outcome bits.
+
+Equivalence on the placed database
+----------------------------------
+``signoff run`` with a copy of signoff/qtx_eco.toml that names
+``placed.odb``, ``--only equiv``:
+
+- Before the loop search, one placed database gave ten combinational
+  loops and 229 differing registers. The loops came from a rewired frozen
+  gate whose output a copied cone also took. Such outputs are now refused,
+  and the script searches the edited netlist for loops.
+- With the loop search and the second patterns (which refuted
+  ``select.packet_rank[0]``), 215 registers still differed, 142 of them
+  bits of ``ingest.spare``, and no loop. The check's counterexample for
+  ``ingest.spare[101]`` was traced on a cone of 37 leaves: a one-word
+  update with opcode 9 in the queue entry that the read pointer selects,
+  with the queue's fill and the update handshake in one state. The
+  script's patterns and a check on patterns of other densities (all zeros,
+  all ones, 1/64, 63/64) had not reached it; the script's model of the
+  netlist reproduces the difference when given those values.
+- With the 215 points in ``eco/refuted_points.txt``: PASS, 6 of 6 items
+  (47 s).
+
+Place step
+----------
+2,570 cells added, 875 of them in freed frozen gates, and 1,061 dead gates
+removed; 908 new cells moved to squares with room, 8.4 um on average. The
+densest 30 um area holds 1,618 signal pins per 10 um square (frozen layout
+1,354; r24's e2 1,617). Setup after the step's repair is -17.3 ps at SS on
+placement estimates (TNS -126.1 ps, 9 endpoints, at a context bank's write
+data), against -110.2 ps for r24's e2 and -84.9 ps for P3; hold +10.1 ps
+with 35 hold buffers. 237 frozen cells changed. The step took 11 min 55 s.
+
+Global route stage
+------------------
+The whole-block global route reached no overflow after 11 extra rounds
+(5 min 19 s), at 1,448,855 um, where r23's D needed 18 and r24's e2 still
+overflowed after 29.
+
+The bench of the patched design
+-------------------------------
+``signoff run signoff/qtx_eco.toml --only bench,coverage,mutants -j 4``
+on the patches of this commit: bench 15 of 15 items, 38 cycles a packet;
+coverage 99.92% of lines and 99.64% of branches; mutants 96.7% (29 of 30)
+and 95% (19 of 20 control). Survivors: 5, a clock gate's clock inverted at
+one slot entry's gate, and 103, ``select.slot_fill[12]`` stuck at 1, both
+as in the frozen design. ``make eco-bench`` passes its 12 runs with the
+RTL assertions, the outcome assertion of ``qtx_limit``'s equations among
+them, and ``make eco-bench-frozen`` passes: the frozen RTL passes the
+eleven frozen runs and fails the amplification run and each of its parts.

@@ -38,12 +38,12 @@ Figures come from the full run r20: one `make signoff-frozen` from a clean expor
 | Final netlist against the RTL | proved | passes; 53 of 55,203 compare points rest on 20,000 random cycles, not on a proof | r20, sign-off |
 | Reset to known outputs (four-state run) | no control output unknown | passes; the copy that holds `desc_ready` fails | r20, `make reset-x reset-x-bad` |
 | Credit loop | at most 5 cycles | selector assertion holds in all 11 runs with `--assert`; the copy with the bound cut fails | r20, `make bench-assert bench-assert-bad` |
-| Late change: bench, coverage, mutants | as the frozen design | 15 of 15 items, 99.92% lines, 99.64% branches, 96.7% and 95% of mutants, 38 cycles a packet | `signoff run signoff/qtx_eco.toml --only bench,coverage,mutants` at 37a7d50 |
+| Late change: bench, coverage, mutants | as the frozen design | 15 of 15 items, 99.92% lines, 99.64% branches, 96.7% and 95% of mutants, 38 cycles a packet | r25, `signoff run signoff/qtx_eco.toml --only bench,coverage,mutants` on the present patches |
 | `make signoff-frozen` | one run from a clean export | 4 h 7 min 52 s, 20.5 GB peak, status 0, SIGNOFF PASS | r20 |
 
 ## Status
 
-The frozen design `qtx` is signed off: one uninterrupted `make signoff-frozen` from a clean export of commit 57d483e (run r20) ends in SIGNOFF PASS in `func` and `shift`, with all 28 checks passing, signoff/pending empty, the sign-off recorded with `--record`, and every own check passing; make ended with status 0. The late change is placed and routed on r18's final database (the same layout) in trials. Its one sign-off run, on a route stopped after three passes, failed equivalence because the netlist difference script's random-pattern choices were wrong on 822 points; with the script changed since, the place step's database passes equivalence (run record r24). The ECO has no signed-off database, and `make signoff` has not run as one command through both halves. Release 1.0 has not been made.
+The frozen design `qtx` is signed off: one uninterrupted `make signoff-frozen` from a clean export of commit 57d483e (run r20) ends in SIGNOFF PASS in `func` and `shift`, with all 28 checks passing, signoff/pending empty, the sign-off recorded with `--record`, and every own check passing; make ended with status 0. The late change is placed and routed on r18's final database (the same layout) in trials. Its one sign-off run, on a route stopped after three passes, failed equivalence because the netlist difference script's random-pattern choices were wrong on 822 points (run record r24). Since then the patch keeps the frozen outcome coding and the script keeps a change in front of the module port that it reaches, so the ECO copies 3,420 cells instead of 8,989, and its place step's database passes sign-off's equivalence check (run record r25). The ECO has no signed-off database, and `make signoff` has not run as one command through both halves. Release 1.0 has not been made.
 
 Closed at this commit:
 
@@ -63,7 +63,8 @@ Open:
 
 - The route stage's own extraction, before post-route repair, still has 43 slew or capacitance pins at SS (5 at TT, 2 at FF) in r17; the specification's closure asks for none there. Post-route repair clears them.
 - The late change as an ECO. On r18's final database (the signed-off layout) its place step keeps the frozen gate in front of 1,886 of the 2,564 changed points and rewires only its inputs (run record r21), and spreads new cells so that no 10 um square holds more than 1,600 signal pins (run record r22). The ECO now keeps the frozen clock routes and holds the frozen cells while the global route stage legalizes its repair cells; that stage's own report then reads setup -6.7 ps and hold +3.0 ps, with 698 hold buffers and 98.63% of the frozen cells in place (r20's route stage: setup -46.9 ps at the same point; run record r23). Its detailed route has not converged, and with the clock routes kept it starts worse: 59,674, 29,028 and 29,452 violations after three passes, against 39,159, 11,904 and 12,118 with every clock net routed again (r17's route stage: 27,514, 3,259 and 2,170). The rise is on data nets in the selector's area, where the global route keeps the data off M4 to M6 while the clock wires are in place; routing every clock net again starts at 40,748 but detours the new nets (setup -1,019 ps in the stage's report; run record r24).
-- One ECO database with its detailed routes stopped after three passes went through post-route, finishing, GDS and a full sign-off run (run record r24): the kept-cell check passes at 98.56% with every macro in place, but equivalence failed on 315 of 16,970 registers and 507 of 3,526 macro inputs, and every gate-level run of its final netlist failed. `scripts/eco_cones.py` had chosen those edits by 2,048 random patterns. It now takes no frozen net by value and copies the cones of the 822 points that the check refuted (`eco/refuted_points.txt`, `make eco-refuted`); the place step's database then passes sign-off's equivalence and RTL checks and all 24 gate-level runs, with setup after its repair at -110.2 ps on placement estimates (P3: -84.9 ps). That placement's global route was still overflowing after 29 extra rounds (about an hour) when it was stopped, against 18 rounds for the previous edits. The remaining steps are in the plan's ECO section.
+- One ECO database with its detailed routes stopped after three passes went through post-route, finishing, GDS and a full sign-off run (run record r24): the kept-cell check passes at 98.56% with every macro in place, but equivalence failed on 315 of 16,970 registers and 507 of 3,526 macro inputs. The change was large because the patch had widened the C3 outcome to four bits, so that every bit decoded from it read a new register.
+- The smaller ECO of run record r25: the patch keeps the three-bit outcome (OUT_LIMIT takes the free code, a flag tells a held decision from a skip, and the limit acts in a module of its own, `qtx_limit`), and `scripts/eco_cones.py` stops a change at cut nets, the nets between modules that both synthesis netlists name, with a cut map for the limit's input (`eco/cut_map.txt`), a loop search and a check on a second pattern set. It copies 3,420 cells (r24: 8,989). With the 215 points that sign-off's equivalence check refuted on the first placement of this patch (`eco/refuted_points.txt`), the place step's database passes that check. After the step's repair setup reads -17.3 ps on placement estimates (r24's e2: -110.2 ps), the densest 30 um area holds 1,618 signal pins per 10 um square, and the global route stage's route reached no overflow after 11 extra rounds (r24's e2 still overflowed after 29). Its detailed route, post-route and sign-off results are not in this commit.
 - `make signoff` as one command through both halves, and release 1.0. By the stage times measured so far such a run takes more than six hours: r20's frozen half took 4 h 8 min, and the ECO adds its place step (10 to 20 minutes), its global route stage (about 85 minutes), two whole-block detailed routes and its own sign-off run (5,574 s on 4 jobs in run record r24), of which only the sign-off runs beside the frozen half.
 
 ## Use
@@ -88,7 +89,7 @@ The test command is `make ci`. It runs the reference model's tests, `signoff run
 | `make handoff` | Hand-off views of the final layout in build/qtx/handoff/qtx: GDS, abstract LEF, netlist, a timing model and SPEF for SS, TT and FF, the SDC of each mode and the pin order. `HANDOFF_LEVEL` and `HANDOFF_FROM` select another level's layout |
 | `make pin_order`, `make pin_order_bad` | The pin order of the final layout against doc/pin_order.rst, and the script failing on a copy without the `pkt_tkeep` pins |
 | `make eco-rtl`, `make eco-model`, `make eco-bench`, `make eco-bench-frozen` | The late change's patches applied to a copy in build/eco/src, its model tests, its bench with assertions, and its bench failing on the frozen RTL |
-| `make eco-synth`, `make eco`, `make eco-gds` | The late change as an ECO on the frozen final database: synthesis of the patched copy (`make eco-rtl`), its changed cones as edits (rewired inputs of frozen gates where that serves, copied cones elsewhere), placement with frozen cells locked and repair, every data wire removed and the unchanged clock nets' frozen routes kept (flow/eco_global.tcl), the frozen global route stage with its repair and the frozen cells held (flow/eco_hold.tcl), the frozen detailed route, post-route and finishing stages, and GDS, in `build/qtx/eco` |
+| `make eco-synth`, `make eco`, `make eco-gds` | The late change as an ECO on the frozen final database: synthesis of the patched copy (`make eco-rtl`), its changed cones and cut nets as edits (rewired inputs of frozen gates where that serves, copied cones elsewhere; `eco/cut_map.txt`, `eco/refuted_points.txt`), placement with frozen cells locked and repair, every data wire removed and the unchanged clock nets' frozen routes kept (flow/eco_global.tcl), the frozen global route stage with its repair and the frozen cells held (flow/eco_hold.tcl), the frozen detailed route, post-route and finishing stages, and GDS, in `build/qtx/eco` |
 | `make eco-kept`, `make eco-kept-bad` | At least 95% of the frozen standard cells keep their place and orientation and every macro stays, and the same check failing on a copy with a tenth of the cells and one macro moved |
 | `make eco-signoff` | `signoff run signoff/qtx_eco.toml` on the ECO's GDS |
 | `make eco-refuted` | Adds the compare points that the last ECO sign-off run's equivalence check refuted to `eco/refuted_points.txt` |
@@ -123,6 +124,6 @@ The test command is `make ci`. It runs the reference model's tests, `signoff run
 | Post-route repair removes every wire before its incremental global route, so that route sees no other net as demand | Changed nets get short guides and the detailed route resolves the crowding; in r17 it ended with 0 violations, but one load pin went from under 288 ps to 344 ps |
 | Finishing clears a slew miss that the reroute leaves only by the driver's SLVT cell, since wires may not move there | A miss that the SLVT cell does not clear stays a miss for sign-off to report; in r18 the one pin came to 0.308 ns |
 | The ECO reuses dead frozen gates of the same cell for new logic | Sign-off's count of kept cells counts a reused gate as kept although its function changed (1,947 on r18's database); a frozen gate with rewired inputs also counts as kept |
-| The ECO finds changed cones, and the frozen gate inputs that it rewires, by random simulation of both netlists | In run record r24 sign-off's equivalence check refuted 822 points, 105 missed as changed and 717 served by choices that the patterns alone made. Those points are now copied whole (`eco/refuted_points.txt`) and no net is taken by value, and the placed database passes; a change of the patch needs an ECO sign-off run and `make eco-refuted` again before its edits can be trusted |
+| The ECO finds changed cones and cut nets, and the frozen gate inputs that it rewires, by random simulation of both netlists | A change that shows only in a rare state escapes the patterns: in run record r24 sign-off's equivalence check refuted 822 points, and in run record r25, after a second pattern set had refuted one more, 215 (a queued one-word update with opcode 9 in one queue state). The refuted points are copied whole (`eco/refuted_points.txt`), and the placed database then passes; a change of the patch needs an ECO sign-off run and `make eco-refuted` again before its edits can be trusted |
 | The pin order inside each edge's region follows the placement | It changed between r08 and r11, so the chip team must take it from the released layout |
 | CONN_INIT on a connection with queued work does not return that work | Written as a rule for the host in the interface |
