@@ -33,7 +33,7 @@ index 2970e73..d4d5522 100644
    // Selector to builder, one per frame or packet close
    typedef struct packed {
 diff --git a/rtl/qtx_select.sv b/rtl/qtx_select.sv
-index e53ac23..6d6d1c7 100644
+index e53ac23..b83c5ba 100644
 --- a/rtl/qtx_select.sv
 +++ b/rtl/qtx_select.sv
 @@ -46,7 +46,9 @@ module qtx_select (
@@ -55,21 +55,18 @@ index e53ac23..6d6d1c7 100644
  
    // Operation kinds
    localparam logic [1:0] RUN_DECISION = 2'd0;
-@@ -120,6 +123,13 @@ module qtx_select (
+@@ -120,6 +123,10 @@ module qtx_select (
    localparam logic [2:0] OUT_RETX = 3'd4;
    localparam logic [2:0] OUT_STREAM = 3'd5;
    localparam logic [2:0] OUT_SKIP = 3'd6;
-+  // The amplification limit takes the one free code, and its skip of a
-+  // stream is a skip flagged by c3_limit. With c3_limit, OUT_LIMIT skips an
-+  // ACK or control entry or releases a retransmission entry; without it, the
-+  // decision is held while the room is cut to the allowance. Both leave the
-+  // packet open. The frozen outcomes keep their codes, so the logic that
-+  // decodes them stays as it was.
++  // Amplification limit in the free code. With c3_limit set it skips an ACK
++  // or control entry or releases a range, and a stream skip is OUT_SKIP with
++  // c3_limit. With c3_limit clear the decision is held.
 +  localparam logic [2:0] OUT_LIMIT = 3'd7;
  
    // Entry memories
    localparam logic [1:0] ENTRY_NONE = 2'd0;
-@@ -210,6 +220,8 @@ module qtx_select (
+@@ -210,6 +217,8 @@ module qtx_select (
    logic packet_open;
    logic [P-1:0] packet_conn;
    logic [10:0] packet_used;
@@ -78,7 +75,7 @@ index e53ac23..6d6d1c7 100644
    logic [1:0] packet_rank;
    logic [4:0] packet_commands;
  
-@@ -403,7 +415,33 @@ module qtx_select (
+@@ -403,7 +412,33 @@ module qtx_select (
      end
    end
    assign context_now = c1_forward ? context_hold : context_bank_word;
@@ -113,7 +110,7 @@ index e53ac23..6d6d1c7 100644
  
    always_comb begin
      entry_kind = ENTRY_NONE;
-@@ -505,6 +543,8 @@ module qtx_select (
+@@ -505,6 +540,8 @@ module qtx_select (
    logic c2_reported;
    logic c2_packet_empty;
    logic c2_packet_full;
@@ -122,7 +119,7 @@ index e53ac23..6d6d1c7 100644
    logic context_hold_enable;
    logic context_hold_clock;
    context_t context_next;
-@@ -521,6 +561,8 @@ module qtx_select (
+@@ -521,6 +558,8 @@ module qtx_select (
      c2_reported <= context_now.exhausted;
      c2_packet_empty <= packet_used == '0;
      c2_packet_full <= packet_commands == PACKET_COMMANDS;
@@ -131,7 +128,7 @@ index e53ac23..6d6d1c7 100644
      room_c2 <= room_table;
      room_fits_c2 <= room_table_fits;
    end
-@@ -634,6 +676,8 @@ module qtx_select (
+@@ -634,6 +673,8 @@ module qtx_select (
    logic [10:0] stream_length;
    logic in_order;
    logic [2:0] outcome;
@@ -140,12 +137,11 @@ index e53ac23..6d6d1c7 100644
    logic [10:0] split_length;
    logic split_whole;
    logic [11:0] split_rest_length;
-@@ -763,6 +807,31 @@ module qtx_select (
+@@ -763,6 +804,30 @@ module qtx_select (
      end
    end
  
-+  // The amplification limit acts on the outcome as the register would take
-+  // it without the limit, in a module of its own (qtx_limit below)
++  // Amplification limit
 +  logic [2:0] outcome_kept;
 +  logic [2:0] outcome_limited;
 +
@@ -172,7 +168,7 @@ index e53ac23..6d6d1c7 100644
    // Second read in C2: the tail that a new entry is linked behind, or the
    // stream that a walk inserts
    logic [1:0] second_kind;
-@@ -808,6 +877,7 @@ module qtx_select (
+@@ -808,6 +873,7 @@ module qtx_select (
    end
  
    logic [2:0] c3_outcome;
@@ -180,7 +176,7 @@ index e53ac23..6d6d1c7 100644
    logic [10:0] c3_length;
    logic [1:0] c3_header_sizes;
    logic [1:0] c3_offset_size;
-@@ -821,7 +891,8 @@ module qtx_select (
+@@ -821,7 +887,8 @@ module qtx_select (
    logic [127:0] late_word;
  
    always_ff @(posedge clk) begin
@@ -190,12 +186,11 @@ index e53ac23..6d6d1c7 100644
      c3_length <= stream_length;
      c3_header_sizes <= slot_id_size[frame_slot];
      c3_offset_size <= offset_size;
-@@ -957,9 +1028,17 @@ module qtx_select (
+@@ -957,9 +1024,16 @@ module qtx_select (
              unlink_stream = held_stream.credit == {37'd0, c3_length};
            end
            OUT_SKIP: begin
-+            // A stream skipped for the amplification limit stays linked
-+            // while it has slots
++            // A stream skipped for the limit stays linked while it has slots
              write_stream = 1'b1;
              advance_chain = held_stream.chain_valid;
 -            unlink_stream = held_stream.credit == '0 || !held_stream.chain_valid;
@@ -209,7 +204,7 @@ index e53ac23..6d6d1c7 100644
            end
            OUT_EXHAUSTED: begin
              context_next.exhausted = 1'b1;
-@@ -1050,7 +1129,13 @@ module qtx_select (
+@@ -1050,7 +1124,13 @@ module qtx_select (
            OP_CONN_CREDIT: begin
              context_next.credit = c3_connection_credit_added;
            end
@@ -223,7 +218,7 @@ index e53ac23..6d6d1c7 100644
              context_next.credit = update_word0[108:61];
              context_next.bytes_sent = '0;
              context_next.pn = update_word0[60:21];
-@@ -1151,33 +1236,65 @@ module qtx_select (
+@@ -1151,33 +1231,65 @@ module qtx_select (
        packet_open <= 1'b0;
        packet_conn <= '0;
        packet_used <= '0;
@@ -292,7 +287,7 @@ index e53ac23..6d6d1c7 100644
    // The write reaches the map a cycle after C3, in the same order as the
    // operations. A grant taken from the old bit finds nothing to send.
    // A connection at the last packet number stays ready until its
-@@ -1256,6 +1373,17 @@ module qtx_select (
+@@ -1256,6 +1368,17 @@ module qtx_select (
            command.slot = held_stream.chain_head;
            command.slot_return = 1'b1;
          end
@@ -310,7 +305,7 @@ index e53ac23..6d6d1c7 100644
          OUT_CLOSE: begin
            command_push = 1'b1;
            command.kind = KIND_CLOSE;
-@@ -1464,7 +1592,62 @@ module qtx_select (
+@@ -1464,7 +1587,52 @@ module qtx_select (
        assert (entry_kind != late_kind)
          else $error("link write meets an entry read");
      end
@@ -323,22 +318,13 @@ index e53ac23..6d6d1c7 100644
  
  endmodule
 +
-+// Amplification limit on a decision of the selector, in C2. A frame that
-+// misses an empty packet can only have missed the allowance, so the
-+// connection is skipped: a stream entry as a skip, any other entry as
-+// OUT_LIMIT, both with skip set. A frame that the allowance cuts is held as
-+// OUT_LIMIT without skip. The module is kept apart from the selector's
-+// outcome logic, so that it reads the outcome as the one net that the
-+// frozen layout has in front of the outcome register.
-+//
-+// The outcome arrives late, so each bit is formed with as little behind it
-+// as the rule allows. The equations rest on outcomes that a decision never
-+// has: OUT_EXHAUSTED, OUT_LIMIT, and OUT_CLOSE with an empty packet (the
-+// selector asserts this). Where those are left out, they give the rule
-+// exactly:
-+//   skip when the packet is already limited, or when the outcome is OUT_END
-+//   with an empty packet; hold as OUT_LIMIT when the allowance cuts an
-+//   OUT_CONTROL, OUT_RETX or OUT_STREAM; otherwise the outcome stands.
++// Amplification limit on a C2 decision. We skip a connection whose packet
++// is already limited or whose empty packet got OUT_END, as OUT_SKIP for a
++// stream and OUT_LIMIT otherwise, and hold a frame that the allowance cuts
++// as OUT_LIMIT without skip. The outcome comes in as the frozen outcome
++// register's input and arrives late, so each bit has little logic behind it.
++// The equations leave out OUT_EXHAUSTED, OUT_LIMIT and OUT_CLOSE with an
++// empty packet, which a decision never has (the selector asserts this).
 +module qtx_limit (
 +  input logic [2:0] outcome,
 +  input logic deciding,
@@ -364,8 +350,7 @@ index e53ac23..6d6d1c7 100644
 +  assign skip_if_end = applies && !packet_limited && packet_empty;
 +  assign hold_if_frame = applies && !packet_limited && allowance_cut;
 +
-+  // OUT_SKIP (110) for a stream and OUT_LIMIT (111) otherwise when skipped;
-+  // OUT_LIMIT when held
++  // Outcome and skip flag
 +  assign limited_outcome[2] = outcome[2] || skip_always || (skip_if_end && !outcome[1]) || (hold_if_frame && outcome[1]);
 +  assign limited_outcome[1] = outcome[1] || skip_always || (skip_if_end && !outcome[2]) || (hold_if_frame && outcome[2]);
 +  assign limited_outcome[0] = skip_always ? !stream_rank

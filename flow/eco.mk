@@ -1,6 +1,6 @@
 # Falun-QTX late change as an ECO on the frozen final database
 
-.PHONY: eco-synth eco eco-gds eco-kept eco-kept-bad eco-signoff signoff-eco eco-refuted
+.PHONY: eco-synth eco eco-gds eco-kept eco-kept-bad eco-signoff signoff-eco eco-refuted eco-picture
 
 ECO := $(BUILD)/eco
 ECO_DESIGN := build/eco/design.json
@@ -62,6 +62,12 @@ $(ECO)/final.def $(ECO)/final.v: $(ECO)/final.odb
 
 $(ECO)/final.gds: $(ECO)/final.def
 	$(call stream_gds,$(ECO))
+
+# Picture of the routed ECO layout, by the frozen layout's rule
+eco-picture: $(ECO)/qtx_layout_final.png
+
+$(ECO)/qtx_layout_final.png: $(ECO)/final.def flow/picture.py
+	BUILD=$(ECO) STAGE=final klayout -zz -r flow/picture.py > $(ECO)/picture_final.log 2>&1 || (tail -20 $(ECO)/picture_final.log; false)
 
 # The points that sign-off's equivalence check refuted in the last ECO
 # sign-off run, added to the committed list

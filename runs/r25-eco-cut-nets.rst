@@ -98,7 +98,30 @@ Global route stage
 ------------------
 The whole-block global route reached no overflow after 11 extra rounds
 (5 min 19 s), at 1,448,855 um, where r23's D needed 18 and r24's e2 still
-overflowed after 29.
+overflowed after 29. The stage took 1,585 s. Its report after repair and
+its incremental route reads setup -0.10 ps at SS and hold +2.33 ps, with
+703 hold buffers (r23's D: -6.7 ps and +3.0 ps with 698).
+
+Detailed route
+--------------
+The route stage's detailed route converged: 0 violations after 13 passes
+(2,837 s for the stage on 12 threads, 18 GB).
+
+=============== ====== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+Pass            1      2     3     4     5     6     7     8     9     10    11    12    13
+=============== ====== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+r25             32,296 5,739 4,708 583   300   218   76    66    17    17    5     5     0
+r17 (frozen)    27,514 3,259 2,170 70    6     6
+r23 D           59,658 31,232
+=============== ====== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+
+The stage's extraction reads setup -110.72 ps at SS (TNS -7.25 ns), hold
+-8.56 ps at FF and one slew pin at SS (323 ps against 320). The worst
+setup paths run from ``c3_decision`` to a context bank's write data, from a
+context bank's read data to the room table (``room_c2``), and into the
+command queue's storage: the copied cones of the C3 write-back and of the
+room with ``packet_taken``. r20's route stage read -70.76 ps and -18.92 ps
+at the same point, which post-route repair took to +2.35 ps.
 
 The bench of the patched design
 -------------------------------

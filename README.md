@@ -92,6 +92,7 @@ The test command is `make ci`. It runs the reference model's tests, `signoff run
 | `make eco-synth`, `make eco`, `make eco-gds` | The late change as an ECO on the frozen final database: synthesis of the patched copy (`make eco-rtl`), its changed cones and cut nets as edits (rewired inputs of frozen gates where that serves, copied cones elsewhere; `eco/cut_map.txt`, `eco/refuted_points.txt`), placement with frozen cells locked and repair, every data wire removed and the unchanged clock nets' frozen routes kept (flow/eco_global.tcl), the frozen global route stage with its repair and the frozen cells held (flow/eco_hold.tcl), the frozen detailed route, post-route and finishing stages, and GDS, in `build/qtx/eco` |
 | `make eco-kept`, `make eco-kept-bad` | At least 95% of the frozen standard cells keep their place and orientation and every macro stays, and the same check failing on a copy with a tenth of the cells and one macro moved |
 | `make eco-signoff` | `signoff run signoff/qtx_eco.toml` on the ECO's GDS |
+| `make eco-picture` | Small PNG of the routed ECO layout, by the frozen layout's rule |
 | `make eco-refuted` | Adds the compare points that the last ECO sign-off run's equivalence check refuted to `eco/refuted_points.txt` |
 | `make signoff` | `make signoff-frozen` and `make signoff-eco` under `make -j 2 -k`, so the ECO's stages run beside the frozen sign-off. A failing check stops none of the others, only the target's status |
 | `make signoff-frozen` | The frozen design to GDS, `signoff run signoff/qtx.toml` recorded, then the own checks (`make backend_checks reset-x reset-x-bad bench-assert bench-assert-bad bench-offset-bad`) |
