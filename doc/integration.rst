@@ -23,7 +23,7 @@ byte and signed them off again with the same figures. The pin order was taken fr
 model clock tree paths come from ``make handoff`` on r18's database. The
 other figures of the hand-off views come from the full run r08 (commit
 5145959), from ``make handoff`` run on a copy of its final database, and
-each says so. The late change has no routed layout, and the
+each says so. The late change has no signed-off layout, and the
 open items are listed at the end.
 
 Hand-off views
@@ -296,8 +296,12 @@ The r18 layout of the frozen design signs off. For integration:
   block's mean clock arrival; a chip clock that reaches an upstream
   register earlier than that takes from the inputs' hold margin; the
   flow's repair asks for 15 ps more hold on each data input than that.
-- The late change has no signed-off layout yet, so its views are not
-  given here; its routing trials are in run record r21.
+- The late change has no signed-off layout yet. Run record r25's ECO
+  database passes every sign-off check except setup at SS, which misses
+  by 79.66 ps on 38 endpoints, and ``make handoff HANDOFF_LEVEL=qtx_eco
+  HANDOFF_FROM=build/qtx/eco`` builds its views. The repository's patch
+  has changed since, for that setup miss, and its ECO has not been routed,
+  so no ECO view is given here.
 - Figures of the hand-off views other than the clock tree paths are of
   the r08 database.
 

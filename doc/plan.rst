@@ -1022,7 +1022,8 @@ The compare points that the check refutes (``eco/refuted_points.txt``,
 which ``make eco-refuted`` extends from the last ECO sign-off run) are
 taken as changed and get their patched cones copied, never a rewired
 frozen gate. With those 215, the place step's database passes the check
-(run record r25). The list of run record r24's 822 points was dropped with
+(run record r25). Forming the received count in C2 (see The late change)
+added the eight bits of that count in the context hold register. The list of run record r24's 822 points was dropped with
 the earlier patch, whose edits they refuted.
 
 A changed point does not always need its cone. The script follows the
@@ -1221,6 +1222,16 @@ still overflowing after 29 extra rounds (about an hour) when it was
 stopped, against 18 for the earlier edits, so the 4,363 more copied cells
 add to the crowding that the detailed route already fails on.
 
+The smaller change of the three-bit coding and cut nets removed that
+crowding. On r18's final database its global route reached no overflow
+after 11 extra rounds, and the route stage's detailed route reached 0
+violations after 13 passes (32,296 after the first, r17's stage 27,514).
+Post-route, finishing and GDS ran with the frozen settings, the kept-cell
+check passed at 99.08% with every macro in place, and sign-off passed every
+check but setup at SS, which missed by 79.66 ps on the received count's
+saturation in C3 (run record r25). The patch now forms that count in C2
+(see The late change).
+
 The stage was tried on the r08 final database with a trial patch that is
 not kept in the repository. It adds one register in C1 of the selector,
 an 18-bit compare of three times the spare context bits in 64-byte units
@@ -1340,7 +1351,10 @@ already been sent after 32 KB and stall the connection. A client's first
 Initial (1,200 bytes) is 18 units, or 1,152 bytes, which still lets the
 server answer with 3,456 bytes. A peer that has sent more than 32 KB
 without being validated is held at 98,112 bytes until the host validates
-it.
+it. The selector saturates the count in C2, beside the connection credit
+sum, and writes the registered units in C3. Formed in C3 from the update
+word, the 33-bit OR in front of the context write data missed setup by
+79.66 ps at SS (run record r25).
 
 Allowance
 ~~~~~~~~~

@@ -33,7 +33,7 @@ index 2970e73..d4d5522 100644
    // Selector to builder, one per frame or packet close
    typedef struct packed {
 diff --git a/rtl/qtx_select.sv b/rtl/qtx_select.sv
-index e53ac23..b83c5ba 100644
+index e53ac23..ec61222 100644
 --- a/rtl/qtx_select.sv
 +++ b/rtl/qtx_select.sv
 @@ -46,7 +46,9 @@ module qtx_select (
@@ -168,7 +168,20 @@ index e53ac23..b83c5ba 100644
    // Second read in C2: the tail that a new entry is linked behind, or the
    // stream that a walk inserts
    logic [1:0] second_kind;
-@@ -808,6 +873,7 @@ module qtx_select (
+@@ -796,6 +861,7 @@ module qtx_select (
+   // C2 to C3 registers
+   logic [48:0] connection_sum;
+   logic [47:0] c3_connection_credit_added;
++  logic [8:0] c3_received_units;
+   logic [48:0] stream_sum;
+   logic [47:0] c3_stream_credit_added;
+ 
+@@ -804,10 +870,12 @@ module qtx_select (
+ 
+   always_ff @(posedge clk) begin
+     c3_connection_credit_added <= connection_sum[48] ? '1 : connection_sum[47:0];
++    c3_received_units <= |update_word0[58:26] ? '1 : update_word0[25:17];
+     c3_stream_credit_added <= stream_sum[48] ? '1 : stream_sum[47:0];
    end
  
    logic [2:0] c3_outcome;
@@ -176,7 +189,7 @@ index e53ac23..b83c5ba 100644
    logic [10:0] c3_length;
    logic [1:0] c3_header_sizes;
    logic [1:0] c3_offset_size;
-@@ -821,7 +887,8 @@ module qtx_select (
+@@ -821,7 +889,8 @@ module qtx_select (
    logic [127:0] late_word;
  
    always_ff @(posedge clk) begin
@@ -186,7 +199,7 @@ index e53ac23..b83c5ba 100644
      c3_length <= stream_length;
      c3_header_sizes <= slot_id_size[frame_slot];
      c3_offset_size <= offset_size;
-@@ -957,9 +1024,16 @@ module qtx_select (
+@@ -957,9 +1026,16 @@ module qtx_select (
              unlink_stream = held_stream.credit == {37'd0, c3_length};
            end
            OUT_SKIP: begin
@@ -204,13 +217,13 @@ index e53ac23..b83c5ba 100644
            end
            OUT_EXHAUSTED: begin
              context_next.exhausted = 1'b1;
-@@ -1050,7 +1124,13 @@ module qtx_select (
+@@ -1050,7 +1126,13 @@ module qtx_select (
            OP_CONN_CREDIT: begin
              context_next.credit = c3_connection_credit_added;
            end
 +          OP_CONN_RECEIVED: begin
 +            context_next.limited = !update_word0[10];
-+            context_next.received = |update_word0[58:26] ? '1 : update_word0[25:17];
++            context_next.received = c3_received_units;
 +          end
            OP_CONN_INIT: begin
 +            context_next.limited = 1'b0;
@@ -218,7 +231,7 @@ index e53ac23..b83c5ba 100644
              context_next.credit = update_word0[108:61];
              context_next.bytes_sent = '0;
              context_next.pn = update_word0[60:21];
-@@ -1151,33 +1231,65 @@ module qtx_select (
+@@ -1151,33 +1233,65 @@ module qtx_select (
        packet_open <= 1'b0;
        packet_conn <= '0;
        packet_used <= '0;
@@ -287,7 +300,7 @@ index e53ac23..b83c5ba 100644
    // The write reaches the map a cycle after C3, in the same order as the
    // operations. A grant taken from the old bit finds nothing to send.
    // A connection at the last packet number stays ready until its
-@@ -1256,6 +1368,17 @@ module qtx_select (
+@@ -1256,6 +1370,17 @@ module qtx_select (
            command.slot = held_stream.chain_head;
            command.slot_return = 1'b1;
          end
@@ -305,7 +318,7 @@ index e53ac23..b83c5ba 100644
          OUT_CLOSE: begin
            command_push = 1'b1;
            command.kind = KIND_CLOSE;
-@@ -1464,7 +1587,52 @@ module qtx_select (
+@@ -1464,7 +1589,52 @@ module qtx_select (
        assert (entry_kind != late_kind)
          else $error("link write meets an entry read");
      end

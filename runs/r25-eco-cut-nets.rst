@@ -134,3 +134,78 @@ as in the frozen design. ``make eco-bench`` passes its 12 runs with the
 RTL assertions, the outcome assertion of ``qtx_limit``'s equations among
 them, and ``make eco-bench-frozen`` passes: the frozen RTL passes the
 eleven frozen runs and fails the amplification run and each of its parts.
+
+Post-route, finishing and the kept cells
+----------------------------------------
+Post-route repair, on the route stage's extraction, resized 450 cells for
+setup (its report, which aims 20 ps above zero, ended at -10.59 ps) and
+inserted 590 hold buffers. After its reroute of every wire, whose detailed
+route also reached 0 violations in 13 passes (32,964 after the first),
+the stage's own extraction reads:
+
+===================== ========== ========== ==========
+Post-route extraction SS         TT         FF
+===================== ========== ========== ==========
+Setup WNS             -79.66 ps  +235.36 ps +306.85 ps
+Hold WNS              +25.07 ps  +22.74 ps  +7.68 ps
+===================== ========== ========== ==========
+
+Setup TNS at SS is -1.23 ns. Finishing found no slew or capacitance pin.
+The stage times were 3,337 s for post-route, 271 s for finishing and 35 s
+for GDS.
+
+``make eco-kept`` passes: 119,151 of 120,256 frozen standard cells keep
+their place and orientation (99.08%), 38 moved or turned and 1,067 were
+removed, 4,474 cells were added, and all 18 macros are in place.
+``make eco-kept-bad`` fails on its spoiled copy, as it must (89.17%, one
+macro moved).
+
+Sign-off
+--------
+``signoff run signoff/qtx_eco.toml -j 8 --record`` in the copy of the
+repository (1 h 9 min) ended in SIGNOFF FAIL with 28 checks passing and
+only ``slack`` failing. lock, antenna, levels, faults and record were not
+applicable; the copy had no lock to compare, and its record row is not
+kept.
+
+=========================== =============================================
+Check                       Result
+=========================== =============================================
+equiv, rtl, gatesim         pass; 24 of 24 gate-level runs
+bench, coverage, mutants    pass; 38 cycles a packet
+slack                       setup -79.66 ps at SS in func, 38 of 37,505
+                            endpoints, 1.23 ns in all; TT +231.4 ps, FF
+                            +301.9 ps; hold +25.1 / +23.7 / +10.4 ps at
+                            SS / TT / FF; every shift item passes
+routing, drc, lvs           0 violations, opens and shorts; pass; pass
+ir, power                   VDD 1.58%, VSS 1.60%; 110.1 mW at TT
+frozen, placement, macros   pass
+goals                       1,105 frozen cells not kept (at most 5,615)
+=========================== =============================================
+
+``make handoff HANDOFF_LEVEL=qtx_eco HANDOFF_FROM=build/qtx/eco`` wrote
+every view of the ECO in 9 min 43 s. ``make eco-picture`` drew
+runs/layout_eco_final.png.
+
+Where setup misses
+------------------
+All ten worst paths at SS start at ``ingest.update_word0[38]`` and end at a
+context bank's write data for the received count (``wd_in[150]``). The
+patch saturates the count of a CONN_RECEIVED update in C3, from the update
+word: ``|update_word0[58:26]`` became a chain of six OR gates (330 ps) in
+front of the context write-back. The frozen design has no such path. The
+fix is to form the saturated count in C2, beside the connection credit sum,
+and register it for C3 (nine flops). The repository's patch now does
+that. On the same frozen database, its first placement failed sign-off's
+equivalence check on the eight received-count bits of ``context_hold``.
+With those added to the refuted points (223 in all), the script copies
+3,494 cells and adds 34 flops, the place step adds 2,662 cells and removes
+1,069, setup after its repair reads +0.55 ps on placement estimates
+(against -17.3 ps), hold +10.1 ps, and the placed database passes the
+check. Its bench (12 runs with assertions, and 15 of 15 items in
+sign-off's bench), coverage (99.92% and 99.64%) and mutants (96.7% and
+95%) are as before, at 38 cycles a packet. Its global route reached no
+overflow after 9 extra rounds, the stage's report read setup -1.39 ps and
+hold +2.34 ps with 700 hold buffers, and its route stage's detailed route had
+32,076 violations after the first pass when this record was written.
+Its later stages and sign-off have not run.

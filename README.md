@@ -10,7 +10,7 @@ The outline is frozen: a box of 488.376 x 247.320 um (120,785 um2) whose L is 90
 
 ## Targets and results
 
-Figures come from the full run r20: one `make signoff-frozen` from a clean export of commit 57d483e, with sign-off recorded by `--record` (run record r20; runs/signoff.csv is that record, runs/runs.csv has one row per run), and from `make ci` where the table says so. Its final netlist and DEF are byte for byte those of r17's stages with r18's finishing, so the figures of runs r17 and r18 are the same. Later commits change the ECO's scripts, the `make signoff` target and documents only; the frozen stages read the same scripts (the route stage gained an input, `ROUTE_FROM`, that only the ECO sets). The late change has no signed-off database; its trials are in run records r21 to r24.
+Figures come from the full run r20: one `make signoff-frozen` from a clean export of commit 57d483e, with sign-off recorded by `--record` (run record r20; runs/signoff.csv is that record, runs/runs.csv has one row per run), and from `make ci` where the table says so. Its final netlist and DEF are byte for byte those of r17's stages with r18's finishing, so the figures of runs r17 and r18 are the same. Later commits change the ECO's scripts and patch, the `make signoff` target and documents only; the frozen stages read the same scripts (the route stage gained an input, `ROUTE_FROM`, that only the ECO sets). The late change has no signed-off database; its trials are in run records r21 to r25, and the second table below gives its first database through every stage and a full sign-off run (run record r25).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -41,9 +41,27 @@ Figures come from the full run r20: one `make signoff-frozen` from a clean expor
 | Late change: bench, coverage, mutants | as the frozen design | 15 of 15 items, 99.92% lines, 99.64% branches, 96.7% and 95% of mutants, 38 cycles a packet | r25, `signoff run signoff/qtx_eco.toml --only bench,coverage,mutants` on the present patches |
 | `make signoff-frozen` | one run from a clean export | 4 h 7 min 52 s, 20.5 GB peak, status 0, SIGNOFF PASS | r20 |
 
+The late change as an ECO on r18's final database, from one run of its stages with the scripts and patch of commit 9791bee (run record r25), with `signoff run signoff/qtx_eco.toml -j 8 --record` in a copy of the repository. The patch in the repository has changed since in one place, the C2 saturation of the received count, for the setup miss below; that patch passes the bench, equivalence on its placed database and setup +0.55 ps after the place step's repair, but has not been routed.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 checks passing, only `slack` failing (lock, antenna, levels, faults and record not applicable in the copy) | r25, sign-off |
+| Setup, func | WNS 0 at 1.25 ns | -79.66 ps at SS, 38 of 37,505 endpoints, 1.23 ns in all (`ingest.update_word0[38]` to a context bank's write data); +231.4 ps at TT, +301.9 ps at FF; shift +3,941 ps at SS | r25, sign-off |
+| Hold, func and shift | no violation | +25.1 / +23.7 / +10.4 ps at SS / TT / FF | r25, sign-off |
+| Equivalence with the patched synthesis | proved | passes, with 215 refuted points copied whole (`eco/refuted_points.txt`) | r25, sign-off |
+| Final netlist against the patched RTL, gate-level runs | proved, every run passes | rtl passes; 24 of 24 gate-level runs | r25, sign-off |
+| Routing, DRC, LVS | no marker, open or short | 0 router violations, 0 opens of 114,967 nets, 0 shorts, 1,313,137 um of wire; DRC passes; LVS passes | r25, sign-off |
+| Static IR drop per rail | at most 3% | VDD 1.58% (11.1 mV), VSS 1.60% (11.2 mV); power 110.1 mW at TT | r25, sign-off |
+| Frozen cells kept in place | at least 95%, every macro | 99.08% (119,151 of 120,256; 38 moved, 1,067 removed, 4,474 added), 18 of 18 macros; the spoiled copy fails; sign-off's goal counts 1,105 cells not kept (at most 5,615) | r25, `make eco-kept eco-kept-bad`, sign-off |
+| Cells changed | as few as the change needs | 3,420 copied cells and 25 new flops from 345 changed points and 236 changed cut nets (r24's patch: 8,989 cells) | r25, `scripts/eco_cones.py` |
+| Detailed route | converges | 0 violations after 13 passes in the route stage (32,296 after the first) and in post-route | r25 |
+| Bench, coverage, mutants, throughput | as the frozen design | 15 of 15 items, 99.92% lines, 99.64% branches, 96.7% and 95% of mutants, 38 cycles a packet; the patched bench fails on the frozen RTL | r25, also on the present patch |
+| Layout picture | | runs/layout_eco_final.png (`make eco-picture`) | r25 |
+| Hand-off views | built | GDS, LEF, netlist, Liberty and SPEF for SS, TT and FF, SDC for both modes (`make handoff HANDOFF_LEVEL=qtx_eco HANDOFF_FROM=build/qtx/eco`, 9 min 43 s); not signed off | r25 |
+
 ## Status
 
-The frozen design `qtx` is signed off: one uninterrupted `make signoff-frozen` from a clean export of commit 57d483e (run r20) ends in SIGNOFF PASS in `func` and `shift`, with all 28 checks passing, signoff/pending empty, the sign-off recorded with `--record`, and every own check passing; make ended with status 0. The late change is placed and routed on r18's final database (the same layout) in trials. Its one sign-off run, on a route stopped after three passes, failed equivalence because the netlist difference script's random-pattern choices were wrong on 822 points (run record r24). Since then the patch keeps the frozen outcome coding and the script keeps a change in front of the module port that it reaches, so the ECO copies 3,420 cells instead of 8,989, and its place step's database passes sign-off's equivalence check (run record r25). The ECO has no signed-off database, and `make signoff` has not run as one command through both halves. Release 1.0 has not been made.
+The frozen design `qtx` is signed off: one uninterrupted `make signoff-frozen` from a clean export of commit 57d483e (run r20) ends in SIGNOFF PASS in `func` and `shift`, with all 28 checks passing, signoff/pending empty, the sign-off recorded with `--record`, and every own check passing; make ended with status 0. The late change is placed and routed on r18's final database (the same layout) in trials. Its one sign-off run, on a route stopped after three passes, failed equivalence because the netlist difference script's random-pattern choices were wrong on 822 points (run record r24). Since then the patch keeps the frozen outcome coding and the script keeps a change in front of the module port that it reaches, so the ECO copies 3,420 cells instead of 8,989. That ECO ran through every stage and a full sign-off run (run record r25, commit 9791bee): its detailed routes converge, and sign-off fails only setup at SS, by 79.66 ps on the received count's saturation in C3. The repository's patch now forms that saturation in C2; it is placed and equivalent but not yet routed. The ECO has no signed-off database, and `make signoff` has not run as one command through both halves. Release 1.0 has not been made.
 
 Closed at this commit:
 
@@ -62,10 +80,9 @@ Closed at this commit:
 Open:
 
 - The route stage's own extraction, before post-route repair, still has 43 slew or capacitance pins at SS (5 at TT, 2 at FF) in r17; the specification's closure asks for none there. Post-route repair clears them.
-- The late change as an ECO. On r18's final database (the signed-off layout) its place step keeps the frozen gate in front of 1,886 of the 2,564 changed points and rewires only its inputs (run record r21), and spreads new cells so that no 10 um square holds more than 1,600 signal pins (run record r22). The ECO now keeps the frozen clock routes and holds the frozen cells while the global route stage legalizes its repair cells; that stage's own report then reads setup -6.7 ps and hold +3.0 ps, with 698 hold buffers and 98.63% of the frozen cells in place (r20's route stage: setup -46.9 ps at the same point; run record r23). Its detailed route has not converged, and with the clock routes kept it starts worse: 59,674, 29,028 and 29,452 violations after three passes, against 39,159, 11,904 and 12,118 with every clock net routed again (r17's route stage: 27,514, 3,259 and 2,170). The rise is on data nets in the selector's area, where the global route keeps the data off M4 to M6 while the clock wires are in place; routing every clock net again starts at 40,748 but detours the new nets (setup -1,019 ps in the stage's report; run record r24).
-- One ECO database with its detailed routes stopped after three passes went through post-route, finishing, GDS and a full sign-off run (run record r24): the kept-cell check passes at 98.56% with every macro in place, but equivalence failed on 315 of 16,970 registers and 507 of 3,526 macro inputs. The change was large because the patch had widened the C3 outcome to four bits, so that every bit decoded from it read a new register.
-- The smaller ECO of run record r25: the patch keeps the three-bit outcome (OUT_LIMIT takes the free code, a flag tells a held decision from a skip, and the limit acts in a module of its own, `qtx_limit`), and `scripts/eco_cones.py` stops a change at cut nets, the nets between modules that both synthesis netlists name, with a cut map for the limit's input (`eco/cut_map.txt`), a loop search and a check on a second pattern set. It copies 3,420 cells (r24: 8,989). With the 215 points that sign-off's equivalence check refuted on the first placement of this patch (`eco/refuted_points.txt`), the place step's database passes that check. After the step's repair setup reads -17.3 ps on placement estimates (r24's e2: -110.2 ps), the densest 30 um area holds 1,618 signal pins per 10 um square, and the global route stage's route reached no overflow after 11 extra rounds (r24's e2 still overflowed after 29). Its detailed route, post-route and sign-off results are not in this commit.
-- `make signoff` as one command through both halves, and release 1.0. By the stage times measured so far such a run takes more than six hours: r20's frozen half took 4 h 8 min, and the ECO adds its place step (10 to 20 minutes), its global route stage (about 85 minutes), two whole-block detailed routes and its own sign-off run (5,574 s on 4 jobs in run record r24), of which only the sign-off runs beside the frozen half.
+- The late change as an ECO. Run record r25's database (the patch of commit 9791bee) passes every sign-off check but one: setup at SS misses by 79.66 ps on 38 endpoints, all from `ingest.update_word0[38]` through the 33-bit OR that saturates a CONN_RECEIVED count in C3 to a context bank's write data. The repository's patch forms the saturated count in C2 and registers it (nine flops); on the same frozen database its place step reads setup +0.55 ps after repair (against -17.3 ps), its placed database passes sign-off's equivalence check with 223 refuted points, and its bench, coverage and mutants pass as before. It has not been routed or signed off.
+- The ECO's netlist difference rests on random patterns, with sign-off's equivalence check as the proof and `make eco-refuted` as the way back. A patch change therefore needs a placement, an equivalence run and possibly one more round before the later stages (run record r25 needed one round for each patch).
+- `make signoff` as one command through both halves, and release 1.0. With run record r25's stage times (ECO place step 12 minutes, global route stage 26, route stage 47, post-route 56, finishing and GDS 5, sign-off 65 on 8 jobs) and r20's frozen half (4 h 8 min, the frozen final database at about 2 h 56 min), one run from a clean checkout takes about 6 h 30 min, since the ECO's stages start when the frozen final database exists and run beside the frozen sign-off.
 
 ## Use
 
@@ -118,13 +135,14 @@ The test command is `make ci`. It runs the reference model's tests, `signoff run
 | Sign-off proves the final netlist against the RTL except 53 of 55,203 compare points | Those rest on 20,000 random cycles, not on a proof |
 | The SRAM models have typical timing views only | Paths through the macros are estimates at SS and FF |
 | The ECO's new flops are plain flops outside the scan chains | Scan does not reach the late change's registers |
-| The late change's IR and timing on a routed database are unknown | Its detailed route has not converged: 10,264 violations after six passes without spreading (run record r21), 12,118 after three with the pin limit (run record r22), 29,452 after three with the frozen clock routes kept (run record r23). On a route stopped after three passes the post-route stage read setup -124.47 ps at SS and hold +6.47 ps at FF (run record r24) |
-| The ECO starts each new cell at the mean place of its neighbours and then spreads it by signal pins per 10 um square | Without spreading one square held 2,990 signal pins; with the 1,600-pin limit the router's violations still gather in the same region (73.4% of them), and setup loses 30 to 75 ps on placement estimates (run record r22). Derating the global route there, or a budget over 30 um areas, left the global route with overflow after 50 rounds (run record r23) |
+| The late change's routed timing is known only for the patch before the C2 saturation of the received count | Run record r25's ECO database signs off in every check except setup at SS (-79.66 ps); the repository's patch removes that path and reads +0.55 ps after the place step, but its route, post-route and sign-off have not run |
+| The ECO starts each new cell at the mean place of its neighbours and then spreads it by signal pins per 10 um square | Without spreading one square held 2,990 signal pins (run record r22). With the smaller change of run record r25 the densest 30 um area holds 1,618 pins per square and the detailed route converges, but the spreading still moves about a third of the new cells by 8 to 10 um |
 | The ECO keeps the wires of unchanged clock nets through its global route stage | The stage's estimate gives those nets no wire parasitics, so its repair times the clock tree without wire delay (the clock port net reads 2.25 fF against 28.6 fF in r20); only the route stage's extraction sees them. Repair that resizes a cell on a clock net makes the net route again (644 nets in run record r23) |
 | The synthesis script's delay target (`abc -D 1250`) does not reach ABC | The ABC script that it names has no delay placeholder, so netlists with other targets came out identical; ABC maps for delay on each module's longest path and for area elsewhere (run record r23) |
 | Post-route repair removes every wire before its incremental global route, so that route sees no other net as demand | Changed nets get short guides and the detailed route resolves the crowding; in r17 it ended with 0 violations, but one load pin went from under 288 ps to 344 ps |
 | Finishing clears a slew miss that the reroute leaves only by the driver's SLVT cell, since wires may not move there | A miss that the SLVT cell does not clear stays a miss for sign-off to report; in r18 the one pin came to 0.308 ns |
 | The ECO reuses dead frozen gates of the same cell for new logic | Sign-off's count of kept cells counts a reused gate as kept although its function changed (1,947 on r18's database); a frozen gate with rewired inputs also counts as kept |
 | The ECO finds changed cones and cut nets, and the frozen gate inputs that it rewires, by random simulation of both netlists | A change that shows only in a rare state escapes the patterns: in run record r24 sign-off's equivalence check refuted 822 points, and in run record r25, after a second pattern set had refuted one more, 215 (a queued one-word update with opcode 9 in one queue state). The refuted points are copied whole (`eco/refuted_points.txt`), and the placed database then passes; a change of the patch needs an ECO sign-off run and `make eco-refuted` again before its edits can be trusted |
+| The netlist difference's loop search has not been seen to find a loop on the present edits | Its first round finds none, since a rewired gate's output is refused before it; the ten loops of run record r25's first version were found by sign-off's equivalence check, not by the search |
 | The pin order inside each edge's region follows the placement | It changed between r08 and r11, so the chip team must take it from the released layout |
 | CONN_INIT on a connection with queued work does not return that work | Written as a rule for the host in the interface |
