@@ -1405,9 +1405,9 @@ The operation that cuts starts, reads and forwards as any other decision,
 so the credit loop stays at five cycles and the selector assertion checks
 it in every run.
 
-The new state is 25 flops: ``packet_taken`` (11), the registered allowance
-(11), the registered limited bit, ``packet_limited`` and ``c3_limit`` beside
-the registered outcome. The two context fields reuse the spare bits that the
+The new state is 34 flops: ``packet_taken`` (11), the registered allowance
+(11), the registered limited bit, ``packet_limited``, ``c3_limit`` beside
+the registered outcome, and the saturated received count of an update (9). The two context fields reuse the spare bits that the
 context hold register already carries.
 
 Outcome coding

@@ -61,7 +61,7 @@ The late change as an ECO on r18's final database, from one run of its stages wi
 
 ## Status
 
-The frozen design `qtx` is signed off: one uninterrupted `make signoff-frozen` from a clean export of commit 57d483e (run r20) ends in SIGNOFF PASS in `func` and `shift`, with all 28 checks passing, signoff/pending empty, the sign-off recorded with `--record`, and every own check passing; make ended with status 0. The late change is placed and routed on r18's final database (the same layout) in trials. Its one sign-off run, on a route stopped after three passes, failed equivalence because the netlist difference script's random-pattern choices were wrong on 822 points (run record r24). Since then the patch keeps the frozen outcome coding and the script keeps a change in front of the module port that it reaches, so the ECO copies 3,420 cells instead of 8,989. That ECO ran through every stage and a full sign-off run (run record r25, commit 9791bee): its detailed routes converge, and sign-off fails only setup at SS, by 79.66 ps on the received count's saturation in C3. The repository's patch now forms that saturation in C2; it is placed and equivalent but not yet routed. The ECO has no signed-off database, and `make signoff` has not run as one command through both halves. Release 1.0 has not been made.
+The frozen design `qtx` is signed off: one uninterrupted `make signoff-frozen` from a clean export of commit 57d483e (run r20) ends in SIGNOFF PASS in `func` and `shift`, with all 28 checks passing, signoff/pending empty, the sign-off recorded with `--record`, and every own check passing; make ended with status 0. The late change is placed and routed on r18's final database (the same layout) in trials. Its first sign-off run, on a route stopped after three passes, failed equivalence because the netlist difference script's random-pattern choices were wrong on 822 points (run record r24). Since then the patch keeps the frozen outcome coding and the script keeps a change in front of the module port that it reaches, so the ECO copies 3,420 cells instead of 8,989. That ECO ran through every stage and a full sign-off run (run record r25, commit 9791bee): its detailed routes converge, and sign-off fails only setup at SS, by 79.66 ps on the received count's saturation in C3. The repository's patch now forms that saturation in C2; it is placed and equivalent but not yet routed. The ECO has no signed-off database, and `make signoff` has not run as one command through both halves. Release 1.0 has not been made.
 
 Closed at this commit:
 
@@ -76,6 +76,7 @@ Closed at this commit:
 - One uninterrupted `make signoff-frozen` from a clean checkout, recorded (r20, 4 h 7 min 52 s).
 - The hand-off views (`make handoff`) and the integration notes (doc/integration.rst), on r18's database, which r20 rebuilt byte for byte.
 - The late change as patches with its bench, model and review (`make eco-rtl eco-bench eco-bench-frozen eco-model`); its bench, coverage and mutants pass in its own sign-off configuration.
+- The ECO stage from the frozen final database to GDS, with a detailed route that converges, the kept-cell check (99.08%, every macro in place) and a full sign-off run in which every check but setup at SS passes (run record r25, commit 9791bee).
 
 Open:
 
