@@ -206,6 +206,10 @@ check. Its bench (12 runs with assertions, and 15 of 15 items in
 sign-off's bench), coverage (99.92% and 99.64%) and mutants (96.7% and
 95%) are as before, at 38 cycles a packet. Its global route reached no
 overflow after 9 extra rounds, the stage's report read setup -1.39 ps and
-hold +2.34 ps with 700 hold buffers, and its route stage's detailed route had
-32,076 violations after the first pass when this record was written.
-Its later stages and sign-off have not run.
+hold +2.34 ps with 700 hold buffers, and its route stage's detailed route
+reached 0 violations after 31 passes (32,076, 6,648, 5,549 and 1,694 after
+the first four, 2 from pass 23 to 30; 3,518 s). The stage's extraction
+reads setup -97.84 ps at SS, from ``c3_decision`` to a context bank's
+write data, and hold -9.72 ps at FF (this record's run: -110.72 ps and
+-8.56 ps, which post-route repair took to -79.66 ps and +10.4 ps). Its
+post-route stage, finishing and sign-off have not run.

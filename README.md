@@ -61,7 +61,7 @@ The late change as an ECO on r18's final database, from one run of its stages wi
 
 ## Status
 
-The frozen design `qtx` is signed off: one uninterrupted `make signoff-frozen` from a clean export of commit 57d483e (run r20) ends in SIGNOFF PASS in `func` and `shift`, with all 28 checks passing, signoff/pending empty, the sign-off recorded with `--record`, and every own check passing; make ended with status 0. The late change is placed and routed on r18's final database (the same layout) in trials. Its first sign-off run, on a route stopped after three passes, failed equivalence because the netlist difference script's random-pattern choices were wrong on 822 points (run record r24). Since then the patch keeps the frozen outcome coding and the script keeps a change in front of the module port that it reaches, so the ECO copies 3,420 cells instead of 8,989. That ECO ran through every stage and a full sign-off run (run record r25, commit 9791bee): its detailed routes converge, and sign-off fails only setup at SS, by 79.66 ps on the received count's saturation in C3. The repository's patch now forms that saturation in C2; it is placed and equivalent but not yet routed. The ECO has no signed-off database, and `make signoff` has not run as one command through both halves. Release 1.0 has not been made.
+The frozen design `qtx` is signed off: one uninterrupted `make signoff-frozen` from a clean export of commit 57d483e (run r20) ends in SIGNOFF PASS in `func` and `shift`, with all 28 checks passing, signoff/pending empty, the sign-off recorded with `--record`, and every own check passing; make ended with status 0. The late change is placed and routed on r18's final database (the same layout) in trials. Its first sign-off run, on a route stopped after three passes, failed equivalence because the netlist difference script's random-pattern choices were wrong on 822 points (run record r24). Since then the patch keeps the frozen outcome coding and the script keeps a change in front of the module port that it reaches, so the ECO copies 3,420 cells instead of 8,989. That ECO ran through every stage and a full sign-off run (run record r25, commit 9791bee): its detailed routes converge, and sign-off fails only setup at SS, by 79.66 ps on the received count's saturation in C3. The repository's patch now forms that saturation in C2; its placed database is equivalent and its route stage converges, but it has not been through post-route and sign-off. The ECO has no signed-off database, and `make signoff` has not run as one command through both halves. Release 1.0 has not been made.
 
 Closed at this commit:
 
@@ -81,7 +81,7 @@ Closed at this commit:
 Open:
 
 - The route stage's own extraction, before post-route repair, still has 43 slew or capacitance pins at SS (5 at TT, 2 at FF) in r17; the specification's closure asks for none there. Post-route repair clears them.
-- The late change as an ECO. Run record r25's database (the patch of commit 9791bee) passes every sign-off check but one: setup at SS misses by 79.66 ps on 38 endpoints, all from `ingest.update_word0[38]` through the 33-bit OR that saturates a CONN_RECEIVED count in C3 to a context bank's write data. The repository's patch forms the saturated count in C2 and registers it (nine flops); on the same frozen database its place step reads setup +0.55 ps after repair (against -17.3 ps), its placed database passes sign-off's equivalence check with 223 refuted points, and its bench, coverage and mutants pass as before. It has not been routed or signed off.
+- The late change as an ECO. Run record r25's database (the patch of commit 9791bee) passes every sign-off check but one: setup at SS misses by 79.66 ps on 38 endpoints, all from `ingest.update_word0[38]` through the 33-bit OR that saturates a CONN_RECEIVED count in C3 to a context bank's write data. The repository's patch forms the saturated count in C2 and registers it (nine flops); on the same frozen database its place step reads setup +0.55 ps after repair (against -17.3 ps), its placed database passes sign-off's equivalence check with 223 refuted points, and its bench, coverage and mutants pass as before. Its route stage's detailed route reaches 0 violations after 31 passes, with setup -97.84 ps at SS on the stage's extraction (r25's run: -110.72 ps before post-route repair); its post-route stage and sign-off have not run.
 - The ECO's netlist difference rests on random patterns, with sign-off's equivalence check as the proof and `make eco-refuted` as the way back. A patch change therefore needs a placement, an equivalence run and possibly one more round before the later stages (run record r25 needed one round for each patch).
 - `make signoff` as one command through both halves, and release 1.0. With run record r25's stage times (ECO place step 12 minutes, global route stage 26, route stage 47, post-route 56, finishing and GDS 5, sign-off 65 on 8 jobs) and r20's frozen half (4 h 8 min, the frozen final database at about 2 h 56 min), one run from a clean checkout takes about 6 h 30 min, since the ECO's stages start when the frozen final database exists and run beside the frozen sign-off.
 
@@ -136,7 +136,7 @@ The test command is `make ci`. It runs the reference model's tests, `signoff run
 | Sign-off proves the final netlist against the RTL except 53 of 55,203 compare points | Those rest on 20,000 random cycles, not on a proof |
 | The SRAM models have typical timing views only | Paths through the macros are estimates at SS and FF |
 | The ECO's new flops are plain flops outside the scan chains | Scan does not reach the late change's registers |
-| The late change's routed timing is known only for the patch before the C2 saturation of the received count | Run record r25's ECO database signs off in every check except setup at SS (-79.66 ps); the repository's patch removes that path and reads +0.55 ps after the place step, but its route, post-route and sign-off have not run |
+| The late change's routed timing is known only for the patch before the C2 saturation of the received count | Run record r25's ECO database signs off in every check except setup at SS (-79.66 ps); the repository's patch removes that path and reads +0.55 ps after the place step, and its route stage converges at -97.84 ps before repair, but its post-route and sign-off have not run |
 | The ECO starts each new cell at the mean place of its neighbours and then spreads it by signal pins per 10 um square | Without spreading one square held 2,990 signal pins (run record r22). With the smaller change of run record r25 the densest 30 um area holds 1,618 pins per square and the detailed route converges, but the spreading still moves about a third of the new cells by 8 to 10 um |
 | The ECO keeps the wires of unchanged clock nets through its global route stage | The stage's estimate gives those nets no wire parasitics, so its repair times the clock tree without wire delay (the clock port net reads 2.25 fF against 28.6 fF in r20); only the route stage's extraction sees them. Repair that resizes a cell on a clock net makes the net route again (644 nets in run record r23) |
 | The synthesis script's delay target (`abc -D 1250`) does not reach ABC | The ABC script that it names has no delay placeholder, so netlists with other targets came out identical; ABC maps for delay on each module's longest path and for area elsewhere (run record r23) |
