@@ -33,7 +33,7 @@ $(BUILD)/cts.odb: $(BUILD)/scan.odb flow/cts.tcl $(BACKEND)
 
 # Global route fails on any overflow, so detailed routing never starts on a
 # congested design.
-$(BUILD)/grt.odb: $(BUILD)/cts.odb flow/route.tcl $(BACKEND)
+$(BUILD)/grt.odb: $(BUILD)/cts.odb flow/route.tcl flow/hold_leftovers.tcl $(BACKEND)
 	ROUTE_STEP=global $(TIMED) $(BACKEND_OPENROAD) flow/route.tcl > $(BUILD)/grt.log 2>&1 || (tail -20 $(BUILD)/grt.log; false)
 
 $(BUILD)/route.odb: $(BUILD)/grt.odb flow/route.tcl $(BACKEND)
@@ -41,7 +41,7 @@ $(BUILD)/route.odb: $(BUILD)/grt.odb flow/route.tcl $(BACKEND)
 
 $(BUILD)/route.spef: $(BUILD)/route.odb
 
-$(BUILD)/postroute.odb: $(BUILD)/route.odb flow/postroute.tcl flow/slew_repair.tcl $(BACKEND)
+$(BUILD)/postroute.odb: $(BUILD)/route.odb flow/postroute.tcl flow/slew_repair.tcl flow/hold_leftovers.tcl $(BACKEND)
 	$(TIMED) $(BACKEND_OPENROAD) flow/postroute.tcl > $(BUILD)/postroute.log 2>&1 || (tail -20 $(BUILD)/postroute.log; false)
 
 # FINISH_FROM=route leaves out all repair on extracted parasitics.

@@ -124,7 +124,14 @@ if {$::env(SETUP_PASSES) > 0} {
 }
 # The reroute below took up to 14 ps of hold from r08's estimate, which
 # left FF at +1.3 ps, so hold repair here keeps 15 ps.
-repair_timing -hold -hold_margin 15 -setup_margin 100 -verbose
+# The hold delay cells are freed for it, as in the global route stage.
+set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 15 -setup_margin 100 -max_iterations 5000 -verbose
+set_dont_use $hold_cells
+source flow/hold_leftovers.tcl
+set leftovers [hold_leftovers 15 100 4 hold_leftover_postroute]
+puts "postroute: $leftovers hold cells on endpoints that repair left"
 
 # Legal placement of new and resized cells only
 # Cells that repair left alone are locked, so that their wires stay.

@@ -3,6 +3,7 @@
 # ROUTE_FROM names (the ECO's unrouted and guided databases).
 set ::clock_tree_built 1
 source flow/scenes.tcl
+source flow/hold_leftovers.tcl
 set step $::env(ROUTE_STEP)
 
 if {$step eq "global"} {
@@ -36,8 +37,20 @@ if {$step eq "global"} {
   }
   set setup_cells [llength [$block getInsts]]
   # HOLD_REPAIR=0 skips it, for a trial of the later stages
+  # Hold repair with the hold delay cells
+  # Every input-port path needs 60 to 115 ps of delay at SS: its budget
+  # launches at the reference register's early arrival and is captured at the
+  # port register's late arrival, 5% under and over an insertion delay of
+  # about 600 ps. With BUFx2 (about 20 ps at SS) as the only buffer, r27's
+  # repair took 2,008 buffers in an hour and was not half done. HB1xp67 to
+  # HB4xp67 (about 17 to 50 ps at SS in LVT) are freed here in LVT and RVT,
+  # for this repair only; the SLVT ones stay barred for the SLVT share.
   if {$::env(HOLD_REPAIR)} {
-    repair_timing -hold -hold_margin 10 -verbose
+    set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin 10 -max_iterations 2700 -verbose
+    set_dont_use $hold_cells
+    set leftovers [hold_leftovers 10 50 4 hold_leftover_grt]
   }
   set hold_buffers [expr {[llength [$block getInsts]] - $setup_cells}]
 
@@ -65,6 +78,9 @@ if {$step eq "global"} {
   set out [open $reports/grt_summary.txt w]
   puts $out "cells added by setup repair [expr {$setup_cells - $cells_before}]"
   puts $out "hold buffers $hold_buffers"
+  if {$::env(HOLD_REPAIR)} {
+    puts $out "hold cells on endpoints that repair left $leftovers"
+  }
   close $out
   report_scenes $reports/grt_slack.txt grt
   report_clock_skew > $reports/grt_skew.txt
