@@ -813,6 +813,23 @@ gates for flops that span several channels; the flow now copies the gates
 (run r27, above). Hold buffers are counted at every repair and reported with
 the stage.
 
+Every input-port path needs 60 to 115 ps of hold delay at SS on this tree:
+its budget launches at the reference register's early arrival and is
+captured at the port register's late arrival, 5% under and over an
+insertion delay of about 600 ps. Hold repair therefore may use the hold
+delay cells HB1xp67 to HB4xp67 in LVT and RVT, which the flow otherwise
+bars with the other fractional sizes (the SLVT ones stay barred, for the
+SLVT share). With BUFx2 alone, r27's repair had taken 1,790 iterations to
+bring TNS from -43.75 to -18.41 ns; with the delay cells the same repair
+on placement estimates met every endpoint, with 3,829 cells (run r28).
+``repair_timing -hold`` visits each violating endpoint once per pass, so
+its worst slack can stand still for hundreds of iterations until the pass
+ends; with ``-max_passes`` given it ended after its first pass in two
+trials, so the flow leaves it unset. Where the repair still ends with
+RSZ-0064, each endpoint left under the
+margin gets one HB2xp67 on its own pin, in up to four rounds, where its
+setup slack leaves room.
+
 In the full run r08, the first with the raised notch, hold before repair
 at global route was -17.6, -32.6 and -51.2 ps at SS, TT and FF, and the
 three repairs inserted 4,657, 1,621 and 59 hold buffers, 6,337 in all

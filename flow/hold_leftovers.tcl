@@ -1,11 +1,9 @@
 # Hold endpoints that repair_timing leaves
-# In r28's first global route stage, repair_timing brought 3,897 hold
-# endpoints down to a few and then, for over 300 iterations, inserted and
-# took out buffers without changing any slack (worst -16.2 ps on
-# pack.stage_header[30]_reg/SI). The stages therefore cap its iterations and
-# give each endpoint still under the margin one hold delay cell on its own
-# pin, in a few rounds. An endpoint gets no cell where its setup slack is
-# under setup_room, nor on a port. Returns the number of cells inserted.
+# repair_timing ends with RSZ-0064 where it cannot bring every endpoint to
+# the margin. Each endpoint still under the margin then gets one hold delay
+# cell on its own pin, in a few rounds. An endpoint gets no cell where its
+# setup slack is under setup_room, nor on a port. Returns the number of
+# cells inserted.
 proc hold_leftovers {margin setup_room rounds prefix} {
   set count 0
   for {set round 0} {$round < $rounds} {incr round} {

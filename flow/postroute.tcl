@@ -127,7 +127,7 @@ if {$::env(SETUP_PASSES) > 0} {
 # The hold delay cells are freed for it, as in the global route stage.
 set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 15 -setup_margin 100 -max_iterations 5000 -verbose
+repair_timing -hold -hold_margin 15 -setup_margin 100 -verbose
 set_dont_use $hold_cells
 source flow/hold_leftovers.tcl
 set leftovers [hold_leftovers 15 100 4 hold_leftover_postroute]

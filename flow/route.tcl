@@ -48,7 +48,7 @@ if {$step eq "global"} {
   if {$::env(HOLD_REPAIR)} {
     set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
     unset_dont_use $hold_cells
-    repair_timing -hold -hold_margin 10 -max_iterations 2700 -verbose
+    repair_timing -hold -hold_margin 10 -verbose
     set_dont_use $hold_cells
     set leftovers [hold_leftovers 10 50 4 hold_leftover_grt]
   }
