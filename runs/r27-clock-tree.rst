@@ -138,7 +138,9 @@ again on global-route parasitics, as ``report_scenes`` does through
 (``desc_data_q[45]``; ``desc_data_q[21]``: -98.97 ps, its capture clock at
 612.0 ps). So most of the input-port endpoints are likely due to the
 reference register and not to the tree; why the helper picks that register
-on these parasitics has not been looked into.
+on these parasitics has not been looked into. (Run record r28 shows that
+this compared an early arrival with a mean of late arrivals; on one basis
+the register lies about 36 to 40 ps before the mean.)
 
 Port-register skew on the tree stage's database was measured by a copy of
 ``scripts/port_skew.py`` that reads global-route parasitics in place of

@@ -61,7 +61,7 @@ The late change as an ECO on r18's final database, from one run of its stages wi
 
 ## Status
 
-The frozen design `qtx` was signed off on the RTL before the selector's credit and start-order repair: one uninterrupted `make signoff-frozen` from a clean export of commit 57d483e (run r20) ended in SIGNOFF PASS in `func` and `shift`, with all 28 checks passing, signoff/pending empty, the sign-off recorded with `--record`, and every own check passing. The repair (commit f1bc739) changes the frozen netlist. Its first layout (run record r26) reached the route stage with 0 router violations, but post-route repair needed 6,545 hold buffers and its reroute had not converged when the run was stopped. Run record r27 traced this to clock nets that cross the staging banks: the global route takes them round the banks, and seven subtrees in the east of the lower leg read 118 to 278 ps later than the placement estimate that the balancing used. The clock tree stage now gives each group of a gate's or region's flops that lie on one side of a bank its own gate copy or region buffer, balances on global-route parasitics, and leaves setup and hold repair to the global route stage. On the same placement, the registers' clock arrivals then spread 588 to 642 ps at SS on global-route parasitics, the port registers lay within 29.9 ps (SS) and 36.9 ps (FF) of the mean, and the global route stage had no overflow and met setup after repair (+0.012 ps), but its hold repair faced 3,897 endpoints (worst -109.8 ps, mostly input-port registers, whose budgets then counted from a register about 80 ps early) and had not ended when the run was stopped. So the present RTL is not signed off at either level. The late change's last full sign-off run (run record r25) was on r18's layout with an older patch, and failed only setup at SS. `make signoff` has not run as one command through both halves, and release 1.0 has not been made.
+The frozen design `qtx` was signed off on the RTL before the selector's credit and start-order repair: one uninterrupted `make signoff-frozen` from a clean export of commit 57d483e (run r20) ended in SIGNOFF PASS in `func` and `shift`, with all 28 checks passing, signoff/pending empty, the sign-off recorded with `--record`, and every own check passing. The repair (commit f1bc739) changes the frozen netlist. Its first layout (run record r26) reached the route stage with 0 router violations, but post-route repair needed 6,545 hold buffers and its reroute had not converged when the run was stopped. Run record r27 traced this to clock nets that cross the staging banks: the global route takes them round the banks, and seven subtrees in the east of the lower leg read 118 to 278 ps later than the placement estimate that the balancing used. The clock tree stage now gives each group of a gate's or region's flops that lie on one side of a bank its own gate copy or region buffer, balances on global-route parasitics, and leaves setup and hold repair to the global route stage. On the same placement, the registers' clock arrivals then spread 588 to 642 ps at SS on global-route parasitics, the port registers lay within 29.9 ps (SS) and 36.9 ps (FF) of the mean, and the global route stage had no overflow and met setup after repair (+0.012 ps), but its hold repair, with BUFx2 as the only buffer, faced 3,897 endpoints (worst -109.8 ps, mostly input-port registers) and had not ended when the run was stopped. Run record r28 frees the hold delay cells HB1xp67 to HB4xp67 (LVT and RVT) for hold repair: on the same tree the global route stage met hold at every endpoint with 4,039 cells, and its report after the reroute read setup -27.72 ps at SS and hold +2.93 ps at FF, with five slew pins at SS; the route stage was stopped by the end of the session. So the present RTL is not signed off at either level. The late change's last full sign-off run (run record r25) was on r18's layout with an older patch, and failed only setup at SS. `make signoff` has not run as one command through both halves, and release 1.0 has not been made.
 
 Closed at this commit:
 
@@ -75,7 +75,7 @@ Closed at this commit:
 
 Open:
 
-- The frozen design on the present RTL. Run record r26 stopped in post-route repair; run record r27 changed the clock tree stage and stopped in the global route stage's hold repair, which had brought the worst hold slack from -109.8 ps to -64.8 ps and then stalled on input-port registers (`desc_data_q`). Once the constraints are applied again on global-route parasitics, the port budgets count from `dma_data_q[127]_reg`, clocked about 80 ps before the registers' mean at SS, which likely explains most of those endpoints. The next run starts there, judged at global route by the hold endpoints, before a full run.
+- The frozen design on the present RTL. Run record r26 stopped in post-route repair and r27 in the global route stage's hold repair. Run record r28's global route stage ended (commit c7e6ea1: no overflow, hold met at the 10 ps margin, setup -27.72 ps at SS and five slew pins on its own report after the reroute); the route stage, post-route repair, finishing, GDS, sign-off and the own checks of this tree are next, from that stage's database, before a full run.
 - The late change as an ECO on the new frozen layout, with the present patch (C2 saturation of the received count and the held decision's ready write): placement, equivalence with a new round of refuted points if needed, routing and sign-off. On r18's layout the C2 patch read setup +0.55 ps after the place step and -97.84 ps on the route stage's extraction, and was never post-route repaired.
 - The route stage's own extraction, before post-route repair, still has slew or capacitance pins (43 at SS in r17); the specification's closure asks for none there. Post-route repair clears them.
 - The ECO's netlist difference rests on random patterns, with sign-off's equivalence check as the proof and `make eco-refuted` as the way back.
@@ -123,6 +123,8 @@ The test command is `make ci`. It runs the reference model's tests, `signoff run
 | The packer is about 35,500 ASAP7 cells against a plan of 12,000 | Most of the gap between the 84,000-cell count and the 48,000 of the plan |
 | The signoff bench builds without `--assert` | The RTL assertions run only in `make bench-assert` |
 | Placed setup margin is small (+2.36 ps at SS in r14, r15 and r17) and relies on one repair pass | The clock tree's skew and derate then take 60 to 70 ps from the worst paths, and setup closes only after post-route repair (+2.35 ps in r17) |
+| The clock insertion delay is about 600 ps at SS | A hold check launches an input at the reference register's early arrival and captures it at the port register's late arrival, so with the 5% derates each input-port path needs about 60 ps of hold delay at SS before any skew: r28's global route stage added 4,039 hold cells, most on input paths |
+| Hold repair on global-route parasitics takes about an hour | It visits each of about 3,900 violating endpoints once per pass at about one second each (r28: 4,140 iterations in two passes); the same repair on placement estimates took 7 minutes but cost 90 ps of setup in a trial |
 | The clock tree's balancing reads SS only | Delay cells and wires scale differently between corners, so a tree balanced at SS drifts at FF: in r27 the registers' arrivals spread 553.8 to 641.5 ps at SS and 348.0 to 412.7 ps at FF on global-route parasitics, each register's offset from the mean differing by up to 30 ps between the corners. Before r27 the balancing read placement estimates, which missed clock nets routed round the staging banks by up to 278 ps (r26) |
 | The clock tree stage copies clock gates whose flops lie on both sides of a macro (47 copies in r27) | Sign-off's equivalence check says that it proves clock gates as enables, but no sign-off has run on a layout with copies yet; the ECO's netlist difference refuses changed clock gates and has not met a copied one |
 | The staging row has only M6 for horizontal routing over its banks | Channels of 24 um were needed, and clock nets detour around the banks |
