@@ -62,7 +62,7 @@ HB2xp67 on each such pin (flow/hold_leftovers.tcl).
 
 A hybrid trial (not committed)
 ------------------------------
-A session at 4 threads beside the stage below ran the stage's steps to the
+An OpenROAD run at 4 threads beside the stage below took the stage's steps to the
 end of setup repair, then hold repair on placement estimates inside an
 incremental global route, the reroute, and hold repair again on
 global-route parasitics:
@@ -73,7 +73,7 @@ global-route parasitics:
   -1.70 ns, 354 endpoints; the second repair met them with 202 buffers
   and 60 resized cells in 7 minutes, worst hold +10.00 ps.
 - Setup then read -90.48 ps (TNS -234.88 ps), from +0.012 ps before hold
-  repair. The session wrote no database, so the paths were not read.
+  repair. The run wrote no database, so the paths were not read.
 
 So hold on placement estimates took a quarter of the time but cost setup
 that the stage does not repair again before detailed routing. It was not
@@ -107,8 +107,8 @@ them; the route and post-route stages repair on extracted parasitics.
 
 What was not run
 ----------------
-The route stage started after this stage and was stopped by the end of
-the session, so it wrote no database. Every later stage, sign-off and the
+The route stage started after this stage and was stopped before it
+wrote a database. Every later stage, sign-off and the
 own checks of this tree, and the late change on it, were not run. The
 reference register that sign-off picks on extracted parasitics was not
 read.

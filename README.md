@@ -61,7 +61,7 @@ The late change as an ECO on r18's final database, from one run of its stages wi
 
 ## Status
 
-The frozen design `qtx` was signed off on the RTL before the selector's credit and start-order repair: one uninterrupted `make signoff-frozen` from a clean export of commit 57d483e (run r20) ended in SIGNOFF PASS in `func` and `shift`, with all 28 checks passing, signoff/pending empty, the sign-off recorded with `--record`, and every own check passing. The repair (commit f1bc739) changes the frozen netlist. Its first layout (run record r26) reached the route stage with 0 router violations, but post-route repair needed 6,545 hold buffers and its reroute had not converged when the run was stopped. Run record r27 traced this to clock nets that cross the staging banks: the global route takes them round the banks, and seven subtrees in the east of the lower leg read 118 to 278 ps later than the placement estimate that the balancing used. The clock tree stage now gives each group of a gate's or region's flops that lie on one side of a bank its own gate copy or region buffer, balances on global-route parasitics, and leaves setup and hold repair to the global route stage. On the same placement, the registers' clock arrivals then spread 588 to 642 ps at SS on global-route parasitics, the port registers lay within 29.9 ps (SS) and 36.9 ps (FF) of the mean, and the global route stage had no overflow and met setup after repair (+0.012 ps), but its hold repair, with BUFx2 as the only buffer, faced 3,897 endpoints (worst -109.8 ps, mostly input-port registers) and had not ended when the run was stopped. Run record r28 frees the hold delay cells HB1xp67 to HB4xp67 (LVT and RVT) for hold repair: on the same tree the global route stage met hold at every endpoint with 4,039 cells, and its report after the reroute read setup -27.72 ps at SS and hold +2.93 ps at FF, with five slew pins at SS; the route stage was stopped by the end of the session. So the present RTL is not signed off at either level. The late change's last full sign-off run (run record r25) was on r18's layout with an older patch, and failed only setup at SS. `make signoff` has not run as one command through both halves, and release 1.0 has not been made.
+The frozen design `qtx` was signed off on the RTL before the selector's credit and start-order repair: one uninterrupted `make signoff-frozen` from a clean export of commit 57d483e (run r20) ended in SIGNOFF PASS in `func` and `shift`, with all 28 checks passing, signoff/pending empty, the sign-off recorded with `--record`, and every own check passing. The repair (commit f1bc739) changes the frozen netlist. Its first layout (run record r26) reached the route stage with 0 router violations, but post-route repair needed 6,545 hold buffers and its reroute had not converged when the run was stopped. Run record r27 traced this to clock nets that cross the staging banks: the global route takes them round the banks, and seven subtrees in the east of the lower leg read 118 to 278 ps later than the placement estimate that the balancing used. The clock tree stage now gives each group of a gate's or region's flops that lie on one side of a bank its own gate copy or region buffer, balances on global-route parasitics, and leaves setup and hold repair to the global route stage. On the same placement, the registers' clock arrivals then spread 588 to 642 ps at SS on global-route parasitics, the port registers lay within 29.9 ps (SS) and 36.9 ps (FF) of the mean, and the global route stage had no overflow and met setup after repair (+0.012 ps), but its hold repair, with BUFx2 as the only buffer, faced 3,897 endpoints (worst -109.8 ps, mostly input-port registers) and had not ended when the run was stopped. Run record r28 frees the hold delay cells HB1xp67 to HB4xp67 (LVT and RVT) for hold repair: on the same tree the global route stage met hold at every endpoint with 4,039 cells, and its report after the reroute read setup -27.72 ps at SS and hold +2.93 ps at FF, with five slew pins at SS; the route stage was stopped before it wrote a database. So the present RTL is not signed off at either level. The late change's last full sign-off run (run record r25) was on r18's layout with an older patch, and failed only setup at SS. `make signoff` has not run as one command through both halves, and release 1.0 has not been made.
 
 Closed at this commit:
 
