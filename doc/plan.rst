@@ -966,6 +966,17 @@ repair avoids it, but in a trial on r11 (run r12) it made setup -75 ps and
 hold -28 ps after the reroute, so the stage keeps its incremental route and
 lets it finish with overflow, leaving the result to the detailed route.
 
+That reroute takes the clock nets too, so clock arrivals move after the
+stage's hold repair. In r29 the repair left every endpoint at 15 ps or more
+on the route stage's extraction, and after the reroute one scan endpoint,
+``pack.beats[176]_reg/SI``, read -7.50 ps at FF, its capture clock 52 ps
+after its launch clock. The hold fix stage (``flow/holdfix.tcl``) reads the
+post-route extraction and puts one hold delay cell on the pin of each
+endpoint under 10 ps, where setup keeps 50 ps. It places the new cells with
+every other cell locked and routes only their nets, so every other wire,
+the clock's included, stays. In r29 it added two cells and took the worst
+hold slack to +10.31 ps at FF, with setup unchanged (+8.58 ps at SS).
+
 Finishing
 also writes the final database, DEF and netlist before it extracts. Fillers go in last, because they carry only the rails.
 The ASAP7 technology LEF has no antenna rules, so the antenna check finds
@@ -981,6 +992,7 @@ cts       cts.odb       Clock tree and repair after it
 grt       grt.odb       Global route without overflow, repaired
 route     route.odb     Detailed route
 postroute postroute.odb Repair with extracted parasitics, rerouted
+holdfix   holdfix.odb   Hold cells on the endpoints the reroute left
 finish    final.odb     Fillers, supplies, with final.def and final.v
 gds       final.gds     Streamed layout
 ========= ============= ==============================================
@@ -1007,9 +1019,10 @@ eco         unrouted.odb  The ECO placement without its wires
                           (``flow/eco_global.tcl``)
 eco         grt.odb       Whole block routed again by the frozen global
                           route stage, with its repair
-eco         route.odb,    The frozen route, post-route and finishing
-            postroute.odb stages in the ECO's folder, with final.def and
-            final.odb     final.v
+eco         route.odb,    The frozen route, post-route, hold fix and
+            postroute.odb finishing stages in the ECO's folder, with
+            holdfix.odb,  final.def and final.v
+            final.odb
 eco-gds     final.gds     Streamed by the frozen layout's rule
 eco-kept    none          Frozen cells kept in place, macros unmoved
 eco-signoff none          ``signoff run signoff/qtx_eco.toml``

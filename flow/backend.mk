@@ -1,6 +1,6 @@
 # Falun-QTX stages after placement: scan, clock tree, routing, finishing, GDS
 
-.PHONY: scan cts grt route postroute finish gds bumps backend_checks port_skew port_skew_bad \
+.PHONY: scan cts grt route postroute holdfix finish gds bumps backend_checks port_skew port_skew_bad \
   slvt_share slvt_share_bad scan_flush scan_flush_bad
 
 scan: $(BUILD)/scan.odb
@@ -8,6 +8,7 @@ cts: $(BUILD)/cts.odb
 grt: $(BUILD)/grt.odb
 route: $(BUILD)/route.odb
 postroute: $(BUILD)/postroute.odb
+holdfix: $(BUILD)/holdfix.odb
 finish: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 bumps: $(BUILD)/bumps.toml
@@ -44,8 +45,13 @@ $(BUILD)/route.spef: $(BUILD)/route.odb
 $(BUILD)/postroute.odb: $(BUILD)/route.odb flow/postroute.tcl flow/slew_repair.tcl flow/hold_leftovers.tcl $(BACKEND)
 	$(TIMED) $(BACKEND_OPENROAD) flow/postroute.tcl > $(BUILD)/postroute.log 2>&1 || (tail -20 $(BUILD)/postroute.log; false)
 
+# Hold delay cells on the endpoints that post-route repair's reroute left
+# under the margin, routed with every other wire kept
+$(BUILD)/holdfix.odb: $(BUILD)/postroute.odb flow/holdfix.tcl flow/hold_leftovers.tcl $(BACKEND)
+	HOLDFIX_FROM=postroute $(TIMED) $(BACKEND_OPENROAD) flow/holdfix.tcl > $(BUILD)/holdfix.log 2>&1 || (tail -20 $(BUILD)/holdfix.log; false)
+
 # FINISH_FROM=route leaves out all repair on extracted parasitics.
-export FINISH_FROM ?= postroute
+export FINISH_FROM ?= holdfix
 $(BUILD)/final.odb: $(BUILD)/$(FINISH_FROM).odb flow/finish.tcl $(BACKEND)
 	$(TIMED) $(BACKEND_OPENROAD) flow/finish.tcl > $(BUILD)/finish.log 2>&1 || (tail -20 $(BUILD)/finish.log; false)
 

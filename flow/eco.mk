@@ -40,7 +40,7 @@ $(ECO)/placed.odb: $(BUILD)/final.odb $(ECO)/edits.txt flow/eco.tcl $(BACKEND)
 
 # The whole block is routed again on the ECO placement: its data wires go
 # (flow/eco_global.tcl), and the frozen global route, detailed route,
-# post-route and finishing stages then run on it in the ECO's folder, with
+# post-route, hold fix and finishing stages then run on it in the ECO's folder, with
 # the same settings as for the frozen design. Unchanged clock nets keep
 # their frozen routes.
 $(ECO)/unrouted.odb: $(ECO)/placed.odb flow/eco_global.tcl $(BACKEND)
@@ -58,8 +58,11 @@ $(ECO)/route.odb: $(ECO)/guided.odb flow/route.tcl $(BACKEND)
 $(ECO)/postroute.odb: $(ECO)/route.odb flow/postroute.tcl flow/slew_repair.tcl $(BACKEND)
 	BUILD=$(ECO) $(TIMED) $(BACKEND_OPENROAD) flow/postroute.tcl > $(ECO)/postroute.log 2>&1 || (tail -20 $(ECO)/postroute.log; false)
 
-$(ECO)/final.odb: $(ECO)/postroute.odb flow/finish.tcl $(BACKEND)
-	BUILD=$(ECO) FINISH_FROM=postroute $(TIMED) $(BACKEND_OPENROAD) flow/finish.tcl > $(ECO)/finish.log 2>&1 || (tail -20 $(ECO)/finish.log; false)
+$(ECO)/holdfix.odb: $(ECO)/postroute.odb flow/holdfix.tcl flow/hold_leftovers.tcl $(BACKEND)
+	BUILD=$(ECO) HOLDFIX_FROM=postroute $(TIMED) $(BACKEND_OPENROAD) flow/holdfix.tcl > $(ECO)/holdfix.log 2>&1 || (tail -20 $(ECO)/holdfix.log; false)
+
+$(ECO)/final.odb: $(ECO)/holdfix.odb flow/finish.tcl $(BACKEND)
+	BUILD=$(ECO) FINISH_FROM=holdfix $(TIMED) $(BACKEND_OPENROAD) flow/finish.tcl > $(ECO)/finish.log 2>&1 || (tail -20 $(ECO)/finish.log; false)
 
 $(ECO)/final.def $(ECO)/final.v: $(ECO)/final.odb
 

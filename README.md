@@ -96,14 +96,14 @@ The test command is `make ci`. It runs the reference model's tests, `signoff run
 | `make check_floorplan`, `make check_floorplan_bad` | Floorplan and layer targets on the placed design, and the same check failing on a spoiled copy |
 | `make ci-flow` | All of the above from synthesis |
 | `make congestion` | Global-route congestion estimate on the placed design |
-| `make scan cts grt route postroute finish gds` | Scan stitching, clock tree, global and detailed routing, repair on extracted parasitics, finishing and GDS. `FINISH_FROM=route` finishes without the repair stage |
+| `make scan cts grt route postroute holdfix finish gds` | Scan stitching, clock tree, global and detailed routing, repair on extracted parasitics, a hold delay cell on each endpoint that the post-route reroute left under 10 ps (routed with every other wire kept), finishing and GDS. `FINISH_FROM=route` finishes without the two repair stages |
 | `make bumps` | Sign-off power sources at the bump sites (committed as signoff/qtx.bumps.toml) |
 | `make picture`, `make picture_final` | Small PNGs of the placed and of the routed design |
 | `make backend_checks` | Port-register skew, SLVT share and scan flush on the final database, each also on a spoiled copy |
 | `make handoff` | Hand-off views of the final layout in build/qtx/handoff/qtx: GDS, abstract LEF, netlist, a timing model and SPEF for SS, TT and FF, the SDC of each mode and the pin order. `HANDOFF_LEVEL` and `HANDOFF_FROM` select another level's layout |
 | `make pin_order`, `make pin_order_bad` | The pin order of the final layout against doc/pin_order.rst, and the script failing on a copy without the `pkt_tkeep` pins |
 | `make eco-rtl`, `make eco-model`, `make eco-bench`, `make eco-bench-bad`, `make eco-bench-frozen` | The late change's patches applied to a copy in build/eco/src, its model tests, its bench with assertions and the same bench failing on a copy with the credit-loop bound cut, and its bench failing on the frozen RTL (every amplification part must fail there) |
-| `make eco-synth`, `make eco`, `make eco-gds` | The late change as an ECO on the frozen final database: synthesis of the patched copy (`make eco-rtl`), its changed cones and cut nets as edits (rewired inputs of frozen gates where that serves, copied cones elsewhere; `eco/cut_map.txt`, `eco/refuted_points.txt`), placement with frozen cells locked and repair, every data wire removed and the unchanged clock nets' frozen routes kept (flow/eco_global.tcl), the frozen global route stage with its repair and the frozen cells held (flow/eco_hold.tcl), the frozen detailed route, post-route and finishing stages, and GDS, in `build/qtx/eco` |
+| `make eco-synth`, `make eco`, `make eco-gds` | The late change as an ECO on the frozen final database: synthesis of the patched copy (`make eco-rtl`), its changed cones and cut nets as edits (rewired inputs of frozen gates where that serves, copied cones elsewhere; `eco/cut_map.txt`, `eco/refuted_points.txt`), placement with frozen cells locked and repair, every data wire removed and the unchanged clock nets' frozen routes kept (flow/eco_global.tcl), the frozen global route stage with its repair and the frozen cells held (flow/eco_hold.tcl), the frozen detailed route, post-route, hold fix and finishing stages, and GDS, in `build/qtx/eco` |
 | `make eco-kept`, `make eco-kept-bad` | At least 95% of the frozen standard cells keep their place and orientation and every macro stays, and the same check failing on a copy with a tenth of the cells and one macro moved |
 | `make eco-reset-x`, `make eco-reset-x-bad` | The four-state reset run on the patched RTL, and on a patched copy whose `desc_ready` keeps its value in reset |
 | `make eco-slvt-share`, `make eco-slvt-share-bad`, `make eco-scan-flush`, `make eco-scan-flush-bad` | SLVT share and scan flush on the ECO's final netlist and chain list (the frozen chains, which the ECO keeps), each with its spoiled copy. They never start the ECO's stages, so they fail without its database |
