@@ -75,7 +75,9 @@ GDS_ALLOW_EMPTY='fakeram.*' $(TIMED) klayout -zz -rd design_name=qtx -rd in_def=
 mv $(1)/streaming.gds $(1)/final.gds
 endef
 
-$(BUILD)/final.gds: $(BUILD)/final.def
+# The DEF has no recipe of its own, so in the run that finishes again make
+# still reads its old date; the database, which has one, dates the stream.
+$(BUILD)/final.gds: $(BUILD)/final.def $(BUILD)/final.odb
 	$(call stream_gds,$(BUILD))
 
 # Project checks on the final database, each with a run on a spoiled copy

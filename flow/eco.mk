@@ -72,7 +72,9 @@ $(ECO)/final.def $(ECO)/final.v: $(ECO)/final.odb
 $(ECO)/scan_chains.txt: $(ECO)/placed.odb
 	cp $(BUILD)/scan_chains.txt $@
 
-$(ECO)/final.gds: $(ECO)/final.def
+# The DEF has no recipe of its own, so in the run that finishes again make
+# still reads its old date; the database, which has one, dates the stream.
+$(ECO)/final.gds: $(ECO)/final.def $(ECO)/final.odb
 	$(call stream_gds,$(ECO))
 
 # Picture of the routed ECO layout, by the frozen layout's rule
