@@ -7,7 +7,7 @@ Commit f1bc739 was cloned into an empty folder and built with
 detailed routing. While post-route repair ran, the clone was moved to commit
 88b0f06, which changes the bench, the models, the make targets and documents
 but no input of a layout stage, so that the sign-off would run the new bench.
-The bench helpers of that commit and the CI trial shared the machine, so the
+Bench runs of that commit and a CI trial shared the machine, so the
 stage times are longer than r20's.
 
 The run did not reach sign-off. Post-route repair inserted 6,545 hold

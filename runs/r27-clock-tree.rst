@@ -109,7 +109,7 @@ skew limit of 62.5 ps, which has not been measured on this tree.
 Global route stage
 ------------------
 The global route stage started from that tree at 17:32 and was stopped in
-its hold repair when the session ended, so it wrote no database:
+its hold repair, so it wrote no database:
 
 - ``global_route``: 5 min 31 s, no overflow on any layer (M2 38.0%, M4
   32.9%, M6 21.8% used).
