@@ -27,3 +27,4 @@ r25,9791bee,ECO on r18's final database with the three-bit outcome coding and cu
 r26,f1bc739,"frozen design on the RTL with the credit and start-order repair, stopped in post-route repair",83855,,,-40.31,-537.68,-72.57,0,,"synthesis 83855 cells; place setup +0.73 ps; cts 1069 delay cells, 6270 hold buffers; grt no overflow after 10 extra rounds, setup -57.82 ps, hold -79.03 ps at FF, 4593 hold buffers; route stage 28666 violations after pass 1, 0 after 12, setup -40.31 ps at SS and hold -72.57 ps at FF on its extraction (figures in the row); post-route repair 6545 hold buffers, reroute 4325 violations after pass 11 when stopped at 5 h 2 min; cause: top-tree leaf net of 140 um behind wire5689 in the east of the lower leg, 90.1 ps at FF extracted against 55.6 ps at SS estimated"
 r27,aeb2e73,"clock tree with gate copies and balancing on global-route parasitics, on r26's placement; global route stage stopped in hold repair",,,,0.012,,-109.77,0,,"47 gate copies and 15 region buffers; 1160 clock delay cells; registers 588.4 to 642.2 ps at SS on global-route parasitics; port registers within 29.9 ps (SS) and 36.9 ps (FF) of the mean; global route no overflow; setup -150.18 ps repaired to +0.012 ps; hold 3897 endpoints before repair (worst -109.77 ps at SS), repair stalled at -64.82 ps on desc_data_q[40]; wns and hold columns are global-route estimates"
 r28,c7e6ea1,"frozen design on r27's tree with hold repair using the hold delay cells; global route stage done, route stage stopped",,,,-27.72,-242.96,2.93,0,,"trials on placement estimates: BUFx2 only -57.68 ps after one pass, delay cells 3,829 cells and +10.03 ps; global route stage 6,786 s: no overflow, setup +0.012 ps after repair, hold 3,897 endpoints met at the 10 ps margin in two passes with 4,039 cells and no leftovers; stage report after reroute setup -27.72 ps at SS, hold +8.07/+5.36/+2.93 ps, 5 slew pins at SS (worst 415.6 ps); hybrid trial (hold on placement estimates then on global route) 14 min of hold repair but setup -90.48 ps; route stage stopped before it wrote a database"
+r29,3af30c2,"frozen design on r28's global route database: route, post-route, hold fix, finishing, GDS and sign-off; the ECO to its detailed route",102623,14989,43.4,8.58,0,10.10,0,0,"route stage 2,692 s, 12 passes, setup -27.41 ps SS, hold -8.94 ps FF, 29 slew pins; post-route 3,138 s: 100 resized, 1,945 hold cells, reroute converged, setup +8.58 ps, hold -7.50 ps FF on pack.beats[176]_reg/SI; first sign-off (stopped after ir) failed only that endpoint (-3.79 TT, -6.85 FF); hold fix stage 1,412 s: 2 cells, hold +10.31 ps FF; SIGNOFF PASS for qtx (28 checks) recorded with --record; IR 1.75%/1.53%; port skew 21.6/28.6/35.3 ps; every own check passes; make status 0 in 8,989 s; ECO: equiv on placed passes, global route stage setup +0.36 ps hold +10.03 ps, detailed route stopped after 11 passes at 1,359 violations"

@@ -4,42 +4,43 @@ Falun-QTX is the QUIC transmit frame scheduler and packetizer of one port of a 2
 
 ![Routed layout](runs/layout_final.png)
 
-Routed layout of the full run r20 (identical to r17 with r18's finishing), on the RTL before the selector's credit repair: the arm along the north edge holds the context and control banks, the south row of the lower leg the stream and retransmission banks, and the four staging banks sit under the notch (northeast, blocked).
+Routed layout of run r29, on the present RTL: the arm along the north edge holds the context and control banks, the south row of the lower leg the stream and retransmission banks, and the four staging banks sit under the notch (northeast, blocked).
 
-The outline is frozen: a box of 488.376 x 247.320 um (120,785 um2) whose L is 90,589 um2, with the notch of 244.188 x 123.660 um in the northeast. The RTL is frozen too, with two changes since the freeze, which the plan's RTL freeze section gives with their reasons and the design review with their cases: the staging select, for the worst setup path, and the selector's credit and start-order repair (design review rows 23 and 24), which keeps a stream without credit linked until its slots are back and lets a queued update start ahead of a grant beside C3. The second change alters the netlist, and its layout is not yet signed off.
+The outline is frozen: a box of 488.376 x 247.320 um (120,785 um2) whose L is 90,589 um2, with the notch of 244.188 x 123.660 um in the northeast. The RTL is frozen too, with two changes since the freeze, which the plan's RTL freeze section gives with their reasons and the design review with their cases: the staging select, for the worst setup path, and the selector's credit and start-order repair (design review rows 23 and 24), which keeps a stream without credit linked until its slots are back and lets a queued update start ahead of a grant beside C3. The second change alters the netlist; its layout signs off (run record r29).
 
 ## Targets and results
 
-Figures in the first table come from the full run r20: one `make signoff-frozen` from a clean export of commit 57d483e, on the RTL before the selector's credit and start-order repair of commit f1bc739, with sign-off recorded by `--record` (run record r20; runs/signoff.csv is that record, runs/runs.csv has one row per run), and from `make ci` where the table says so. Its final netlist and DEF are byte for byte those of r17's stages with r18's finishing, so the figures of runs r17 and r18 are the same. Later commits change the ECO's scripts and patch, the `make signoff` target, documents, and the clock tree stage (run record r27: gate copies and region groups, balancing on global-route parasitics, setup and hold repair moved to the global route stage), so r20's figures are of the older clock tree stage too. The repaired RTL was laid out once to the route stage (run record r26, commits f1bc739 and 88b0f06), and post-route repair was stopped with its detailed reroute at 4,325 violations after eleven passes; the new clock tree stage has run on the same placement through the tree and into the global route stage's hold repair (run record r27, commit aeb2e73). So the present RTL has no final database. The first table's layout figures are therefore those of the RTL before the repair; its bench, coverage, mutant and throughput rows are also given for the present RTL. The late change has no signed-off database; its trials are in run records r21 to r25, and the second table below gives its first database through every stage and a full sign-off run (run record r25), on r18's layout and an older patch.
+Figures in the first table come from run r29's sign-off, `signoff run signoff/qtx.toml -j 8 --record` inside `make signoff-frozen` (runs/signoff.csv is that record), and from the own checks that the same make run called, unless the table says otherwise. The database is of the present RTL, and was built stage by stage in one copy of the repository by make: synthesis to scan in r26 (commit f1bc739), the clock tree in r27 (commit aeb2e73), the global route stage in r28 (commit c7e6ea1), and the route, post-route, hold fix, finishing and GDS stages in r29 (the flow of commit 3af30c2; commit d7976dc changes only when make streams the GDS again). Each stage's script is the one at this commit, but the database has not been made by one uninterrupted run from a clean checkout. runs/runs.csv has one row per run; the figures of the RTL before the credit and start-order repair (r20) are in run record r20.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, func | WNS 0 at 1.25 ns | +2.35 ps, no endpoint below zero; +196.3 ps at TT, +283.5 ps at FF | r20, sign-off |
-| Hold, func and shift | no violation at SS, TT, FF | +19.3 ps at SS, +18.3 ps at TT, +2.25 ps at FF | r20, sign-off |
-| Setup in shift | no violation | +3,979 ps at SS | r20, sign-off |
-| Cells | at most 96,000 after synthesis (plan 48,000, an early estimate; see the plan's size section) | 83,637 after synthesis; 109,422 in the final netlist, with 13,284 hold buffers, 864 clock delay cells and 33 slew buffers | r20 |
-| Die and L area | die at most 120,785.2 um2 | die 120,785 um2 (488.376 x 247.320 um), L 90,589 um2 | r20, sign-off |
+| Setup at SS 0.63 V 100 C, func | WNS 0 at 1.25 ns | +8.58 ps, no endpoint below zero; +179.5 ps at TT, +248.2 ps at FF | r29, sign-off |
+| Hold, func and shift | no violation at SS, TT, FF | +31.2 ps at SS, +22.2 ps at TT, +10.1 ps at FF, in both modes | r29, sign-off |
+| Setup in shift | no violation | +4,139 ps at SS | r29, sign-off |
+| Cells | at most 96,000 after synthesis (plan 48,000, an early estimate; see the plan's size section) | 83,837 after synthesis; 102,623 instances in the final netlist (taps and fillers left out, the 18 macros in), with 6,381 hold cells (6,338 of them HB delay cells), 1,160 clock delay cells and 17 slew buffers | r29, sign-off; the final netlist counted by name and cell |
+| Die and L area | die at most 120,785.2 um2 | die 120,785 um2 (488.376 x 247.320 um), L 90,589 um2; 43.4% of the core under cells and macros | r29, sign-off |
 | L utilization | 54% at the floorplan | 55.2% after legal placement in r08 (`make check_floorplan`) | `make ci` at 5145959 |
-| Global-route overflow | none | 0 edges | r20 |
-| Routing | no marker, open or short | 0 router violations, 0 opens of 111,560 nets, 0 shorts | r20, sign-off |
-| DRC | no marker | 0 markers in 245 of 1,225 windows | r20, sign-off |
-| LVS | every pin on its net | passes | r20, sign-off |
-| Static IR drop per rail | at most 3% | VDD 1.58% (11.1 mV), VSS 1.60% (11.2 mV) | r20, sign-off |
-| Power on the workload | reported | 109.8 mW at TT | r20, sign-off |
-| Clock skew at port registers | 62.5 ps from the mean | 40.5 / 30.9 / 26.9 ps at SS / TT / FF | r20, sign-off |
-| Clock slew at TT | at most 60 ps | 46.3 ps | r20, sign-off |
-| Slew and capacitance | Liberty and SDC limits | 0 pins at any corner (worst slew 0.308 ns at SS) | r20, sign-off |
-| SLVT share | at most 28% | 15.28% of 109,422 cells; the all-SLVT copy fails | r20, `make slvt_share slvt_share_bad` |
-| Scan flush on the final netlist | every chain shifts | 8 chains in 2,318 shift cycles; the copy with chain 3 cut fails | r20, `make scan_flush scan_flush_bad` |
-| Port-register skew, own script | 62.5 ps | 43.0 / 32.5 / 28.4 ps at SS / TT / FF; the spoiled copy fails | r20, `make port_skew port_skew_bad` |
-| Throughput (`bench_cycles_per_packet`) | at most 38 | 38, and 38 on the present RTL | r20, sign-off; `signoff run signoff/qtx.toml --only bench,coverage,mutants` at 88b0f06 |
-| Bench, gate-level runs, coverage, mutants | every run passes, 90% lines and branches, 85% / 70% mutants | 14 of 14 items, 22 of 22 gate-level runs, 99.92% lines and 99.62% branches, 96.7% and 95% of mutants. On the present RTL and bench (the credit run now with parts stalled and granted): 14 of 14 items, 99.92% and 99.62%, 96.7% and 95%; no gate-level run | r20, sign-off; the same `--only` run at 88b0f06 |
-| Equivalence of final and synthesized netlist | proved | passes | r20, sign-off |
-| Final netlist against the RTL | proved | passes; 53 of 55,203 compare points rest on 20,000 random cycles, not on a proof | r20, sign-off |
-| Reset to known outputs (four-state run) | no control output unknown | passes; the copy that holds `desc_ready` fails | r20, `make reset-x reset-x-bad` |
-| Credit loop | at most 5 cycles | selector assertion holds in all 11 runs with `--assert`; the copy with the bound cut fails. The same on the present RTL, and in the late change's 12 runs | r20, `make bench-assert bench-assert-bad`; CI trial at 88b0f06 (`make eco-bench`) |
+| Global-route overflow | none | 0 edges | r28 |
+| Routing | no marker, open or short | 0 router violations, 0 opens of 104,812 signal nets, 0 shorts, 1,255,433 um of wire | r29, sign-off |
+| DRC | no marker | 0 markers in 245 of 1,225 windows | r29, sign-off |
+| LVS | every pin on its net | passes | r29, sign-off |
+| Static IR drop per rail | at most 3% | VDD 1.75% (12.2 mV), VSS 1.53% (10.7 mV) | r29, sign-off |
+| Power on the workload | reported | 109.7 mW at TT | r29, sign-off |
+| Clock skew at port registers | 62.5 ps from the mean | 21.6 / 28.6 / 35.3 ps at SS / TT / FF | r29, sign-off |
+| Clock slew at TT | at most 60 ps | 28.9 ps | r29, sign-off |
+| Slew and capacitance | Liberty and SDC limits | 0 pins at any corner (worst slew 0.307 ns at SS) | r29, sign-off |
+| SLVT share | at most 28% | 16.50% of 102,605 cells (LVT 29,557, RVT 56,117, SLVT 16,931); the all-SLVT copy fails | r29, `make slvt_share slvt_share_bad` |
+| Scan flush on the final netlist | every chain shifts | 8 chains of 2,118 flops in 2,318 shift cycles; the copy with chain 3 cut fails (99 mismatches) | r29, `make scan_flush scan_flush_bad` |
+| Port-register skew, own script | 62.5 ps | 23.4 / 29.9 / 37.2 ps at SS / TT / FF; the spoiled copy fails | r29, `make port_skew port_skew_bad` |
+| Throughput (`bench_cycles_per_packet`) | at most 38 | 38 | r29, sign-off |
+| Bench, gate-level runs, coverage, mutants | every run passes, 90% lines and branches, 85% / 70% mutants | 14 of 14 items, 22 of 22 gate-level runs, 99.92% lines and 99.62% branches, 96.7% and 95% of mutants | r29, sign-off |
+| Equivalence of final and synthesized netlist | proved | passes, with the clock tree's gate copies and the hold delay cells in the final netlist | r29, sign-off |
+| Final netlist against the RTL | proved | passes; 53 of 55,203 compare points rest on 20,000 random cycles, not on a proof | r29, sign-off |
+| Reset to known outputs (four-state run) | no control output unknown | passes; the copy that holds `desc_ready` fails | r29, `make reset-x reset-x-bad` |
+| Credit loop | at most 5 cycles | selector assertion holds in all 11 runs with `--assert`; the copy with the bound cut fails in all 11. The late change's 12 runs hold it too | r29, `make bench-assert bench-assert-bad`; CI trial at d31b928 (`make eco-bench`) |
 | Late change: bench, coverage, mutants | as the frozen design | 15 of 15 items, 99.92% lines, 99.64% branches, 96.7% and 95% of mutants, 38 cycles a packet | `signoff run signoff/qtx_eco.toml --only bench,coverage,mutants` at 35fe160 |
-| `make signoff-frozen` | one run from a clean export | 4 h 7 min 52 s, 20.5 GB peak, status 0, SIGNOFF PASS | r20 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passing; lock, frozen, antenna, levels, faults and record not applicable (no lock copy beside the clone, nothing frozen, no antenna rules in the kit, no hardened block, no fault listed, figures written and not compared) | r29, sign-off |
+| `make signoff-frozen` | one run from a clean export | not run so; r29's last make run streamed the GDS again, signed off and ran the own checks in 2 h 29 min 49 s, with status 0 and an 18.5 GB peak | r29 |
 
 The late change as an ECO on r18's final database, from one run of its stages with the scripts and patch of commit 9791bee (run record r25), with `signoff run signoff/qtx_eco.toml -j 8 --record` in a copy of the repository. Since then the patch forms the received count's saturation in C2, for the setup miss below, and writes the ready bit after a held decision as after a skip, and the frozen RTL under it has the credit and start-order repair, so this table describes neither the present patch nor a present layout.
 
@@ -61,25 +62,25 @@ The late change as an ECO on r18's final database, from one run of its stages wi
 
 ## Status
 
-The frozen design `qtx` was signed off on the RTL before the selector's credit and start-order repair: one uninterrupted `make signoff-frozen` from a clean export of commit 57d483e (run r20) ended in SIGNOFF PASS in `func` and `shift`, with all 28 checks passing, signoff/pending empty, the sign-off recorded with `--record`, and every own check passing. The repair (commit f1bc739) changes the frozen netlist. Its first layout (run record r26) reached the route stage with 0 router violations, but post-route repair needed 6,545 hold buffers and its reroute had not converged when the run was stopped. Run record r27 traced this to clock nets that cross the staging banks: the global route takes them round the banks, and seven subtrees in the east of the lower leg read 118 to 278 ps later than the placement estimate that the balancing used. The clock tree stage now gives each group of a gate's or region's flops that lie on one side of a bank its own gate copy or region buffer, balances on global-route parasitics, and leaves setup and hold repair to the global route stage. On the same placement, the registers' clock arrivals then spread 588 to 642 ps at SS on global-route parasitics, the port registers lay within 29.9 ps (SS) and 36.9 ps (FF) of the mean, and the global route stage had no overflow and met setup after repair (+0.012 ps), but its hold repair, with BUFx2 as the only buffer, faced 3,897 endpoints (worst -109.8 ps, mostly input-port registers) and had not ended when the run was stopped. Run record r28 frees the hold delay cells HB1xp67 to HB4xp67 (LVT and RVT) for hold repair: on the same tree the global route stage met hold at every endpoint with 4,039 cells, and its report after the reroute read setup -27.72 ps at SS and hold +2.93 ps at FF, with five slew pins at SS; the route stage was stopped before it wrote a database. So the present RTL is not signed off at either level. The late change's last full sign-off run (run record r25) was on r18's layout with an older patch, and failed only setup at SS. `make signoff` has not run as one command through both halves, and release 1.0 has not been made.
+The frozen design `qtx` signs off on the present RTL, with the selector's credit and start-order repair: run r29's sign-off ended in SIGNOFF PASS in `func` and `shift` with 28 checks passing and signoff/pending empty, recorded with `--record`, and every own check that `make signoff-frozen` calls passed, each spoiled copy failing. Its database was built stage by stage in one copy of the repository (runs r26 to r29, see the first table), not by one uninterrupted `make signoff-frozen` from a clean checkout. The route stage converged in 12 passes; post-route repair took setup from -27.41 to +8.58 ps at SS, but its reroute, which takes the clock nets too, left one scan endpoint at -7.50 ps of hold at FF, and the new hold fix stage (`flow/holdfix.tcl`) added two hold delay cells and routed only their nets. The late change's last full sign-off run (run record r25) was on r18's layout with an older patch, and failed only setup at SS; the ECO with the present patch on r29's layout has run through placement and the global route stage (sign-off's equivalence check passed on its placed database with the committed refuted points; global route stage report setup +0.36 ps and hold +10.03 ps), and its detailed route was stopped after eleven passes with 1,359 violations, 924 of them in one 20 um square beside the context banks (run record r29). `make signoff` has not run as one command through both halves, and release 1.0 has not been made.
 
 Closed at this commit:
 
 - The specification (doc/plan.rst), the port and message contract (doc/interface.rst, with the queue manager's slot-offset rule and the repaired credit rule) and the review table (doc/design_review.rst, 24 rows).
 - The whole RTL at N_CONN = 1,024 with all 18 macros, frozen with its outline, with its two changes since the freeze, and the testbench with eleven runs. The credit run holds the parts that fail on the RTL before the repair (`stalled`: slots held behind a stream's last credit; `granted`: a queued update kept out by one connection's grants).
-- The flow from RTL to GDS, with stage reports on the functional sign-off constraints.
-- On r20's layout (RTL before the repair): setup at every corner (+2.35 ps at SS), hold at every corner and mode (+2.25 ps at FF), no slew or capacitance pin, routing, DRC and LVS clean, port-register skew in the own script and in sign-off, IR drop at 1.58% and 1.60%, one uninterrupted recorded `make signoff-frozen` (4 h 7 min 52 s), and the hand-off views with the integration notes.
+- The flow from RTL to GDS, with stage reports on the functional sign-off constraints, the clock tree with gate copies and balancing on global-route parasitics, hold repair with the hold delay cells, and the hold fix stage after post-route repair.
+- On r29's layout (present RTL): SIGNOFF PASS with setup at every corner (+8.58 ps at SS), hold at every corner and mode (+10.1 ps at FF), no slew or capacitance pin, routing, DRC and LVS clean, port-register skew in the own script and in sign-off, IR drop at 1.75% and 1.53%, and every own check of `make signoff-frozen` passing.
 - The late change as patches with its bench, model and review (`make eco-rtl eco-bench eco-bench-frozen eco-model`), including the parts `hang`, which fails on the patch before the repair, and `idle`, which fails with only the held decision's ready write reverted; its bench, coverage and mutants pass in its own sign-off configuration.
 - The project's own checks on the late change in `make signoff` (SLVT share and scan flush on the ECO's netlist, four-state reset and assertion runs on the patched RTL, each with a spoiled copy) and the patched bench, model tests and reset run in CI. The netlist checks have run only on a small hand-made netlist, since no ECO database exists on the present RTL.
 - The ECO stage from the frozen final database to GDS, with a detailed route that converges, the kept-cell check and a full sign-off run in which every check but setup at SS passes (run record r25, commit 9791bee, on r18's layout).
 
 Open:
 
-- The frozen design on the present RTL. Run record r26 stopped in post-route repair and r27 in the global route stage's hold repair. Run record r28's global route stage ended (commit c7e6ea1: no overflow, hold met at the 10 ps margin, setup -27.72 ps at SS and five slew pins on its own report after the reroute); the route stage, post-route repair, finishing, GDS, sign-off and the own checks of this tree are next, from that stage's database, before a full run.
-- The late change as an ECO on the new frozen layout, with the present patch (C2 saturation of the received count and the held decision's ready write): placement, equivalence with a new round of refuted points if needed, routing and sign-off. On r18's layout the C2 patch read setup +0.55 ps after the place step and -97.84 ps on the route stage's extraction, and was never post-route repaired.
-- The route stage's own extraction, before post-route repair, still has slew or capacitance pins (43 at SS in r17); the specification's closure asks for none there. Post-route repair clears them.
+- The late change as an ECO on r29's layout, with the present patch (C2 saturation of the received count and the held decision's ready write). Placement and the global route stage have run (run record r29); the detailed route, whose last violations crowd one 20 um square beside the context banks, then post-route repair, the hold fix, finishing, GDS, sign-off and the ECO's own checks are next. On r18's layout the ECO's last full sign-off run (run record r25, older patch) failed only setup at SS.
+- The hand-off views and doc/integration.rst give r18's layout (the RTL before the repair); `make handoff` has not run on r29's database, and the integration notes' timing, clock and drop figures are not yet of it.
+- The route stage's own extraction, before post-route repair, still has slew or capacitance pins (29 at SS in r29); the specification's closure asks for none there. Post-route repair and finishing clear them.
 - The ECO's netlist difference rests on random patterns, with sign-off's equivalence check as the proof and `make eco-refuted` as the way back.
-- `make signoff` as one command through both halves, and release 1.0. From r20's and r25's stage times, one run from a clean checkout takes about 6 h 30 min, and r26's slower global route and post-route would add to that.
+- `make signoff` as one command through both halves from a clean checkout, and release 1.0. From r26 to r29's stage times (synthesis to GDS 4 h 42 min at 8 threads, sign-off 1 h 45 min beside other runs) and r25's ECO stages with the hold fix stage added (about 4 h with the ECO's sign-off, from the frozen final database on), one run would take about 8 h 40 min; the global route stage's hold repair (about an hour) is the first place to save.
 
 ## Use
 
@@ -123,14 +124,15 @@ The test command is `make ci`. It runs the reference model's tests, `signoff run
 | The packer is about 35,500 ASAP7 cells against a plan of 12,000 | Most of the gap between the 84,000-cell count and the 48,000 of the plan |
 | The signoff bench builds without `--assert` | The RTL assertions run only in `make bench-assert` |
 | Placed setup margin is small (+2.36 ps at SS in r14, r15 and r17) and relies on one repair pass | The clock tree's skew and derate then take 60 to 70 ps from the worst paths, and setup closes only after post-route repair (+2.35 ps in r17) |
-| The clock insertion delay is about 600 ps at SS | A hold check launches an input at the reference register's early arrival and captures it at the port register's late arrival, so with the 5% derates each input-port path needs about 60 ps of hold delay at SS before any skew: r28's global route stage added 4,039 hold cells, most on input paths |
+| The clock insertion delay is about 560 to 600 ps at SS (mean 557.1 ps in r29's own port-skew run) | A hold check launches an input at the reference register's early arrival and captures it at the port register's late arrival, so with the 5% derates each input-port path needs about 60 ps of hold delay at SS before any skew: r28's global route stage added 4,039 hold cells, most on input paths |
 | Hold repair on global-route parasitics takes about an hour | It visits each of about 3,900 violating endpoints once per pass at about one second each (r28: 4,140 iterations in two passes); the same repair on placement estimates took 7 minutes but cost 90 ps of setup in a trial |
 | The clock tree's balancing reads SS only | Delay cells and wires scale differently between corners, so a tree balanced at SS drifts at FF: in r27 the registers' arrivals spread 553.8 to 641.5 ps at SS and 348.0 to 412.7 ps at FF on global-route parasitics, each register's offset from the mean differing by up to 30 ps between the corners. Before r27 the balancing read placement estimates, which missed clock nets routed round the staging banks by up to 278 ps (r26) |
-| The clock tree stage copies clock gates whose flops lie on both sides of a macro (47 copies in r27) | Sign-off's equivalence check says that it proves clock gates as enables, but no sign-off has run on a layout with copies yet; the ECO's netlist difference refuses changed clock gates and has not met a copied one |
+| The clock tree stage copies clock gates whose flops lie on both sides of a macro (47 copies in r27) | Sign-off's equivalence and RTL checks pass with the copies (r29); the ECO's netlist difference refuses changed clock gates, and sign-off's equivalence check passed on r29's ECO placement, but no full ECO sign-off has run with copies |
 | The staging row has only M6 for horizontal routing over its banks | Channels of 24 um were needed, and clock nets detour around the banks |
 | `scripts/port_skew.py` refuses a layout in which any driver lacks extracted parasitics, and reads a few ps more than sign-off | In r11 one repair buffer without a load stopped it; in r15 it read 64.7 ps where sign-off read 60.8 ps, in r17 43.0 ps against 40.5 ps. Its sessions run 8 threads whatever `-threads` says, because flow/scenes.tcl sets the count |
 | The fitted wire values match the median long net, but dense buses still extract about 20% above the estimate (r09) | Global-route repair keeps a 20% slew margin, and 35 pins at SS were still over after routing in r14 and r15, 43 slew or capacitance pins in r17 |
-| The post-route repair stage judges its repairs before it reroutes every wire | It aims 20 ps above zero; it came out at +6.07 ps in r14, +6.11 ps in r15 and +2.35 ps in r17 after the reroute (r11: +0.54 ps estimated, -14.3 ps extracted). Its hold repair took 1 buffer in r14, 3,383 in r15 and 4,380 in r17, and the final netlist of r17 has 13,284 hold buffers in all; the worst hold slack at FF is +2.25 ps |
+| The post-route repair stage judges its repairs before it reroutes every wire | It aims 20 ps above zero; it came out at +6.07 ps in r14, +6.11 ps in r15, +2.35 ps in r17 and +8.58 ps in r29 after the reroute (r11: +0.54 ps estimated, -14.3 ps extracted). Its hold repair took 1 buffer in r14, 3,383 in r15, 4,380 in r17 and 1,945 in r29 |
+| The post-route reroute takes the clock nets too, so clock arrivals move after the stage's hold repair | In r29 one scan endpoint went from at least +15 ps to -7.50 ps at FF; the hold fix stage puts a delay cell on each endpoint left under 10 ps (two in r29) and routes only their nets. A reroute that moved the tree further would need many such cells, each placed next to its endpoint |
 | A chain's first flop can be clocked 70 ps or more after the mean arrival that the port budgets use | The flow asks for 25 ps of extra hold margin on scan_in, which met hold in r11 (+2.6 ps at SS on another path) |
 | Two mutants survive: 4 (a clock gate's clock inverted at one slot entry's gate; 3 in r08) and 103 (`slot_fill[12]` stuck at 1 in the logic of slot entry 12's stored offset) | No bench run kills them. The plan's section on surviving mutants argues from the RTL that no legal use of the ports shows either change, which is not a proof |
 | Sign-off proves the final netlist against the RTL except 53 of 55,203 compare points | Those rest on 20,000 random cycles, not on a proof |
@@ -144,7 +146,7 @@ The test command is `make ci`. It runs the reference model's tests, `signoff run
 | The ECO keeps the wires of unchanged clock nets through its global route stage | The stage's estimate gives those nets no wire parasitics, so its repair times the clock tree without wire delay (the clock port net reads 2.25 fF against 28.6 fF in r20); only the route stage's extraction sees them. Repair that resizes a cell on a clock net makes the net route again (644 nets in run record r23) |
 | The synthesis script's delay target (`abc -D 1250`) does not reach ABC | The ABC script that it names has no delay placeholder, so netlists with other targets came out identical; ABC maps for delay on each module's longest path and for area elsewhere (run record r23) |
 | Post-route repair removes every wire before its incremental global route, so that route sees no other net as demand | Changed nets get short guides and the detailed route resolves the crowding; in r17 it ended with 0 violations, but one load pin went from under 288 ps to 344 ps |
-| Finishing clears a slew miss that the reroute leaves only by the driver's SLVT cell, since wires may not move there | A miss that the SLVT cell does not clear stays a miss for sign-off to report; in r18 the one pin came to 0.308 ns |
+| Finishing clears a slew miss that the reroute leaves only by the driver's SLVT cell, since wires may not move there | A miss that the SLVT cell does not clear stays a miss for sign-off to report; in r18 the one pin came to 0.308 ns. In r29 the swap cleared five pins with two drivers, one of them the hold delay cell `hold10157`, whose SLVT size repair itself never uses |
 | The ECO reuses dead frozen gates of the same cell for new logic | Sign-off's count of kept cells counts a reused gate as kept although its function changed (1,947 on r18's database); a frozen gate with rewired inputs also counts as kept |
 | The ECO finds changed cones and cut nets, and the frozen gate inputs that it rewires, by random simulation of both netlists | A change that shows only in a rare state escapes the patterns: in run record r24 sign-off's equivalence check refuted 822 points, and in run record r25, after a second pattern set had refuted one more, 215 (a queued one-word update with opcode 9 in one queue state). The refuted points are copied whole (`eco/refuted_points.txt`), and the placed database then passes; a change of the patch needs an ECO sign-off run and `make eco-refuted` again before its edits can be trusted |
 | The netlist difference's loop search has not been seen to find a loop on the present edits | Its first round finds none, since a rewired gate's output is refused before it; the ten loops of run record r25's first version were found by sign-off's equivalence check, not by the search |
