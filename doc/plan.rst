@@ -966,16 +966,20 @@ repair avoids it, but in a trial on r11 (run r12) it made setup -75 ps and
 hold -28 ps after the reroute, so the stage keeps its incremental route and
 lets it finish with overflow, leaving the result to the detailed route.
 
-That reroute takes the clock nets too, so clock arrivals move after the
-stage's hold repair. In r29 the repair left every endpoint at 15 ps or more
-on the route stage's extraction, and after the reroute one scan endpoint,
-``pack.beats[176]_reg/SI``, read -7.50 ps at FF, its capture clock 52 ps
-after its launch clock. The hold fix stage (``flow/holdfix.tcl``) reads the
-post-route extraction and puts one hold delay cell on the pin of each
-endpoint under 10 ps, where setup keeps 50 ps. It places the new cells with
-every other cell locked and routes only their nets, so every other wire,
-the clock's included, stays. In r29 it added two cells and took the worst
-hold slack to +10.31 ps at FF, with setup unchanged (+8.58 ps at SS).
+The stage's hold repair times the route stage's extraction, and a net that
+the stage changed ahead of repair keeps that extraction until the reroute.
+In r29 the stage removed two wire buffers that drove nothing, ``wire5643``
+and ``wire5644``, from the QN net of ``pack.beats[689]_reg``. That net's
+load fell from 14.5 to 2.4 fF, and the scan path from it to
+``pack.beats[176]_reg/SI`` went from +22.49 ps of hold at FF, as repair
+timed it, to -6.85 ps after the reroute; the clock arrivals at both
+registers stayed within 1.2 ps of the route stage's. The hold fix stage
+(``flow/holdfix.tcl``) reads the post-route extraction and puts one hold
+delay cell on the pin of each endpoint under 10 ps, where setup keeps
+50 ps. It places the new cells with every other cell locked and routes only
+their nets, so every other wire stays. In r29 it added two cells and took
+the worst hold slack to +10.31 ps at FF, with setup unchanged (+8.58 ps at
+SS).
 
 Finishing
 also writes the final database, DEF and netlist before it extracts. Fillers go in last, because they carry only the rails.

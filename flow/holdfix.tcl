@@ -1,16 +1,19 @@
 # Falun-QTX hold fix on the routed database
-# Post-route repair meets hold on the route stage's extraction and then
-# routes every wire again, the clock nets' included, so that clock arrivals
-# move after its repair. In r29 its hold repair left every endpoint at 15 ps
-# or more, and the extraction after the reroute read -7.50 ps at FF on one
-# scan endpoint, whose capture clock came 52 ps after its launch clock.
+# Post-route repair times its hold repair on the route stage's extraction.
+# A net that the stage changed ahead of repair keeps that extraction until
+# the reroute: in r29 it removed a chain of two wire buffers that drove
+# nothing from the QN net of pack.beats[689]_reg, whose load fell from
+# 14.5 to 2.4 fF, and the scan path from that QN to pack.beats[176]_reg/SI
+# went from +22.49 ps of hold at FF, as repair timed it, to -6.85 ps after
+# the reroute, with both clock arrivals within 1.2 ps of the route stage's.
 #
-# This stage reads that extraction, puts one hold delay cell on the pin of
-# each endpoint under the margin (flow/hold_leftovers.tcl), places the new
-# cells with every other cell locked, and routes only the nets that it
-# changed. Every other wire stays, the clock's included, so no other arrival
-# moves. It reads HOLDFIX_FROM (the post-route stage's database and
-# extraction) and writes holdfix.odb and holdfix.spef for finishing.
+# This stage reads the post-route stage's extraction, puts one hold delay
+# cell on the pin of each endpoint under the margin
+# (flow/hold_leftovers.tcl), places the new cells with every other cell
+# locked, and routes only the nets that it changed. Every other wire stays,
+# the clock's included, so no other arrival moves. It reads HOLDFIX_FROM
+# (the post-route stage's database and extraction) and writes holdfix.odb
+# and holdfix.spef for finishing.
 set ::clock_tree_built 1
 source flow/scenes.tcl
 source flow/hold_leftovers.tcl

@@ -46,10 +46,28 @@ SS, -4.20 ps at TT and -7.50 ps at FF, and five slew pins at SS (worst
 ``wire4114/A``, 346.9 ps). The hold miss is a single scan endpoint,
 ``pack.beats[176]_reg/SI``, fed straight from ``pack.beats[689]_reg/QN``:
 its capture clock arrives through another slot entry's clock gate 52 ps
-after the launch clock at FF. Hold repair had left every endpoint at 15 ps
-or more on the route stage's extraction; the stage's reroute removes and
-routes every net again, the clock nets included, so the clock arrivals
-that repair timed have moved.
+after the launch clock at FF (early against late arrival).
+
+Hold repair had left every endpoint at 15 ps or more. The cause, read on
+the route and post-route databases with their extractions at FF (an
+OpenSTA session for each):
+
+- At the route stage the QN net ``_014108_`` also fed ``wire5644``, a
+  BUFx6f that, with ``wire5643`` after it, drove nothing. The QN pin drove
+  14.53 fF with an 80 ps slew, 54.5 ps of delay, and the path's hold slack
+  was +22.49 ps.
+- The post-route stage removes buffers that drive nothing ahead of its
+  repair (five here: ``rebuffer5622``, ``wire5643``, ``wire5644``,
+  ``wire5687``, ``wire5688``). The QN net kept the route stage's extracted
+  wire, the removed branch included, until the reroute, so hold repair
+  timed the old 54.5 ps.
+- After the reroute the QN pin drove 2.38 fF, 32.2 ps of delay, and the
+  slack was -6.85 ps. The late clock arrivals at the two registers moved
+  by 1.2 and 0.4 ps between the two extractions.
+
+So the miss comes from stale parasitics on a net that the stage changed,
+not from the clock. The commit message of 3af30c2 and the first form of
+this record put it down to moved clock arrivals, before this was read.
 
 First finishing and sign-off
 ----------------------------
@@ -79,7 +97,7 @@ finishing, for the frozen design and the ECO. It reads the post-route
 stage's extraction, puts one HB2xp67 on the pin of each endpoint under
 10 ps where setup keeps 50 ps, places the new cells with every other cell
 locked, and routes only the nets of the new cells, so that every other
-wire, the clock's included, stays.
+wire stays.
 
 A trial at 8 threads beside the sign-off run (1,721 s) and the stage in
 ``make`` at 10 threads (1,412 s) gave the same result: two endpoints under

@@ -62,7 +62,7 @@ The late change as an ECO on r18's final database, from one run of its stages wi
 
 ## Status
 
-The frozen design `qtx` signs off on the present RTL, with the selector's credit and start-order repair: run r29's sign-off ended in SIGNOFF PASS in `func` and `shift` with 28 checks passing and signoff/pending empty, recorded with `--record`, and every own check that `make signoff-frozen` calls passed, each spoiled copy failing. Its database was built stage by stage in one copy of the repository (runs r26 to r29, see the first table), not by one uninterrupted `make signoff-frozen` from a clean checkout. The route stage converged in 12 passes; post-route repair took setup from -27.41 to +8.58 ps at SS, but its reroute, which takes the clock nets too, left one scan endpoint at -7.50 ps of hold at FF, and the new hold fix stage (`flow/holdfix.tcl`) added two hold delay cells and routed only their nets. The late change's last full sign-off run (run record r25) was on r18's layout with an older patch, and failed only setup at SS; the ECO with the present patch on r29's layout has run through placement and the global route stage (sign-off's equivalence check passed on its placed database with the committed refuted points; global route stage report setup +0.36 ps and hold +10.03 ps), and its detailed route was stopped after eleven passes with 1,359 violations, 924 of them in one 20 um square beside the context banks (run record r29). `make signoff` has not run as one command through both halves, and release 1.0 has not been made.
+The frozen design `qtx` signs off on the present RTL, with the selector's credit and start-order repair: run r29's sign-off ended in SIGNOFF PASS in `func` and `shift` with 28 checks passing and signoff/pending empty, recorded with `--record`, and every own check that `make signoff-frozen` calls passed, each spoiled copy failing. Its database was built stage by stage in one copy of the repository (runs r26 to r29, see the first table), not by one uninterrupted `make signoff-frozen` from a clean checkout. The route stage converged in 12 passes; post-route repair took setup from -27.41 to +8.58 ps at SS, but left one scan endpoint at -7.50 ps of hold at FF, on a net whose unloaded wire buffers it had removed while its hold repair still timed the old wire, and the new hold fix stage (`flow/holdfix.tcl`) added two hold delay cells and routed only their nets. The late change's last full sign-off run (run record r25) was on r18's layout with an older patch, and failed only setup at SS; the ECO with the present patch on r29's layout has run through placement and the global route stage (sign-off's equivalence check passed on its placed database with the committed refuted points; global route stage report setup +0.36 ps and hold +10.03 ps), and its detailed route was stopped after eleven passes with 1,359 violations, 924 of them in one 20 um square beside the context banks (run record r29). `make signoff` has not run as one command through both halves, and release 1.0 has not been made.
 
 Closed at this commit:
 
@@ -132,7 +132,7 @@ The test command is `make ci`. It runs the reference model's tests, `signoff run
 | `scripts/port_skew.py` refuses a layout in which any driver lacks extracted parasitics, and reads a few ps more than sign-off | In r11 one repair buffer without a load stopped it; in r15 it read 64.7 ps where sign-off read 60.8 ps, in r17 43.0 ps against 40.5 ps. Its sessions run 8 threads whatever `-threads` says, because flow/scenes.tcl sets the count |
 | The fitted wire values match the median long net, but dense buses still extract about 20% above the estimate (r09) | Global-route repair keeps a 20% slew margin, and 35 pins at SS were still over after routing in r14 and r15, 43 slew or capacitance pins in r17 |
 | The post-route repair stage judges its repairs before it reroutes every wire | It aims 20 ps above zero; it came out at +6.07 ps in r14, +6.11 ps in r15, +2.35 ps in r17 and +8.58 ps in r29 after the reroute (r11: +0.54 ps estimated, -14.3 ps extracted). Its hold repair took 1 buffer in r14, 3,383 in r15, 4,380 in r17 and 1,945 in r29 |
-| The post-route reroute takes the clock nets too, so clock arrivals move after the stage's hold repair | In r29 one scan endpoint went from at least +15 ps to -7.50 ps at FF; the hold fix stage puts a delay cell on each endpoint left under 10 ps (two in r29) and routes only their nets. A reroute that moved the tree further would need many such cells, each placed next to its endpoint |
+| Post-route hold repair times nets that the stage changed ahead of it on the route stage's extraction | In r29 the stage removed two unloaded wire buffers from a flop's QN net (14.5 fF of load before, 2.4 fF after), and a scan path from it that repair read at +22.49 ps came out at -6.85 ps of hold at FF after the reroute. The hold fix stage puts a delay cell on each endpoint left under 10 ps (two in r29) and routes only their nets; a change that reached many endpoints would need many such cells, each placed next to its endpoint |
 | A chain's first flop can be clocked 70 ps or more after the mean arrival that the port budgets use | The flow asks for 25 ps of extra hold margin on scan_in, which met hold in r11 (+2.6 ps at SS on another path) |
 | Two mutants survive: 4 (a clock gate's clock inverted at one slot entry's gate; 3 in r08) and 103 (`slot_fill[12]` stuck at 1 in the logic of slot entry 12's stored offset) | No bench run kills them. The plan's section on surviving mutants argues from the RTL that no legal use of the ports shows either change, which is not a proof |
 | Sign-off proves the final netlist against the RTL except 53 of 55,203 compare points | Those rest on 20,000 random cycles, not on a proof |
