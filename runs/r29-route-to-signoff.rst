@@ -183,12 +183,12 @@ the same clone once the final GDS existed, beside the sign-off run
   1,484,733 um; setup -104.72 ps before repair and +0.36 ps in the stage
   report, hold +10.03 ps at FF with 31 hold cells.
 - Detailed route: 34,399 violations after the first pass, then 8,565,
-  7,488, 3,372, 2,906, 2,687, 2,464, 2,361, 2,145, 1,851 and 1,359 after
-  the eleventh (the frozen route reached 1 after its eighth). Of the 1,359
-  markers in the router's report after that pass, 924 lie in one 20 um square
+  7,488, 3,372, 2,906, 2,687, 2,464, 2,361, 2,145, 1,851, 1,359 and 1,257
+  after the twelfth (the frozen route reached 1 after its eighth). Of the 1,359
+  markers in the router's report after the eleventh pass, 924 lie in one 20 um square
   at x 120 to 140, y 180 to 200 um, beside the context banks, and nearly
   all the rest in the three squares next to it. The stage was stopped
-  there and wrote no database. Post-route repair, the hold fix, finishing,
+  after that, still converging, and wrote no database. Post-route repair, the hold fix, finishing,
   GDS and the ECO's sign-off have not run on this layout.
 
 What was not run

@@ -62,7 +62,7 @@ The late change as an ECO on r18's final database, from one run of its stages wi
 
 ## Status
 
-The frozen design `qtx` signs off on the present RTL, with the selector's credit and start-order repair: run r29's sign-off ended in SIGNOFF PASS in `func` and `shift` with 28 checks passing and signoff/pending empty, recorded with `--record`, and every own check that `make signoff-frozen` calls passed, each spoiled copy failing. Its database was built stage by stage in one copy of the repository (runs r26 to r29, see the first table), not by one uninterrupted `make signoff-frozen` from a clean checkout. The route stage converged in 12 passes; post-route repair took setup from -27.41 to +8.58 ps at SS, but left one scan endpoint at -7.50 ps of hold at FF, on a net whose unloaded wire buffers it had removed while its hold repair still timed the old wire, and the new hold fix stage (`flow/holdfix.tcl`) added two hold delay cells and routed only their nets. The late change's last full sign-off run (run record r25) was on r18's layout with an older patch, and failed only setup at SS; the ECO with the present patch on r29's layout has run through placement and the global route stage (sign-off's equivalence check passed on its placed database with the committed refuted points; global route stage report setup +0.36 ps and hold +10.03 ps), and its detailed route was stopped after eleven passes with 1,359 violations, 924 of them in one 20 um square beside the context banks (run record r29). `make signoff` has not run as one command through both halves, and release 1.0 has not been made.
+The frozen design `qtx` signs off on the present RTL, with the selector's credit and start-order repair: run r29's sign-off ended in SIGNOFF PASS in `func` and `shift` with 28 checks passing and signoff/pending empty, recorded with `--record`, and every own check that `make signoff-frozen` calls passed, each spoiled copy failing. Its database was built stage by stage in one copy of the repository (runs r26 to r29, see the first table), not by one uninterrupted `make signoff-frozen` from a clean checkout. The route stage converged in 12 passes; post-route repair took setup from -27.41 to +8.58 ps at SS, but left one scan endpoint at -7.50 ps of hold at FF, on a net whose unloaded wire buffers it had removed while its hold repair still timed the old wire, and the new hold fix stage (`flow/holdfix.tcl`) added two hold delay cells and routed only their nets. The late change's last full sign-off run (run record r25) was on r18's layout with an older patch, and failed only setup at SS; the ECO with the present patch on r29's layout has run through placement and the global route stage (sign-off's equivalence check passed on its placed database with the committed refuted points; global route stage report setup +0.36 ps and hold +10.03 ps), and its detailed route was stopped while still converging, with 1,257 violations after twelve passes; of the 1,359 after eleven, 924 lay in one 20 um square beside the context banks (run record r29). `make signoff` has not run as one command through both halves, and release 1.0 has not been made.
 
 Closed at this commit:
 
