@@ -1,0 +1,110 @@
+r30: the frozen design rebuilt from a clean clone on a new build machine
+========================================================================
+The build machine was replaced, and with it the build folder that held
+r29's databases. We rebuilt the frozen design with ``make
+build/qtx/final.gds`` in a clean clone of commit 70d2caa, 8 threads a stage
+and 10 for detailed routing, as in r26 to r29. The run ended with status 0
+after 17,145 s (4 h 45 min) and a final layout whose stage reports meet
+setup, hold and slew at every corner. It is not r29's layout: from the
+global route stage on, every figure differs.
+
+Where the rebuild leaves r29
+----------------------------
+Synthesis, placement, scan and the clock tree gave r26's and r27's figures
+exactly: 83,855 cells, +0.731 ps of setup after placement repair, 1,160
+clock delay cells, and register arrivals at SS of 588.4 / 610.4 / 642.2 ps
+(ungated) and 589.0 / 606.2 / 624.2 ps (gated), min / mean / max.
+
+The global route stage's first ``global_route`` on that tree database gave
+1,439,269 um of wire where r27 and r28 both had 1,441,673 um, and with it
+setup -309.57 ps and hold -112.34 ps at SS before repair (r28: -306.77 and
+-109.77 ps). We ran the stage's first commands again on the same database
+(load, constraints, layer adjustments, ``pin_access``, ``global_route``)
+in a separate OpenROAD session, and got 1,439,269 um and the same two
+slacks, so the result repeats on this machine. The cause was not found.
+The clock tree stage also runs pin access and a global route, and its
+arrival figures matched to 0.1 ps, but its log gives no wirelength, so we
+cannot tell whether its routes differed too. The machine reports an AMD
+EPYC processor. The old machine's processor and OpenROAD binary were not
+recorded, so neither could be compared.
+
+So r29's signed-off database cannot be made again on this machine, and
+the rebuilt layout is a new one that needs its own sign-off. The late
+change has to be placed on it too.
+
+Stages
+------
+
+============ ======== ======== ==============================================
+Stage        r30 (s)  r26-r29  r30 figures (r26 to r29 in parentheses)
+============ ======== ======== ==============================================
+synth           143      182   83,855 cells (83,855)
+floorplan        16       18
+place_global    216      286
+place            90       95   setup +0.731 ps after repair (+0.73)
+scan             40       39
+cts           2,304    1,824   1,160 clock delay cells (1,160)
+grt           7,744    6,786   15 cells by setup repair (22), 3,929 hold
+                               cells (4,039), 4 more on endpoints that
+                               repair left (0); stage report setup
+                               -13.05 ps at SS, hold +1.62 ps at FF
+                               (-27.72 and +2.93)
+route         2,570    2,692   11 passes, 26,661 violations after the
+                               first (12, 27,267); extraction setup
+                               -46.20 ps at SS, hold -10.24 ps at FF,
+                               30 slew pins at SS (-27.41, -8.94, 29)
+postroute     2,636    3,138   20 drivers upsized and 14 slew buffers
+                               (23, 17), 99 cells resized for setup (100),
+                               2,440 hold cells (1,945); reroute 11 passes;
+                               extraction setup +13.69 ps at SS, hold
+                               -9.20 ps at FF, 2 slew pins (+8.58, -7.50, 5)
+holdfix       1,038    1,412   2 hold cells, 4 nets routed again, no router
+                               violation (2, 4, none)
+finish          325      433   one driver to SLVT (``hold8430``), 0 slew
+                               pins left
+gds              21       35
+============ ======== ======== ==============================================
+
+The clock tree and global route stages ran beside other work (the CI
+trial and the RTL own checks during the clock tree), which may account
+for part of their longer times.
+
+Final stage report, on the functional constraints with the finishing
+stage's extraction:
+
+======== ============ ===========
+Corner   Setup (ps)   Hold (ps)
+======== ============ ===========
+SS       +13.69       +26.40
+TT       +204.12      +20.39
+FF       +280.17      +10.35
+======== ============ ===========
+
+Before finishing, the two slew pins were on one net: ``hold8430``, an
+HB4xp67 in RVT that post-route hold repair put by the ``dma_data[226]``
+pin on the south edge, drives ``input276`` 57 um north, next to
+``dma_data_q[226]_reg`` (348.8 ps at ``input276/A`` at SS against 320 ps).
+The stage's slew repair left that net unbuffered, and finishing cleared it
+with the same cell in SLVT.
+
+The picture of the final layout is runs/layout_r30_final.png
+(``make picture_final``).
+
+Also run
+--------
+In the same clone, ``make -k reset-x reset-x-bad bench-assert
+bench-assert-bad bench-offset-bad`` (the RTL half of the own checks that
+``make signoff-frozen`` calls) passed in 843 s: the four-state reset run
+passes and its spoiled copy fails on ``desc_ready``, the bench with
+assertions passes all 11 runs and the copy with the credit-loop bound cut
+fails all 11, and the slot-offset copy fails on the offset rule. A CI
+trial of commit 70d2caa in a clean clone with an empty home folder ended
+with status 0 after 2,314 s.
+
+What was not run
+----------------
+``make signoff`` started on the rebuilt layout once the GDS existed, with
+the frozen sign-off beside the ECO's stages, and was stopped before either
+half ended. So the rebuilt layout has no sign-off, the layout-dependent own
+checks (port skew, SLVT share, scan flush) have not run on it, and the
+late change has not been taken past its place step on it.

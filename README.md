@@ -6,11 +6,11 @@ Falun-QTX is the QUIC transmit frame scheduler and packetizer of one port of a 2
 
 Routed layout of run r29, on the present RTL: the arm along the north edge holds the context and control banks, the south row of the lower leg the stream and retransmission banks, and the four staging banks sit under the notch (northeast, blocked).
 
-The outline is frozen: a box of 488.376 x 247.320 um (120,785 um2) whose L is 90,589 um2, with the notch of 244.188 x 123.660 um in the northeast. The RTL is frozen too, with two changes since the freeze, which the plan's RTL freeze section gives with their reasons and the design review with their cases: the staging select, for the worst setup path, and the selector's credit and start-order repair (design review rows 23 and 24), which keeps a stream without credit linked until its slots are back and lets a queued update start ahead of a grant beside C3. The second change alters the netlist; its layout signs off (run record r29).
+The outline is frozen: a box of 488.376 x 247.320 um (120,785 um2) whose L is 90,589 um2, with the notch of 244.188 x 123.660 um in the northeast. The RTL is frozen too, with two changes since the freeze, which the plan's RTL freeze section gives with their reasons and the design review with their cases: the staging select, for the worst setup path, and the selector's credit and start-order repair (design review rows 23 and 24), which keeps a stream without credit linked until its slots are back and lets a queued update start ahead of a grant beside C3. The second change alters the netlist. Run r29's layout of it signs off, but the same flow on the present build machine makes a different layout (run record r30), which has not been signed off yet.
 
 ## Targets and results
 
-Figures in the first table come from run r29's sign-off, `signoff run signoff/qtx.toml -j 8 --record` inside `make signoff-frozen` (runs/signoff.csv is that record), and from the own checks that the same make run called, unless the table says otherwise. The database is of the present RTL, and was built stage by stage in one copy of the repository by make: synthesis to scan in r26 (commit f1bc739), the clock tree in r27 (commit aeb2e73), the global route stage in r28 (commit c7e6ea1), and the route, post-route, hold fix, finishing and GDS stages in r29 (the flow of commit 3af30c2; commit d7976dc changes only when make streams the GDS again). Each stage's script is the one at this commit, but the database has not been made by one uninterrupted run from a clean checkout. runs/runs.csv has one row per run; the figures of the RTL before the credit and start-order repair (r20) are in run record r20.
+Figures in the first table come from run r29's sign-off, `signoff run signoff/qtx.toml -j 8 --record` inside `make signoff-frozen` (runs/signoff.csv is that record), and from the own checks that the same make run called, unless the table says otherwise. The database is of the present RTL, and was built stage by stage in one copy of the repository by make: synthesis to scan in r26 (commit f1bc739), the clock tree in r27 (commit aeb2e73), the global route stage in r28 (commit c7e6ea1), and the route, post-route, hold fix, finishing and GDS stages in r29 (the flow of commit 3af30c2; commit d7976dc changes only when make streams the GDS again). Each stage's script is the one at this commit, but the database has not been made by one uninterrupted run from a clean checkout. On the present build machine, `make` from a clean clone of commit 70d2caa gives the same figures as r26 and r27 up to the clock tree, but a different global route and so a different layout from there on (run record r30, second table below); r29's database itself no longer exists. runs/runs.csv has one row per run; the figures of the RTL before the credit and start-order repair (r20) are in run record r20.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -40,7 +40,18 @@ Figures in the first table come from run r29's sign-off, `signoff run signoff/qt
 | Credit loop | at most 5 cycles | selector assertion holds in all 11 runs with `--assert`; the copy with the bound cut fails in all 11. The late change's 12 runs hold it too | r29, `make bench-assert bench-assert-bad`; CI trial at d31b928 (`make eco-bench`) |
 | Late change: bench, coverage, mutants | as the frozen design | 15 of 15 items, 99.92% lines, 99.64% branches, 96.7% and 95% of mutants, 38 cycles a packet | `signoff run signoff/qtx_eco.toml --only bench,coverage,mutants` at 35fe160 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passing; lock, frozen, antenna, levels, faults and record not applicable (no lock copy beside the clone, nothing frozen, no antenna rules in the kit, no hardened block, no fault listed, figures written and not compared) | r29, sign-off |
-| `make signoff-frozen` | one run from a clean export | not run so; r29's last make run streamed the GDS again, signed off and ran the own checks in 2 h 29 min 49 s, with status 0 and an 18.5 GB peak | r29 |
+| `make signoff-frozen` | one run from a clean export | not run so; r29's last make run streamed the GDS again, signed off and ran the own checks in 2 h 29 min 49 s, with status 0 and an 18.5 GB peak. In r30, `make build/qtx/final.gds` from a clean clone ran every stage in 4 h 45 min with status 0, to a different layout whose sign-off has not finished | r29, r30 |
+
+The rebuilt layout of run r30 on the present build machine, from the stage reports of `make build/qtx/final.gds` in a clean clone of commit 70d2caa. Stage reports use the functional constraints and the flow's own extraction, and are not sign-off figures.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Setup, func | WNS 0 at 1.25 ns | +13.69 ps at SS, +204.12 ps at TT, +280.17 ps at FF | r30, finishing stage report |
+| Hold, func | no violation | +26.40 / +20.39 / +10.35 ps at SS / TT / FF | r30, finishing stage report |
+| Slew and capacitance | Liberty and SDC limits | 0 pins after finishing (one driver swapped to SLVT) | r30, finishing stage report |
+| Detailed route | converges | 0 violations after 11 passes in the route stage and in the post-route reroute; the hold fix stage's route left none | r30 |
+| Four-state reset, assertion runs, slot-offset check | as r29 | pass, each spoiled copy failing | r30, `make -k reset-x reset-x-bad bench-assert bench-assert-bad bench-offset-bad` |
+| Sign-off | SIGNOFF PASS | not finished; `make signoff` on this layout was stopped | r30 |
 
 The late change as an ECO on r18's final database, from one run of its stages with the scripts and patch of commit 9791bee (run record r25), with `signoff run signoff/qtx_eco.toml -j 8 --record` in a copy of the repository. Since then the patch forms the received count's saturation in C2, for the setup miss below, and writes the ready bit after a held decision as after a skip, and the frozen RTL under it has the credit and start-order repair, so this table describes neither the present patch nor a present layout.
 
@@ -62,7 +73,7 @@ The late change as an ECO on r18's final database, from one run of its stages wi
 
 ## Status
 
-The frozen design `qtx` signs off on the present RTL, with the selector's credit and start-order repair: run r29's sign-off ended in SIGNOFF PASS in `func` and `shift` with 28 checks passing and signoff/pending empty, recorded with `--record`, and every own check that `make signoff-frozen` calls passed, each spoiled copy failing. Its database was built stage by stage in one copy of the repository (runs r26 to r29, see the first table), not by one uninterrupted `make signoff-frozen` from a clean checkout. The route stage converged in 12 passes; post-route repair took setup from -27.41 to +8.58 ps at SS, but left one scan endpoint at -7.50 ps of hold at FF, on a net whose unloaded wire buffers it had removed while its hold repair still timed the old wire, and the new hold fix stage (`flow/holdfix.tcl`) added two hold delay cells and routed only their nets. The late change's last full sign-off run (run record r25) was on r18's layout with an older patch, and failed only setup at SS; the ECO with the present patch on r29's layout has run through placement and the global route stage (sign-off's equivalence check passed on its placed database with the committed refuted points; global route stage report setup +0.36 ps and hold +10.03 ps), and its detailed route was stopped while still converging, with 1,257 violations after twelve passes; of the 1,359 after eleven, 924 lay in one 20 um square beside the context banks (run record r29). `make signoff` has not run as one command through both halves, and release 1.0 has not been made.
+The frozen design `qtx` signs off on the present RTL, with the selector's credit and start-order repair: run r29's sign-off ended in SIGNOFF PASS in `func` and `shift` with 28 checks passing and signoff/pending empty, recorded with `--record`, and every own check that `make signoff-frozen` calls passed, each spoiled copy failing. Its database was built stage by stage in one copy of the repository (runs r26 to r29, see the first table), not by one uninterrupted `make signoff-frozen` from a clean checkout, and it went with the old build machine. On the present machine the same make from a clean clone builds a different layout (run record r30): the global route differs from its first command, repeatably, for a cause not found. That layout's stage reports meet setup (+13.69 ps at SS), hold (+10.35 ps at FF) and slew at every corner, and its sign-off has not finished. The route stage converged in 12 passes; post-route repair took setup from -27.41 to +8.58 ps at SS, but left one scan endpoint at -7.50 ps of hold at FF, on a net whose unloaded wire buffers it had removed while its hold repair still timed the old wire, and the new hold fix stage (`flow/holdfix.tcl`) added two hold delay cells and routed only their nets. The late change's last full sign-off run (run record r25) was on r18's layout with an older patch, and failed only setup at SS; the ECO with the present patch on r29's layout has run through placement and the global route stage (sign-off's equivalence check passed on its placed database with the committed refuted points; global route stage report setup +0.36 ps and hold +10.03 ps), and its detailed route was stopped while still converging, with 1,257 violations after twelve passes; of the 1,359 after eleven, 924 lay in one 20 um square beside the context banks (run record r29). `make signoff` has not run as one command through both halves, and release 1.0 has not been made.
 
 Closed at this commit:
 
@@ -76,11 +87,12 @@ Closed at this commit:
 
 Open:
 
-- The late change as an ECO on r29's layout, with the present patch (C2 saturation of the received count and the held decision's ready write). Placement and the global route stage have run (run record r29); the detailed route, whose last violations crowd one 20 um square beside the context banks, then post-route repair, the hold fix, finishing, GDS, sign-off and the ECO's own checks are next. On r18's layout the ECO's last full sign-off run (run record r25, older patch) failed only setup at SS.
+- Sign-off of the frozen layout that make now builds (r30's), with the own checks that need a layout (port skew, SLVT share, scan flush); its RTL own checks pass.
+- The late change as an ECO on that layout, with the present patch (C2 saturation of the received count and the held decision's ready write). On r29's layout placement and the global route stage ran (run record r29) and the detailed route, whose last violations crowded one 20 um square beside the context banks, was stopped; on r30's layout only its place step has started. Detailed routing, post-route repair, the hold fix, finishing, GDS, sign-off and the ECO's own checks are next. On r18's layout the ECO's last full sign-off run (run record r25, older patch) failed only setup at SS.
 - The hand-off views and doc/integration.rst give r18's layout (the RTL before the repair); `make handoff` has not run on r29's database, and the integration notes' timing, clock and drop figures are not yet of it.
 - The route stage's own extraction, before post-route repair, still has slew or capacitance pins (29 at SS in r29); the specification's closure asks for none there. Post-route repair and finishing clear them.
 - The ECO's netlist difference rests on random patterns, with sign-off's equivalence check as the proof and `make eco-refuted` as the way back.
-- `make signoff` as one command through both halves from a clean checkout, and release 1.0. From r26 to r29's stage times (synthesis to GDS 4 h 42 min at 8 threads, sign-off 1 h 45 min beside other runs) and r25's ECO stages with the hold fix stage added (about 4 h with the ECO's sign-off, from the frozen final database on), one run would take about 8 h 40 min; the global route stage's hold repair (about an hour) is the first place to save.
+- `make signoff` as one command through both halves from a clean checkout, and release 1.0. From r30's stage times (synthesis to GDS 4 h 45 min at 8 threads), r29's sign-off (1 h 45 min beside other runs) and r25's ECO stages with the hold fix stage added (about 4 h with the ECO's sign-off, from the frozen final database on), one run would take about 8 h 40 min; the global route stage's hold repair (about an hour) is the first place to save.
 
 ## Use
 
@@ -126,6 +138,7 @@ The test command is `make ci`. It runs the reference model's tests, `signoff run
 | Placed setup margin is small (+2.36 ps at SS in r14, r15 and r17) and relies on one repair pass | The clock tree's skew and derate then take 60 to 70 ps from the worst paths, and setup closes only after post-route repair (+2.35 ps in r17) |
 | The clock insertion delay is about 560 to 600 ps at SS (mean 557.1 ps in r29's own port-skew run) | A hold check launches an input at the reference register's early arrival and captures it at the port register's late arrival, so with the 5% derates each input-port path needs about 60 ps of hold delay at SS before any skew: r28's global route stage added 4,039 hold cells, most on input paths |
 | Hold repair on global-route parasitics takes about an hour | It visits each of about 3,900 violating endpoints once per pass at about one second each (r28: 4,140 iterations in two passes); the same repair on placement estimates took 7 minutes but cost 90 ps of setup in a trial |
+| The flow's layout depends on the build machine | From r27's clock tree database, whose figures the present machine matched to 0.1 ps, the global route stage's first route gave 1,439,269 um of wire here and 1,441,673 um on the old machine, and every later stage differs (run record r30). Each machine repeats its own result at a fixed thread count, so a signed-off layout must be kept as built, and the commit alone does not give it back |
 | The clock tree's balancing reads SS only | Delay cells and wires scale differently between corners, so a tree balanced at SS drifts at FF: in r27 the registers' arrivals spread 553.8 to 641.5 ps at SS and 348.0 to 412.7 ps at FF on global-route parasitics, each register's offset from the mean differing by up to 30 ps between the corners. Before r27 the balancing read placement estimates, which missed clock nets routed round the staging banks by up to 278 ps (r26) |
 | The clock tree stage copies clock gates whose flops lie on both sides of a macro (47 copies in r27) | Sign-off's equivalence and RTL checks pass with the copies (r29); the ECO's netlist difference refuses changed clock gates, and sign-off's equivalence check passed on r29's ECO placement, but no full ECO sign-off has run with copies |
 | The staging row has only M6 for horizontal routing over its banks | Channels of 24 um were needed, and clock nets detour around the banks |
