@@ -90,6 +90,42 @@ with the same cell in SLVT.
 The picture of the final layout is runs/layout_r30_final.png
 (``make picture_final``).
 
+The late change on the rebuilt layout
+------------------------------------
+``make signoff`` started the ECO's stages once the frozen GDS existed. The
+netlist difference was the same as on r29's layout (34 registers added,
+101 gate inputs rewired). The place step took about 8 minutes:
+2,768 cells added, 730 freed gates reused, 905 dead gates removed, 1,085 of
+the new cells moved by the spreading, setup -5.53 ps at SS after repair on
+placement estimates (``select.c3_outcome[0]_reg/D``; r29: -6.08 ps),
+205 hold buffers and 118 frozen cells changed.
+
+On r29's layout the ECO's detailed route had left most of its last
+violations in x 120 to 140 um, y 180 to 200 um. That is the channel between
+context banks 2 and 3 (x 114.8 to 128.8 um) and bank 3's edge beside it.
+Bank 2 is mirrored, so the channel holds the 522 signal pins of bank 2's
+east edge and the 522 of bank 3's west edge. We counted the signal pins of
+standard cells by 10 um square on the rebuilt frozen layout and on the ECO's
+placed database:
+
+================ ============= ============= ==========
+Square (um)      Frozen pins   ECO pins      New cells
+================ ============= ============= ==========
+(120, 190)       886           1,080         48
+(120, 180)       857           1,455         159
+(120, 170)       874           978           33
+(120, 160)       851           1,405         148
+(110, 180)       456           641           47
+(110, 150)       1,228         1,668         116
+================ ============= ============= ==========
+
+The spreading caps a square at 1,600 pins whatever its share of rows, so a
+channel square with 88 um2 of rows took 1,455 pins, 70% more than the
+frozen layout routed there, beside 1,044 macro pins, with macros on both
+sides below M5. The cap should follow the rows in a square and be lower
+in a channel between banks. The place step, global route and detailed
+route with such a cap have not run to an answer yet.
+
 Also run
 --------
 In the same clone, ``make -k reset-x reset-x-bad bench-assert
@@ -107,4 +143,4 @@ What was not run
 the frozen sign-off beside the ECO's stages, and was stopped before either
 half ended. So the rebuilt layout has no sign-off, the layout-dependent own
 checks (port skew, SLVT share, scan flush) have not run on it, and the
-late change has not been taken past its place step on it.
+late change has not been taken past its global route stage on it.

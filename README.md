@@ -88,7 +88,7 @@ Closed at this commit:
 Open:
 
 - Sign-off of the frozen layout that make now builds (r30's), with the own checks that need a layout (port skew, SLVT share, scan flush); its RTL own checks pass.
-- The late change as an ECO on that layout, with the present patch (C2 saturation of the received count and the held decision's ready write). On r29's layout placement and the global route stage ran (run record r29) and the detailed route, whose last violations crowded one 20 um square beside the context banks, was stopped; on r30's layout only its place step has started. Detailed routing, post-route repair, the hold fix, finishing, GDS, sign-off and the ECO's own checks are next. On r18's layout the ECO's last full sign-off run (run record r25, older patch) failed only setup at SS.
+- The late change as an ECO on that layout, with the present patch (C2 saturation of the received count and the held decision's ready write). On r29's layout placement and the global route stage ran (run record r29) and the detailed route, whose last violations crowded one 20 um square beside the context banks, was stopped; on r30's layout it ran through its place step before the run was stopped. Run record r30 finds the cause of that crowding: the spreading caps every 10 um square at 1,600 signal pins whatever its share of rows, and on r30's layout the 14 um channel between context banks 2 and 3, which also holds 1,044 macro pins, took up to 1,455 pins in a square where the frozen layout routes 857. A cap that follows the rows and is lower in such channels is next, then detailed routing, post-route repair, the hold fix, finishing, GDS, sign-off and the ECO's own checks are next. On r18's layout the ECO's last full sign-off run (run record r25, older patch) failed only setup at SS.
 - The hand-off views and doc/integration.rst give r18's layout (the RTL before the repair); `make handoff` has not run on r29's database, and the integration notes' timing, clock and drop figures are not yet of it.
 - The route stage's own extraction, before post-route repair, still has slew or capacitance pins (29 at SS in r29); the specification's closure asks for none there. Post-route repair and finishing clear them.
 - The ECO's netlist difference rests on random patterns, with sign-off's equivalence check as the proof and `make eco-refuted` as the way back.
@@ -155,7 +155,7 @@ The test command is `make ci`. It runs the reference model's tests, `signoff run
 | The start-order test has one packet of margin | `+test=granted` allows three packets of connection 31 ahead of the queued update. The repaired RTL gives 2 and the RTL without the repair 9. Packets of one or two decisions, where the connection index's low bits set the grant's timing, are tested only by the late change's part hang |
 | The held decision's ready write is tested by a latency | Part `amplification_idle` times a control frame of another connection against the same frame with the block idle and allows 4 cycles; without the repair it took 16 more on connection 31. The fault showed on connection 31 and not on connection 40, so the trial on connection 40 is a guard and not a detector, and other connections were not tried |
 | The late change's routed timing is known only for an older patch on r18's layout | Run record r25's ECO database signs off in every check except setup at SS (-79.66 ps). The present patch moves that saturation to C2 and read +0.55 ps after the place step on r18's layout, but has never been post-route repaired or signed off, and not at all on a layout of the present RTL |
-| The ECO starts each new cell at the mean place of its neighbours and then spreads it by signal pins per 10 um square | Without spreading one square held 2,990 signal pins (run record r22). With the smaller change of run record r25 the densest 30 um area holds 1,618 pins per square and the detailed route converges, but the spreading still moves about a third of the new cells by 8 to 10 um |
+| The ECO starts each new cell at the mean place of its neighbours and then spreads it by signal pins per 10 um square | Without spreading one square held 2,990 signal pins (run record r22). With the smaller change of run record r25 the densest 30 um area holds 1,618 pins per square and the detailed route converges, but the spreading still moves about a third of the new cells by 8 to 10 um. The cap of 1,600 pins is the same for a square that is partly macro, so the channel between context banks 2 and 3 reached 1,455 pins in a square (frozen layout: 857) on r30's layout, and r29's ECO route crowded there |
 | The ECO keeps the wires of unchanged clock nets through its global route stage | The stage's estimate gives those nets no wire parasitics, so its repair times the clock tree without wire delay (the clock port net reads 2.25 fF against 28.6 fF in r20); only the route stage's extraction sees them. Repair that resizes a cell on a clock net makes the net route again (644 nets in run record r23) |
 | The synthesis script's delay target (`abc -D 1250`) does not reach ABC | The ABC script that it names has no delay placeholder, so netlists with other targets came out identical; ABC maps for delay on each module's longest path and for area elsewhere (run record r23) |
 | Post-route repair removes every wire before its incremental global route, so that route sees no other net as demand | Changed nets get short guides and the detailed route resolves the crowding; in r17 it ended with 0 violations, but one load pin went from under 288 ps to 344 ps |
