@@ -123,8 +123,18 @@ The spreading caps a square at 1,600 pins whatever its share of rows, so a
 channel square with 88 um2 of rows took 1,455 pins, 70% more than the
 frozen layout routed there, beside 1,044 macro pins, with macros on both
 sides below M5. The cap should follow the rows in a square and be lower
-in a channel between banks. The place step, global route and detailed
-route with such a cap have not run to an answer yet.
+in a channel between banks.
+
+A trial of the place step (not committed; 4 threads, in its own folder,
+beside the sign-off run) scaled each square's cap by its share of rows and
+used 1,000 pins per 100 um2 of rows where the square's row is shorter than
+30 um (186 squares, every gap between macros). The channel squares then
+stayed at the frozen counts (852 to 903 pins, and 688 at (120, 200)), 1,322
+new cells moved by 16.3 um on average (8.3 um without the trial cap), the
+three squares south of the channel reached 1,599 to 1,670 pins, and setup
+after repair read -17.65 ps at SS on 11 endpoints (TNS -90.7 ps), against
+-5.53 ps at 8 threads without the cap. Neither the trial's global route nor
+its detailed route has run, so the cap is not in the flow yet.
 
 Also run
 --------
