@@ -134,7 +134,20 @@ new cells moved by 16.3 um on average (8.3 um without the trial cap), the
 three squares south of the channel reached 1,599 to 1,670 pins, and setup
 after repair read -17.65 ps at SS on 11 endpoints (TNS -90.7 ps), against
 -5.53 ps at 8 threads without the cap. Neither the trial's global route nor
-its detailed route has run, so the cap is not in the flow yet.
+its detailed route had run when the cap was written here, so it is not in
+the flow. The trial's global route stage (4 threads) then routed
+1,500,701 um against 1,477,031 um without the cap (+1.6%), and its setup
+repair reached +0.241 ps on global-route parasitics, so the cap's setup
+cost is repaired at that stage. Its stage report read setup +0.13 ps at
+SS and hold +10.33 ps at FF, but 11 pins over the slew limit at SS (worst
+``eco_123831/A2``, 383.3 ps), on new cells' inputs, where the run without
+the cap had none. The trial's detailed route has not run.
+
+Without the cap, the ECO's global route stage in ``make signoff`` took
+1,231 s: no overflow, 1,477,031 um, 29 hold cells, and a stage report of
+setup +0.29 ps at SS and hold +10.33 ps at FF. Its detailed route had
+32,660 violations after the first pass (r29's ECO: 34,399) when the run
+was stopped.
 
 Also run
 --------
@@ -147,10 +160,32 @@ fails all 11, and the slot-offset copy fails on the offset rule. A CI
 trial of commit 70d2caa in a clean clone with an empty home folder ended
 with status 0 after 2,314 s.
 
+Sign-off of the rebuilt layout, stopped
+---------------------------------------
+``make signoff`` ran ``signoff run signoff/qtx.toml -j 8 --record`` beside
+the ECO's stages. It was stopped after about an hour, before its
+verdict, with these checks printed as passing: rebuilt, size, structure,
+design, bench, equiv, coverage, gatesim, mutants, rtl, lvs, grid, drc,
+power, crossings, macros, electrical, parasitics, corners and slack (lock,
+frozen and antenna not applicable). The checks ir, clocks, routing, goals
+and the rest had not ended, and no verdict or record was written, so this
+is not a sign-off. The slack check's timing logs read:
+
+======== ================= ====================== ==================
+Corner   Setup, func (ps)  Hold, func/shift (ps)  Setup, shift (ps)
+======== ================= ====================== ==================
+SS       +13.69            +26.40                 +4,113
+TT       +198.12           +20.52                 +4,290
+FF       +267.91           +10.03                 +4,393
+======== ================= ====================== ==================
+
+The VDD drop analysis had ended at 1.75% (12.2 mV) when the run stopped;
+the VSS one had not.
+
 What was not run
 ----------------
-``make signoff`` started on the rebuilt layout once the GDS existed, with
-the frozen sign-off beside the ECO's stages, and was stopped before either
-half ended. So the rebuilt layout has no sign-off, the layout-dependent own
+``make signoff`` was stopped before either half ended. So the rebuilt
+layout has no sign-off verdict, the layout-dependent own
 checks (port skew, SLVT share, scan flush) have not run on it, and the
-late change has not been taken past its global route stage on it.
+late change has not been taken past the first pass of its detailed route
+on it.

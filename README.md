@@ -51,7 +51,7 @@ The rebuilt layout of run r30 on the present build machine, from the stage repor
 | Slew and capacitance | Liberty and SDC limits | 0 pins after finishing (one driver swapped to SLVT) | r30, finishing stage report |
 | Detailed route | converges | 0 violations after 11 passes in the route stage and in the post-route reroute; the hold fix stage's route left none | r30 |
 | Four-state reset, assertion runs, slot-offset check | as r29 | pass, each spoiled copy failing | r30, `make -k reset-x reset-x-bad bench-assert bench-assert-bad bench-offset-bad` |
-| Sign-off | SIGNOFF PASS | not finished; `make signoff` on this layout was stopped | r30 |
+| Sign-off | SIGNOFF PASS | no verdict: `make signoff` was stopped after about an hour, when 20 checks had passed (slack, drc, lvs, electrical, equiv and rtl among them) and ir, clocks, routing and goals had not ended. The slack check's logs read setup +13.69 / +198.12 / +267.91 ps and hold +26.40 / +20.52 / +10.03 ps at SS / TT / FF | r30, partial sign-off |
 
 The late change as an ECO on r18's final database, from one run of its stages with the scripts and patch of commit 9791bee (run record r25), with `signoff run signoff/qtx_eco.toml -j 8 --record` in a copy of the repository. Since then the patch forms the received count's saturation in C2, for the setup miss below, and writes the ready bit after a held decision as after a skip, and the frozen RTL under it has the credit and start-order repair, so this table describes neither the present patch nor a present layout.
 
@@ -73,7 +73,7 @@ The late change as an ECO on r18's final database, from one run of its stages wi
 
 ## Status
 
-The frozen design `qtx` signs off on the present RTL, with the selector's credit and start-order repair: run r29's sign-off ended in SIGNOFF PASS in `func` and `shift` with 28 checks passing and signoff/pending empty, recorded with `--record`, and every own check that `make signoff-frozen` calls passed, each spoiled copy failing. Its database was built stage by stage in one copy of the repository (runs r26 to r29, see the first table), not by one uninterrupted `make signoff-frozen` from a clean checkout, and it went with the old build machine. On the present machine the same make from a clean clone builds a different layout (run record r30): the global route differs from its first command, repeatably, for a cause not found. That layout's stage reports meet setup (+13.69 ps at SS), hold (+10.35 ps at FF) and slew at every corner, and its sign-off has not finished. The route stage converged in 12 passes; post-route repair took setup from -27.41 to +8.58 ps at SS, but left one scan endpoint at -7.50 ps of hold at FF, on a net whose unloaded wire buffers it had removed while its hold repair still timed the old wire, and the new hold fix stage (`flow/holdfix.tcl`) added two hold delay cells and routed only their nets. The late change's last full sign-off run (run record r25) was on r18's layout with an older patch, and failed only setup at SS; the ECO with the present patch on r29's layout has run through placement and the global route stage (sign-off's equivalence check passed on its placed database with the committed refuted points; global route stage report setup +0.36 ps and hold +10.03 ps), and its detailed route was stopped while still converging, with 1,257 violations after twelve passes; of the 1,359 after eleven, 924 lay in one 20 um square beside the context banks (run record r29). `make signoff` has not run as one command through both halves, and release 1.0 has not been made.
+The frozen design `qtx` signs off on the present RTL, with the selector's credit and start-order repair: run r29's sign-off ended in SIGNOFF PASS in `func` and `shift` with 28 checks passing and signoff/pending empty, recorded with `--record`, and every own check that `make signoff-frozen` calls passed, each spoiled copy failing. Its database was built stage by stage in one copy of the repository (runs r26 to r29, see the first table), not by one uninterrupted `make signoff-frozen` from a clean checkout, and it went with the old build machine. On the present machine the same make from a clean clone builds a different layout (run record r30): the global route differs from its first command, repeatably, for a cause not found. That layout's stage reports meet setup (+13.69 ps at SS), hold (+10.35 ps at FF) and slew at every corner, and its sign-off run was stopped before its verdict, with 20 checks passed (slack among them). The route stage converged in 12 passes; post-route repair took setup from -27.41 to +8.58 ps at SS, but left one scan endpoint at -7.50 ps of hold at FF, on a net whose unloaded wire buffers it had removed while its hold repair still timed the old wire, and the new hold fix stage (`flow/holdfix.tcl`) added two hold delay cells and routed only their nets. The late change's last full sign-off run (run record r25) was on r18's layout with an older patch, and failed only setup at SS; the ECO with the present patch on r29's layout has run through placement and the global route stage (sign-off's equivalence check passed on its placed database with the committed refuted points; global route stage report setup +0.36 ps and hold +10.03 ps), and its detailed route was stopped while still converging, with 1,257 violations after twelve passes; of the 1,359 after eleven, 924 lay in one 20 um square beside the context banks (run record r29). `make signoff` has not run as one command through both halves, and release 1.0 has not been made.
 
 Closed at this commit:
 
@@ -88,7 +88,7 @@ Closed at this commit:
 Open:
 
 - Sign-off of the frozen layout that make now builds (r30's), with the own checks that need a layout (port skew, SLVT share, scan flush); its RTL own checks pass.
-- The late change as an ECO on that layout, with the present patch (C2 saturation of the received count and the held decision's ready write). On r29's layout placement and the global route stage ran (run record r29) and the detailed route, whose last violations crowded one 20 um square beside the context banks, was stopped; on r30's layout it ran through its place step before the run was stopped. Run record r30 finds the cause of that crowding: the spreading caps every 10 um square at 1,600 signal pins whatever its share of rows, and on r30's layout the 14 um channel between context banks 2 and 3, which also holds 1,044 macro pins, took up to 1,455 pins in a square where the frozen layout routes 857. A cap that follows the rows and is lower in such channels is next, then detailed routing, post-route repair, the hold fix, finishing, GDS, sign-off and the ECO's own checks are next. On r18's layout the ECO's last full sign-off run (run record r25, older patch) failed only setup at SS.
+- The late change as an ECO on that layout, with the present patch (C2 saturation of the received count and the held decision's ready write). On r29's layout placement and the global route stage ran (run record r29) and the detailed route, whose last violations crowded one 20 um square beside the context banks, was stopped; on r30's layout it ran through its global route stage (setup +0.29 ps at SS, hold +10.33 ps at FF) and one pass of detailed routing before the run was stopped. Run record r30 finds the cause of that crowding: the spreading caps every 10 um square at 1,600 signal pins whatever its share of rows, and on r30's layout the 14 um channel between context banks 2 and 3, which also holds 1,044 macro pins, took up to 1,455 pins in a square where the frozen layout routes 857. A cap that follows the rows and is lower in such channels is next, then detailed routing, post-route repair, the hold fix, finishing, GDS, sign-off and the ECO's own checks are next. On r18's layout the ECO's last full sign-off run (run record r25, older patch) failed only setup at SS.
 - The hand-off views and doc/integration.rst give r18's layout (the RTL before the repair); `make handoff` has not run on r29's database, and the integration notes' timing, clock and drop figures are not yet of it.
 - The route stage's own extraction, before post-route repair, still has slew or capacitance pins (29 at SS in r29); the specification's closure asks for none there. Post-route repair and finishing clear them.
 - The ECO's netlist difference rests on random patterns, with sign-off's equivalence check as the proof and `make eco-refuted` as the way back.
