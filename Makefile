@@ -11,7 +11,7 @@ TIMED = /usr/bin/time -f "$@ %e s" -a -o $(BUILD)/reports/stage_times.txt
 export RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SETUP := flow/setup.tcl flow/qtx.sdc
 
-.PHONY: signoff signoff-frozen ci model-test bench-signoff bench-assert bench-assert-bad bench-offset-bad reset-x reset-x-bad model synth floorplan place_global place checks early check_floorplan check_floorplan_bad picture picture_final congestion ci-flow clean
+.PHONY: signoff signoff-frozen ci model-test bench-signoff bench-assert bench-assert-bad bench-offset-bad bench-room-bad reset-x reset-x-bad model synth floorplan place_global place checks early check_floorplan check_floorplan_bad picture picture_final congestion ci-flow clean
 
 synth: $(BUILD)/synth.v $(BUILD)/cells_by_unit.txt
 floorplan: $(BUILD)/floorplan.odb
@@ -95,7 +95,7 @@ clean:
 	rm -rf $(BUILD)
 
 # Continuous integration
-ci: model-test bench-signoff bench-assert bench-assert-bad reset-x reset-x-bad \
+ci: model-test bench-signoff bench-assert bench-assert-bad bench-room-bad reset-x reset-x-bad \
   eco-model eco-bench eco-reset-x eco-reset-x-bad ci-flow
 
 model-test:
@@ -138,6 +138,19 @@ bench-offset-bad:
 	! python3 scripts/bench_assert.py --work build/offset/bad --tb build/offset/tb --threads 2 > build/offset/bad.log
 	grep "test=workload FAIL: .*slot offset" build/offset/bad.log
 
+# A copy whose room table takes the two-byte length field from a payload
+# of 63 bytes, not 64, must fail on the packet lengths of the space run
+bench-room-bad:
+	rm -rf build/room/rtl && mkdir -p build/room && cp -r rtl build/room/rtl
+	sed -i "s/payload\[10:0\] >= 11'd64 ?/payload[10:0] >= 11'd63 ?/" build/room/rtl/qtx_select.sv
+	! cmp -s rtl/qtx_select.sv build/room/rtl/qtx_select.sv
+	! python3 scripts/bench_assert.py --work build/room/bad --rtl build/room/rtl --threads 4 > build/room/bad.log
+	cat build/room/bad.log
+	test "$$(grep -c ' FAIL: ' build/room/bad.log)" -eq 1
+	grep -q "^bench_assert: test=space FAIL" build/room/bad.log
+	build/room/bad/obj/bench +test=space +period_ns=1.25 > build/room/space.log 2>&1 || true
+	grep "connection 112 packet of 66 bytes, expected 67" build/room/space.log
+
 # Four-state reset run in Icarus: no control output unknown after reset
 define reset_x
 cd $(1) && $(CURDIR)/scripts/reset_x.sh $(abspath $(2))/good
@@ -172,7 +185,7 @@ signoff-frozen: gds bumps
 	cmp $(BUILD)/bumps.toml signoff/qtx.bumps.toml
 	status=0; \
 	signoff run signoff/qtx.toml -j 8 --record || status=1; \
-	$(MAKE) -k backend_checks reset-x reset-x-bad bench-assert bench-assert-bad bench-offset-bad || status=1; \
+	$(MAKE) -k backend_checks reset-x reset-x-bad bench-assert bench-assert-bad bench-offset-bad bench-room-bad || status=1; \
 	exit $$status
 
 # Murphi models, run outside CI

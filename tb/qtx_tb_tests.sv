@@ -452,6 +452,24 @@
     stage(111, 40);
     exp_len[110] = '{56};
 
+    // STREAM frame alone in its packet at the length field's step. With a
+    // one-byte length the header is 1 + id + offset + 1 bytes. A room of
+    // header + 63 carries 63 bytes and fills the packet. A room of
+    // header + 64 also carries 63, since 64 bytes would need a two-byte
+    // length field, and leaves one byte. Two header sizes: a one-byte ID
+    // and offset, and a two-byte ID with a four-byte offset.
+    for (int k = 0; k < 4; k++) begin
+      int c = 112 + k;
+      longint unsigned id = (k < 2) ? 50 + 4 * k : 2050 + 4 * k;
+      longint unsigned offset = (k < 2) ? 0 : 20000;
+      int header = 1 + vlen(id) + vlen(offset) + 1;
+      int room = header + 63 + k % 2;
+      conn_init(c, room, 0, CREDIT_MAX);
+      stream_init(c, c, 0, CREDIT_MAX, offset, id);
+      stage(c, 100);
+      exp_len[c] = '{room - k % 2};
+    end
+
     wait_quiet();
     global_write(1, 1);
     wait_drained(20000);

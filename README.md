@@ -98,7 +98,7 @@ Open:
 
 Required tools, as installed on the build machine: `signoff` (the project's sign-off command), Yosys with read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`. `make model` also needs rumur.
 
-The test command is `make ci`. It runs the reference model's tests, `signoff run signoff/qtx.toml --only lock,design,bench,coverage,mutants`, the bench again with the RTL assertions compiled in (`make bench-assert`, and `make bench-assert-bad`, which must fail on a copy with the credit-loop bound cut), the four-state reset run and its spoiled copy (`make reset-x`, `make reset-x-bad`), the late change's model tests, its bench with assertions and its four-state reset run with the spoiled copy (`make eco-model eco-bench eco-reset-x eco-reset-x-bad`), and `make ci-flow`. `.ci/run` installs pytest and calls it. The patched bench's compile makes CI about ten minutes longer.
+The test command is `make ci`. It runs the reference model's tests, `signoff run signoff/qtx.toml --only lock,design,bench,coverage,mutants`, the bench again with the RTL assertions compiled in (`make bench-assert`, `make bench-assert-bad`, which must fail on a copy with the credit-loop bound cut, and `make bench-room-bad`, which must fail in the space run on a copy whose room table takes the two-byte length field one byte early), the four-state reset run and its spoiled copy (`make reset-x`, `make reset-x-bad`), the late change's model tests, its bench with assertions and its four-state reset run with the spoiled copy (`make eco-model eco-bench eco-reset-x eco-reset-x-bad`), and `make ci-flow`. `.ci/run` installs pytest and calls it. The patched bench's compile makes CI about ten minutes longer.
 
 | Target | What it does |
 |---|---|
@@ -124,7 +124,7 @@ The test command is `make ci`. It runs the reference model's tests, `signoff run
 | `make eco-picture` | Small PNG of the routed ECO layout, by the frozen layout's rule |
 | `make eco-refuted` | Adds the compare points that the last ECO sign-off run's equivalence check refuted to `eco/refuted_points.txt` |
 | `make signoff` | `make signoff-frozen` and `make signoff-eco` under `make -j 2 -k`, so the ECO's stages run beside the frozen sign-off. A failing check stops none of the others, only the target's status |
-| `make signoff-frozen` | The frozen design to GDS, `signoff run signoff/qtx.toml` recorded, then the own checks (`make backend_checks reset-x reset-x-bad bench-assert bench-assert-bad bench-offset-bad`) |
+| `make signoff-frozen` | The frozen design to GDS, `signoff run signoff/qtx.toml` recorded, then the own checks (`make backend_checks reset-x reset-x-bad bench-assert bench-assert-bad bench-offset-bad bench-room-bad`) |
 | `make signoff-eco` | The ECO to GDS, `signoff run signoff/qtx_eco.toml` recorded beside the frozen figures, then `make eco-kept eco-kept-bad eco-slvt-share eco-slvt-share-bad eco-scan-flush eco-scan-flush-bad eco-bench-frozen eco-bench eco-bench-bad eco-reset-x eco-reset-x-bad` |
 
 ## Known weaknesses
