@@ -38,6 +38,7 @@ Figures in the first table come from run r29's sign-off, `signoff run signoff/qt
 | Final netlist against the RTL | proved | passes; 53 of 55,203 compare points rest on 20,000 random cycles, not on a proof | r29, sign-off |
 | Reset to known outputs (four-state run) | no control output unknown | passes; the copy that holds `desc_ready` fails | r29, `make reset-x reset-x-bad` |
 | Credit loop | at most 5 cycles | selector assertion holds in all 11 runs with `--assert`; the copy with the bound cut fails in all 11. The late change's 12 runs hold it too | r29, `make bench-assert bench-assert-bad`; CI trial at d31b928 (`make eco-bench`) |
+| STREAM length field step | the largest payload whose header and payload fit: 63 bytes where 64 would need a two-byte length field (interface, Packet building) | the space run sends 63 bytes at a room of header + 63 and of header + 64, for two header sizes, and passes; the copy whose room table steps at 63 fails in that run alone (connection 112 sends 66 bytes where 67 are expected) | `make bench-room-bad` at 3451ad5 |
 | Late change: bench, coverage, mutants | as the frozen design | 15 of 15 items, 99.92% lines, 99.64% branches, 96.7% and 95% of mutants, 38 cycles a packet | `signoff run signoff/qtx_eco.toml --only bench,coverage,mutants` at 35fe160 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passing; lock, frozen, antenna, levels, faults and record not applicable (no lock copy beside the clone, nothing frozen, no antenna rules in the kit, no hardened block, no fault listed, figures written and not compared) | r29, sign-off |
 | `make signoff-frozen` | one run from a clean export | not run so; r29's last make run streamed the GDS again, signed off and ran the own checks in 2 h 29 min 49 s, with status 0 and an 18.5 GB peak. In r30, `make build/qtx/final.gds` from a clean clone ran every stage in 4 h 45 min with status 0, to a different layout whose sign-off has not finished | r29, r30 |
@@ -78,7 +79,7 @@ The frozen design `qtx` signs off on the present RTL, with the selector's credit
 Closed at this commit:
 
 - The specification (doc/plan.rst), the port and message contract (doc/interface.rst, with the queue manager's slot-offset rule and the repaired credit rule) and the review table (doc/design_review.rst, 24 rows).
-- The whole RTL at N_CONN = 1,024 with all 18 macros, frozen with its outline, with its two changes since the freeze, and the testbench with eleven runs. The credit run holds the parts that fail on the RTL before the repair (`stalled`: slots held behind a stream's last credit; `granted`: a queued update kept out by one connection's grants).
+- The whole RTL at N_CONN = 1,024 with all 18 macros, frozen with its outline, with its two changes since the freeze, and the testbench with eleven runs, whose space run puts a STREAM frame at each side of the length field's step (`make bench-room-bad` fails on a copy that steps one byte early). The credit run holds the parts that fail on the RTL before the repair (`stalled`: slots held behind a stream's last credit; `granted`: a queued update kept out by one connection's grants).
 - The flow from RTL to GDS, with stage reports on the functional sign-off constraints, the clock tree with gate copies and balancing on global-route parasitics, hold repair with the hold delay cells, and the hold fix stage after post-route repair.
 - On r29's layout (present RTL): SIGNOFF PASS with setup at every corner (+8.58 ps at SS), hold at every corner and mode (+10.1 ps at FF), no slew or capacitance pin, routing, DRC and LVS clean, port-register skew in the own script and in sign-off, IR drop at 1.75% and 1.53%, and every own check of `make signoff-frozen` passing.
 - The late change as patches with its bench, model and review (`make eco-rtl eco-bench eco-bench-frozen eco-model`), including the parts `hang`, which fails on the patch before the repair, and `idle`, which fails with only the held decision's ready write reverted; its bench, coverage and mutants pass in its own sign-off configuration.
