@@ -63,8 +63,8 @@ of ``pack.held[127]`` arrives 73.5 ps after its launch clock. On the route
 stage's extraction at FF, which should be the faster corner, the buffer
 takes 90.1 ps and the gap is 137.6 ps. The routed net is far slower than its
 estimate, so these branches come out late by more than the hold margin, and
-every stage after the tree buffers the paths into them. We did not map
-where the reroute's violations lie.
+every stage after the tree buffers the paths into them. Where the
+reroute's violations lie was not mapped.
 
 What was not run
 ----------------

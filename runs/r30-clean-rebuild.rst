@@ -1,7 +1,7 @@
 r30: the frozen design rebuilt from a clean clone on a new build machine
 ========================================================================
 The build machine was replaced, and with it the build folder that held
-r29's databases. We rebuilt the frozen design with ``make
+r29's databases. The frozen design was rebuilt with ``make
 build/qtx/final.gds`` in a clean clone of commit 70d2caa, 8 threads a stage
 and 10 for detailed routing, as in r26 to r29. The run ended with status 0
 after 17,145 s (4 h 45 min) and a final layout whose stage reports meet
@@ -18,12 +18,12 @@ clock delay cells, and register arrivals at SS of 588.4 / 610.4 / 642.2 ps
 The global route stage's first ``global_route`` on that tree database gave
 1,439,269 um of wire where r27 and r28 both had 1,441,673 um, and with it
 setup -309.57 ps and hold -112.34 ps at SS before repair (r28: -306.77 and
--109.77 ps). We ran the stage's first commands again on the same database
+-109.77 ps). The stage's first commands ran again on the same database
 (load, constraints, layer adjustments, ``pin_access``, ``global_route``)
-in a separate OpenROAD session, and got 1,439,269 um and the same two
+in a separate OpenROAD session, and gave 1,439,269 um and the same two
 slacks, so the result repeats on this machine. The cause was not found.
 The clock tree stage also runs pin access and a global route, and its
-arrival figures matched to 0.1 ps, but its log gives no wirelength, so we
+arrival figures matched to 0.1 ps, but its log gives no wirelength, so it
 cannot tell whether its routes differed too. The machine reports an AMD
 EPYC processor. The old machine's processor and OpenROAD binary were not
 recorded, so neither could be compared.
@@ -104,8 +104,8 @@ On r29's layout the ECO's detailed route had left most of its last
 violations in x 120 to 140 um, y 180 to 200 um. That is the channel between
 context banks 2 and 3 (x 114.8 to 128.8 um) and bank 3's edge beside it.
 Bank 2 is mirrored, so the channel holds the 522 signal pins of bank 2's
-east edge and the 522 of bank 3's west edge. We counted the signal pins of
-standard cells by 10 um square on the rebuilt frozen layout and on the ECO's
+east edge and the 522 of bank 3's west edge. The signal pins of standard
+cells were counted by 10 um square on the rebuilt frozen layout and on the ECO's
 placed database:
 
 ================ ============= ============= ==========
