@@ -29,3 +29,4 @@ r27,aeb2e73,"clock tree with gate copies and balancing on global-route parasitic
 r28,c7e6ea1,"frozen design on r27's tree with hold repair using the hold delay cells; global route stage done, route stage stopped",,,,-27.72,-242.96,2.93,0,,"trials on placement estimates: BUFx2 only -57.68 ps after one pass, delay cells 3,829 cells and +10.03 ps; global route stage 6,786 s: no overflow, setup +0.012 ps after repair, hold 3,897 endpoints met at the 10 ps margin in two passes with 4,039 cells and no leftovers; stage report after reroute setup -27.72 ps at SS, hold +8.07/+5.36/+2.93 ps, 5 slew pins at SS (worst 415.6 ps); hybrid trial (hold on placement estimates then on global route) 14 min of hold repair but setup -90.48 ps; route stage stopped before it wrote a database"
 r29,3af30c2,"frozen design on r28's global route database: route, post-route, hold fix, finishing, GDS and sign-off; the ECO to its detailed route",102623,14989,43.4,8.58,0,10.10,0,0,"route stage 2,692 s, 12 passes, setup -27.41 ps SS, hold -8.94 ps FF, 29 slew pins; post-route 3,138 s: 100 resized, 1,945 hold cells, reroute converged, setup +8.58 ps, hold -7.50 ps FF on pack.beats[176]_reg/SI; first sign-off (stopped after ir) failed only that endpoint (-3.79 TT, -6.85 FF); hold fix stage 1,412 s: 2 cells, hold +10.31 ps FF; SIGNOFF PASS for qtx (28 checks) recorded with --record; IR 1.75%/1.53%; port skew 21.6/28.6/35.3 ps; every own check passes; make status 0 in 8,989 s; ECO: equiv on placed passes, global route stage setup +0.36 ps hold +10.03 ps, detailed route stopped after 11 passes at 1,359 violations"
 r30,70d2caa,"frozen design rebuilt with make from a clean clone on a new build machine, synthesis to GDS; sign-off not finished",83855,,,13.69,0,10.35,0,0,"make build/qtx/final.gds status 0 in 17,145 s; synthesis to clock tree equal to r26 and r27 (83,855 cells, place +0.731 ps, 1,160 clock delay cells, same arrivals); global route 1,439,269 um against r28's 1,441,673 um and repeatable here, so every later figure differs from r29; grt 3,929 hold cells and 4 leftovers, report setup -13.05 ps hold +1.62 ps FF; route 11 passes, extraction setup -46.20 ps hold -10.24 ps FF, 30 slew pins SS; post-route 2,440 hold cells, reroute 11 passes, setup +13.69 ps hold -9.20 ps FF; hold fix 2 cells; finishing one SLVT swap, 0 slew pins; final stage report setup +13.69/+204.12/+280.17 ps, hold +26.40/+20.39/+10.35 ps (wns and hold columns are that report, not sign-off); RTL own checks pass; make signoff stopped before either half ended"
+r31,3451ad5,sign-off of r30's frozen layout (make signoff-frozen in r30's clone); the ECO's detailed route on it,102627,14993,43.4,13.69,0,10.03,0,0,"SIGNOFF PASS for qtx (28 checks) recorded with --record; setup +13.69/+198.12/+267.91 ps, hold +26.40/+20.52/+10.03 ps at SS/TT/FF in func and shift; IR 1.75%/1.53%; port skew 22.0/19.2/26.0 ps (own script 25.1/19.9/27.4 ps); SLVT 16.51%; 8 chains flushed; every own check and spoiled copy as expected; make status 0 in 8,136 s; ECO detailed route from r30's guided database: 32,660 violations after pass 1, 835 after pass 11 (831 in the channel between context banks 2 and 3), 379 after pass 17, 1,423 after pass 18, 162 after pass 25, 508 after pass 27, stopped at pass 28 without a routed database"

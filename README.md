@@ -2,57 +2,46 @@
 
 Falun-QTX is the QUIC transmit frame scheduler and packetizer of one port of a 2x200G NIC. It takes descriptors and configuration from the host queue manager, schedules connections round robin, fills packets with ACK, control, retransmitted and new STREAM frames within the flow-control credits, and sends them as 256-bit AXI4-Stream beats to the AEAD engine. Every frame sent is reported to the loss-recovery block in the notch. It is one flat ASAP7 block at 800 MHz with 18 single-port SRAM macros, on an L-shaped outline.
 
-![Routed layout](runs/layout_final.png)
+![Routed layout](runs/layout_r30_final.png)
 
-Routed layout of run r29, on the present RTL: the arm along the north edge holds the context and control banks, the south row of the lower leg the stream and retransmission banks, and the four staging banks sit under the notch (northeast, blocked).
+Routed layout of run r30, on the present RTL, signed off in run r31: the arm along the north edge holds the context and control banks, the south row of the lower leg the stream and retransmission banks, and the four staging banks sit under the notch (northeast, blocked).
 
-The outline is frozen: a box of 488.376 x 247.320 um (120,785 um2) whose L is 90,589 um2, with the notch of 244.188 x 123.660 um in the northeast. The RTL is frozen too, with two changes since the freeze, which the plan's RTL freeze section gives with their reasons and the design review with their cases: the staging select, for the worst setup path, and the selector's credit and start-order repair (design review rows 23 and 24), which keeps a stream without credit linked until its slots are back and lets a queued update start ahead of a grant beside C3. The second change alters the netlist. Run r29's layout of it signs off, but the same flow on the present build machine makes a different layout (run record r30), which has not been signed off yet.
+The outline is frozen: a box of 488.376 x 247.320 um (120,785 um2) whose L is 90,589 um2, with the notch of 244.188 x 123.660 um in the northeast. The RTL is frozen too, with two changes since the freeze, which the plan's RTL freeze section gives with their reasons and the design review with their cases: the staging select, for the worst setup path, and the selector's credit and start-order repair (design review rows 23 and 24), which keeps a stream without credit linked until its slots are back and lets a queued update start ahead of a grant beside C3. The second change alters the netlist. The layout that the flow builds of it on the present build machine (run record r30) signs off (run record r31). Run r29's layout of it, built on the old machine, signed off too, but differs from r30's from the global route on and no longer exists.
 
 ## Targets and results
 
-Figures in the first table come from run r29's sign-off, `signoff run signoff/qtx.toml -j 8 --record` inside `make signoff-frozen` (runs/signoff.csv is that record), and from the own checks that the same make run called, unless the table says otherwise. The database is of the present RTL, and was built stage by stage in one copy of the repository by make: synthesis to scan in r26 (commit f1bc739), the clock tree in r27 (commit aeb2e73), the global route stage in r28 (commit c7e6ea1), and the route, post-route, hold fix, finishing and GDS stages in r29 (the flow of commit 3af30c2; commit d7976dc changes only when make streams the GDS again). Each stage's script is the one at this commit, but the database has not been made by one uninterrupted run from a clean checkout. On the present build machine, `make` from a clean clone of commit 70d2caa gives the same figures as r26 and r27 up to the clock tree, but a different global route and so a different layout from there on (run record r30, second table below); r29's database itself no longer exists. runs/runs.csv has one row per run; the figures of the RTL before the credit and start-order repair (r20) are in run record r20.
+Figures in the first table come from run r31's sign-off, `signoff run signoff/qtx.toml -j 8 --record` inside `make signoff-frozen` at commit 3451ad5 (runs/signoff.csv is that record), and from the own checks that the same make run called, unless the table says otherwise. The database is run r30's: `make build/qtx/final.gds` built it from a clean clone of commit 70d2caa on the present build machine, in 4 h 45 min with status 0, and the clone was then moved to 3451ad5, whose changes touch no stage input (`make -q` found the GDS up to date). So the database was made by one make run from a clean checkout, and signed off by a second make run in the same clone. The same make on the old build machine gave a different layout from the global route on (runs r26 to r29, whose database no longer exists; run record r30). runs/runs.csv has one row per run; the figures of the RTL before the credit and start-order repair (r20) are in run record r20.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, func | WNS 0 at 1.25 ns | +8.58 ps, no endpoint below zero; +179.5 ps at TT, +248.2 ps at FF | r29, sign-off |
-| Hold, func and shift | no violation at SS, TT, FF | +31.2 ps at SS, +22.2 ps at TT, +10.1 ps at FF, in both modes | r29, sign-off |
-| Setup in shift | no violation | +4,139 ps at SS | r29, sign-off |
-| Cells | at most 96,000 after synthesis (plan 48,000, an early estimate; see the plan's size section) | 83,837 after synthesis; 102,623 instances in the final netlist (taps and fillers left out, the 18 macros in), with 6,381 hold cells (6,338 of them HB delay cells), 1,160 clock delay cells and 17 slew buffers | r29, sign-off; the final netlist counted by name and cell |
-| Die and L area | die at most 120,785.2 um2 | die 120,785 um2 (488.376 x 247.320 um), L 90,589 um2; 43.4% of the core under cells and macros | r29, sign-off |
+| Setup at SS 0.63 V 100 C, func | WNS 0 at 1.25 ns | +13.69 ps, no endpoint below zero; +198.1 ps at TT, +267.9 ps at FF | r31, sign-off |
+| Hold, func and shift | no violation at SS, TT, FF | +26.4 ps at SS, +20.5 ps at TT, +10.0 ps at FF, in both modes | r31, sign-off |
+| Setup in shift | no violation | +4,113 ps at SS | r31, sign-off |
+| Cells | at most 96,000 after synthesis (plan 48,000, an early estimate; see the plan's size section) | 83,837 after synthesis; 102,627 instances in the final netlist (taps and fillers left out, the 18 macros in), with 6,387 hold cells (6,341 of them HB delay cells), 1,160 clock delay cells and 14 slew buffers | r31, sign-off; the final netlist counted by name and cell |
+| Die and L area | die at most 120,785.2 um2 | die 120,785 um2 (488.376 x 247.320 um), L 90,589 um2; 43.4% of the core under cells and macros | r31, sign-off |
 | L utilization | 54% at the floorplan | 55.2% after legal placement in r08 (`make check_floorplan`) | `make ci` at 5145959 |
-| Global-route overflow | none | 0 edges | r28 |
-| Routing | no marker, open or short | 0 router violations, 0 opens of 104,812 signal nets, 0 shorts, 1,255,433 um of wire | r29, sign-off |
-| DRC | no marker | 0 markers in 245 of 1,225 windows | r29, sign-off |
-| LVS | every pin on its net | passes | r29, sign-off |
-| Static IR drop per rail | at most 3% | VDD 1.75% (12.2 mV), VSS 1.53% (10.7 mV) | r29, sign-off |
-| Power on the workload | reported | 109.7 mW at TT | r29, sign-off |
-| Clock skew at port registers | 62.5 ps from the mean | 21.6 / 28.6 / 35.3 ps at SS / TT / FF | r29, sign-off |
-| Clock slew at TT | at most 60 ps | 28.9 ps | r29, sign-off |
-| Slew and capacitance | Liberty and SDC limits | 0 pins at any corner (worst slew 0.307 ns at SS) | r29, sign-off |
-| SLVT share | at most 28% | 16.50% of 102,605 cells (LVT 29,557, RVT 56,117, SLVT 16,931); the all-SLVT copy fails | r29, `make slvt_share slvt_share_bad` |
-| Scan flush on the final netlist | every chain shifts | 8 chains of 2,118 flops in 2,318 shift cycles; the copy with chain 3 cut fails (99 mismatches) | r29, `make scan_flush scan_flush_bad` |
-| Port-register skew, own script | 62.5 ps | 23.4 / 29.9 / 37.2 ps at SS / TT / FF; the spoiled copy fails | r29, `make port_skew port_skew_bad` |
-| Throughput (`bench_cycles_per_packet`) | at most 38 | 38 | r29, sign-off |
-| Bench, gate-level runs, coverage, mutants | every run passes, 90% lines and branches, 85% / 70% mutants | 14 of 14 items, 22 of 22 gate-level runs, 99.92% lines and 99.62% branches, 96.7% and 95% of mutants | r29, sign-off |
-| Equivalence of final and synthesized netlist | proved | passes, with the clock tree's gate copies and the hold delay cells in the final netlist | r29, sign-off |
-| Final netlist against the RTL | proved | passes; 53 of 55,203 compare points rest on 20,000 random cycles, not on a proof | r29, sign-off |
-| Reset to known outputs (four-state run) | no control output unknown | passes; the copy that holds `desc_ready` fails | r29, `make reset-x reset-x-bad` |
-| Credit loop | at most 5 cycles | selector assertion holds in all 11 runs with `--assert`; the copy with the bound cut fails in all 11. The late change's 12 runs hold it too | r29, `make bench-assert bench-assert-bad`; CI trial at d31b928 (`make eco-bench`) |
-| STREAM length field step | the largest payload whose header and payload fit: 63 bytes where 64 would need a two-byte length field (interface, Packet building) | the space run sends 63 bytes at a room of header + 63 and of header + 64, for two header sizes, and passes; the copy whose room table steps at 63 fails in that run alone (connection 112 sends 66 bytes where 67 are expected) | `make bench-room-bad` at 3451ad5 |
+| Global-route overflow | none | 0 edges | r30 |
+| Routing | no marker, open or short | 0 router violations, 0 opens of 104,816 signal nets, 0 shorts, 1,254,662 um of wire | r31, sign-off |
+| DRC | no marker | 0 markers in 245 of 1,225 windows | r31, sign-off |
+| LVS | every pin on its net | passes | r31, sign-off |
+| Static IR drop per rail | at most 3% | VDD 1.75% (12.2 mV), VSS 1.53% (10.7 mV) | r31, sign-off |
+| Power on the workload | reported | 109.7 mW at TT | r31, sign-off |
+| Clock skew at port registers | 62.5 ps from the mean | 22.0 / 19.2 / 26.0 ps at SS / TT / FF | r31, sign-off |
+| Clock slew at TT | at most 60 ps | 28.8 ps | r31, sign-off |
+| Slew and capacitance | Liberty and SDC limits | 0 pins at any corner (worst slew 0.3135 ns at SS) | r31, sign-off |
+| SLVT share | at most 28% | 16.51% of 102,609 cells (LVT 29,521, RVT 56,151, SLVT 16,937); the all-SLVT copy fails | r31, `make slvt_share slvt_share_bad` |
+| Scan flush on the final netlist | every chain shifts | 8 chains of 2,118 flops in 2,318 shift cycles; the copy with chain 3 cut fails (99 mismatches) | r31, `make scan_flush scan_flush_bad` |
+| Port-register skew, own script | 62.5 ps | 25.1 / 19.9 / 27.4 ps at SS / TT / FF; the spoiled copy fails | r31, `make port_skew port_skew_bad` |
+| Throughput (`bench_cycles_per_packet`) | at most 38 | 38 | r31, sign-off |
+| Bench, gate-level runs, coverage, mutants | every run passes, 90% lines and branches, 85% / 70% mutants | 14 of 14 items, 22 of 22 gate-level runs, 99.92% lines and 99.62% branches, 96.7% and 95% of mutants | r31, sign-off |
+| Equivalence of final and synthesized netlist | proved | passes, with the clock tree's gate copies and the hold delay cells in the final netlist | r31, sign-off |
+| Final netlist against the RTL | proved | passes; 53 of 55,203 compare points rest on 20,000 random cycles, not on a proof | r31, sign-off |
+| Reset to known outputs (four-state run) | no control output unknown | passes; the copy that holds `desc_ready` fails | r31, `make reset-x reset-x-bad` |
+| Credit loop | at most 5 cycles | selector assertion holds in all 11 runs with `--assert`; the copy with the bound cut fails in all 11. The late change's 12 runs hold it too | r31, `make bench-assert bench-assert-bad`; CI trial at d31b928 (`make eco-bench`) |
+| STREAM length field step | the largest payload whose header and payload fit: 63 bytes where 64 would need a two-byte length field (interface, Packet building) | the space run sends 63 bytes at a room of header + 63 and of header + 64, for two header sizes, and passes; the copy whose room table steps at 63 fails in that run alone (connection 112 sends 66 bytes where 67 are expected) | `make bench-room-bad` at 3451ad5, and r31 |
 | Late change: bench, coverage, mutants | as the frozen design | 15 of 15 items, 99.92% lines, 99.64% branches, 96.7% and 95% of mutants, 38 cycles a packet | `signoff run signoff/qtx_eco.toml --only bench,coverage,mutants` at 35fe160 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passing; lock, frozen, antenna, levels, faults and record not applicable (no lock copy beside the clone, nothing frozen, no antenna rules in the kit, no hardened block, no fault listed, figures written and not compared) | r29, sign-off |
-| `make signoff-frozen` | one run from a clean export | not run so; r29's last make run streamed the GDS again, signed off and ran the own checks in 2 h 29 min 49 s, with status 0 and an 18.5 GB peak. In r30, `make build/qtx/final.gds` from a clean clone ran every stage in 4 h 45 min with status 0, to a different layout whose sign-off has not finished | r29, r30 |
-
-The rebuilt layout of run r30 on the present build machine, from the stage reports of `make build/qtx/final.gds` in a clean clone of commit 70d2caa. Stage reports use the functional constraints and the flow's own extraction, and are not sign-off figures.
-
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Setup, func | WNS 0 at 1.25 ns | +13.69 ps at SS, +204.12 ps at TT, +280.17 ps at FF | r30, finishing stage report |
-| Hold, func | no violation | +26.40 / +20.39 / +10.35 ps at SS / TT / FF | r30, finishing stage report |
-| Slew and capacitance | Liberty and SDC limits | 0 pins after finishing (one driver swapped to SLVT) | r30, finishing stage report |
-| Detailed route | converges | 0 violations after 11 passes in the route stage and in the post-route reroute; the hold fix stage's route left none | r30 |
-| Four-state reset, assertion runs, slot-offset check | as r29 | pass, each spoiled copy failing | r30, `make -k reset-x reset-x-bad bench-assert bench-assert-bad bench-offset-bad` |
-| Sign-off | SIGNOFF PASS | no verdict: `make signoff` was stopped after about an hour, when 20 checks had passed (slack, drc, lvs, electrical, equiv and rtl among them) and ir, clocks, routing and goals had not ended. The slack check's logs read setup +13.69 / +198.12 / +267.91 ps and hold +26.40 / +20.52 / +10.03 ps at SS / TT / FF | r30, partial sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passing; lock, frozen, antenna, levels, faults and record not applicable (no lock copy beside the clone, nothing frozen, no antenna rules in the kit, no hardened block, no fault listed, figures written and not compared) | r31, sign-off |
+| `make signoff-frozen` | one run from a clean export | not run so in one piece: in r30, `make build/qtx/final.gds` from a clean clone of 70d2caa ran every stage in 4 h 45 min with status 0; in r31, `make signoff-frozen` in that clone at 3451ad5 found the GDS up to date, signed off and ran the own checks in 2 h 16 min with status 0 | r30, r31 |
 
 The late change as an ECO on r18's final database, from one run of its stages with the scripts and patch of commit 9791bee (run record r25), with `signoff run signoff/qtx_eco.toml -j 8 --record` in a copy of the repository. Since then the patch forms the received count's saturation in C2, for the setup miss below, and writes the ready bit after a held decision as after a skip, and the frozen RTL under it has the credit and start-order repair, so this table describes neither the present patch nor a present layout.
 
@@ -74,26 +63,25 @@ The late change as an ECO on r18's final database, from one run of its stages wi
 
 ## Status
 
-The frozen design `qtx` signs off on the present RTL, with the selector's credit and start-order repair: run r29's sign-off ended in SIGNOFF PASS in `func` and `shift` with 28 checks passing and signoff/pending empty, recorded with `--record`, and every own check that `make signoff-frozen` calls passed, each spoiled copy failing. Its database was built stage by stage in one copy of the repository (runs r26 to r29, see the first table), not by one uninterrupted `make signoff-frozen` from a clean checkout, and it went with the old build machine. On the present machine the same make from a clean clone builds a different layout (run record r30): the global route differs from its first command, repeatably, for a cause not found. That layout's stage reports meet setup (+13.69 ps at SS), hold (+10.35 ps at FF) and slew at every corner, and its sign-off run was stopped before its verdict, with 20 checks passed (slack among them). The route stage converged in 12 passes; post-route repair took setup from -27.41 to +8.58 ps at SS, but left one scan endpoint at -7.50 ps of hold at FF, on a net whose unloaded wire buffers it had removed while its hold repair still timed the old wire, and the new hold fix stage (`flow/holdfix.tcl`) added two hold delay cells and routed only their nets. The late change's last full sign-off run (run record r25) was on r18's layout with an older patch, and failed only setup at SS; the ECO with the present patch on r29's layout has run through placement and the global route stage (sign-off's equivalence check passed on its placed database with the committed refuted points; global route stage report setup +0.36 ps and hold +10.03 ps), and its detailed route was stopped while still converging, with 1,257 violations after twelve passes; of the 1,359 after eleven, 924 lay in one 20 um square beside the context banks (run record r29). `make signoff` has not run as one command through both halves, and release 1.0 has not been made.
+The frozen design `qtx` signs off on the present RTL, with the selector's credit and start-order repair: run r31's sign-off of the layout that `make build/qtx/final.gds` built from a clean clone on the present build machine (run record r30) ended in SIGNOFF PASS in `func` and `shift` with 28 checks passing and signoff/pending empty, recorded with `--record`, and every own check that `make signoff-frozen` calls passed, each spoiled copy failing (run record r31, commit 3451ad5). The build and the sign-off were two make runs in one clone, not one `make signoff-frozen` from a clean checkout. The same make on the old build machine gave a different layout from the global route on (runs r26 to r29, also signed off, database gone), so the layout depends on the build machine, and the signed-off database has to be kept as built. The late change's last full sign-off run (run record r25) was on r18's layout with an older patch, and failed only setup at SS. With the present patch on r30's layout, the ECO ran through placement and its global route stage (run record r30); its detailed route in run r31 went from 32,660 violations after the first pass to 162 after the 25th and was still running at pass 28 when the run was stopped, with most violations in the channel between context banks 2 and 3. `make signoff` has not run as one command through both halves, and release 1.0 has not been made.
 
 Closed at this commit:
 
 - The specification (doc/plan.rst), the port and message contract (doc/interface.rst, with the queue manager's slot-offset rule and the repaired credit rule) and the review table (doc/design_review.rst, 24 rows).
 - The whole RTL at N_CONN = 1,024 with all 18 macros, frozen with its outline, with its two changes since the freeze, and the testbench with eleven runs, whose space run puts a STREAM frame at each side of the length field's step (`make bench-room-bad` fails on a copy that steps one byte early). The credit run holds the parts that fail on the RTL before the repair (`stalled`: slots held behind a stream's last credit; `granted`: a queued update kept out by one connection's grants).
 - The flow from RTL to GDS, with stage reports on the functional sign-off constraints, the clock tree with gate copies and balancing on global-route parasitics, hold repair with the hold delay cells, and the hold fix stage after post-route repair.
-- On r29's layout (present RTL): SIGNOFF PASS with setup at every corner (+8.58 ps at SS), hold at every corner and mode (+10.1 ps at FF), no slew or capacitance pin, routing, DRC and LVS clean, port-register skew in the own script and in sign-off, IR drop at 1.75% and 1.53%, and every own check of `make signoff-frozen` passing.
+- On r30's layout (present RTL, run r31): SIGNOFF PASS with setup at every corner (+13.69 ps at SS), hold at every corner and mode (+10.0 ps at FF), no slew or capacitance pin, routing, DRC and LVS clean, port-register skew in the own script and in sign-off, IR drop at 1.75% and 1.53%, and every own check of `make signoff-frozen` passing. r29's layout, built on the old machine, had signed off too.
 - The late change as patches with its bench, model and review (`make eco-rtl eco-bench eco-bench-frozen eco-model`), including the parts `hang`, which fails on the patch before the repair, and `idle`, which fails with only the held decision's ready write reverted; its bench, coverage and mutants pass in its own sign-off configuration.
 - The project's own checks on the late change in `make signoff` (SLVT share and scan flush on the ECO's netlist, four-state reset and assertion runs on the patched RTL, each with a spoiled copy) and the patched bench, model tests and reset run in CI. The netlist checks have run only on a small hand-made netlist, since no ECO database exists on the present RTL.
 - The ECO stage from the frozen final database to GDS, with a detailed route that converges, the kept-cell check and a full sign-off run in which every check but setup at SS passes (run record r25, commit 9791bee, on r18's layout).
 
 Open:
 
-- Sign-off of the frozen layout that make now builds (r30's), with the own checks that need a layout (port skew, SLVT share, scan flush); its RTL own checks pass.
-- The late change as an ECO on that layout, with the present patch (C2 saturation of the received count and the held decision's ready write). On r29's layout placement and the global route stage ran (run record r29) and the detailed route, whose last violations crowded one 20 um square beside the context banks, was stopped; on r30's layout it ran through its global route stage (setup +0.29 ps at SS, hold +10.33 ps at FF) and one pass of detailed routing before the run was stopped. Run record r30 finds the cause of that crowding: the spreading caps every 10 um square at 1,600 signal pins whatever its share of rows, and on r30's layout the 14 um channel between context banks 2 and 3, which also holds 1,044 macro pins, took up to 1,455 pins in a square where the frozen layout routes 857. A cap that follows the rows and is lower in such channels is next, then detailed routing, post-route repair, the hold fix, finishing, GDS, sign-off and the ECO's own checks are next. On r18's layout the ECO's last full sign-off run (run record r25, older patch) failed only setup at SS.
-- The hand-off views and doc/integration.rst give r18's layout (the RTL before the repair); `make handoff` has not run on r29's database, and the integration notes' timing, clock and drop figures are not yet of it.
-- The route stage's own extraction, before post-route repair, still has slew or capacitance pins (29 at SS in r29); the specification's closure asks for none there. Post-route repair and finishing clear them.
+- The late change as an ECO on that layout, with the present patch (C2 saturation of the received count and the held decision's ready write). On r29's layout placement and the global route stage ran (run record r29) and the detailed route, whose last violations crowded one 20 um square beside the context banks, was stopped; on r30's layout it ran through its global route stage (setup +0.29 ps at SS, hold +10.33 ps at FF), and its detailed route (run record r31) reached 162 violations after 25 passes, 831 of 835 after pass 11 in that channel, and was stopped at pass 28. Run record r30 finds the cause of that crowding: the spreading caps every 10 um square at 1,600 signal pins whatever its share of rows, and on r30's layout the 14 um channel between context banks 2 and 3, which also holds 1,044 macro pins, took up to 1,455 pins in a square where the frozen layout routes 857. A cap that follows the rows and is lower in such channels is next, then detailed routing, post-route repair, the hold fix, finishing, GDS, sign-off and the ECO's own checks are next. On r18's layout the ECO's last full sign-off run (run record r25, older patch) failed only setup at SS.
+- The hand-off views and doc/integration.rst give r18's layout (the RTL before the repair); `make handoff` has not run on the signed-off r30 database, and the integration notes' timing, clock and drop figures are not yet of it.
+- The route stage's own extraction, before post-route repair, still has slew or capacitance pins (29 at SS in r29, 30 in r30); the specification's closure asks for none there. Post-route repair and finishing clear them.
 - The ECO's netlist difference rests on random patterns, with sign-off's equivalence check as the proof and `make eco-refuted` as the way back.
-- `make signoff` as one command through both halves from a clean checkout, and release 1.0. From r30's stage times (synthesis to GDS 4 h 45 min at 8 threads), r29's sign-off (1 h 45 min beside other runs) and r25's ECO stages with the hold fix stage added (about 4 h with the ECO's sign-off, from the frozen final database on), one run would take about 8 h 40 min; the global route stage's hold repair (about an hour) is the first place to save.
+- `make signoff` as one command through both halves from a clean checkout, and release 1.0. From r30's stage times (synthesis to GDS 4 h 45 min at 8 threads), r31's sign-off with the own checks (2 h 16 min beside the ECO's detailed route) and r25's ECO stages with the hold fix stage added (about 4 h with the ECO's sign-off, from the frozen final database on), one run would take about 8 h 40 min if the ECO's detailed route took r25's time, but on r30's layout it ran 5 h 45 min without ending; the global route stage's hold repair (about an hour) is the first place to save.
 
 ## Use
 
